@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_edge.sv",
     "rtl/sram_1p_1024x32.sv",
     "rtl/sram_1p_1024x64.sv",
     "rtl/sram_2p_256x32.sv",

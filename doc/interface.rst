@@ -348,15 +348,25 @@ does nothing, and a read of one returns 0.
      - as CLAMP_LO, reset value 0x800000
    * - 0x600C
      - TT_RECIP
-     - bits 15:0, unsigned, 16 fractional bits; taken by a frame at its
-       ``px_sof``
+     - bits 15:0, unsigned, 16 fractional bits; staged, see COMMIT
+   * - 0x600D
+     - COMMIT
+     - write only, data ignored: copies the staged TT_RECIP and VALID into
+       the committed set; reads as 0
    * - 0x6010 to 0x6013
      - VALID
      - valid map: bit ``j`` of word ``0x6010 + n`` is position ``32 n + j``;
-       word 0x6013 has bits 3:0 only. Taken by a frame at its ``px_sof``.
+       word 0x6013 has bits 3:0 only; staged, see COMMIT
 
 Registers not named with a reset value reset to 0. Reads of THRESHOLD to
-VALID return the values written, not the copies that a frame has taken.
+VALID return the values written, not the committed set or the copies that a
+frame has taken.
+
+TT_RECIP and VALID are staged. A write to COMMIT copies all five staged words
+at once into the committed set, and each frame takes the committed set at its
+``px_sof``. A frame therefore sees one whole valid map with its reciprocal,
+however the controller's writes fall between frames. The committed set is 0
+after a core reset, like the staged words.
 
 The state memory holds 256 words.
 
@@ -378,8 +388,12 @@ The state memory holds 256 words.
 
 The integrator writes bits 23:0 of its states with bits 31:24 as copies of
 bit 23. The macros are not cleared by any reset, so the controller loads
-every matrix word, background byte, reference slope and state that a frame
-uses.
+every matrix word, background byte and reference slope that a frame uses.
+
+The states need no loading. After a core reset, the first walk takes every
+``s(a)`` as 0 and the first tip-tilt update takes ``s(x)`` and ``s(y)`` as 0.
+Those updates write every state, so a state that the controller writes before
+them has no effect.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -408,7 +422,10 @@ Order where requests meet
 -------------------------
 
 A request taken from the mailbox is carried out by the core in order, one at
-a time. Its effect on a frame depends on the resource:
+a time. The core takes a request only once the one before has been carried
+out, so a write that waits for a busy resource keeps the next request in the
+mailbox, and the node accepts no further write until then. The effect of a
+request on a frame depends on the resource:
 
 .. list-table::
    :header-rows: 1
@@ -430,9 +447,10 @@ a time. Its effect on a frame depends on the resource:
        write therefore never lands inside a walk over the integrator states.
        A reference slope written during a frame may be used old or new by
        that frame: the order is free.
-   * - write of VALID or TT_RECIP against a running frame
-     - the frame keeps the values taken at its ``px_sof``; the new values
-       apply from the next ``px_sof``.
+   * - write of COMMIT against a running frame
+     - the frame keeps the set taken at its ``px_sof``; the new set applies
+       from the next ``px_sof``. A COMMIT carried out in the cycle of a
+       ``px_sof`` may apply to that frame or the next: the order is free.
    * - write of THRESHOLD, SHIFT, LEAK, GAIN, a clamp or a tip-tilt gain
        during a frame
      - applies from the cycle it is carried out. A frame in progress may use
@@ -451,6 +469,13 @@ rising edges after the port rises. Counting the first rising edge at which
 the port is high as edge 1, the logic leaves reset after edge 2, and an input
 sampled at edge 3 is the first one taken.
 
+In the core, only the mirror and tip-tilt outputs are cleared at once. Every
+register that feeds a macro, directly or through logic, is
+cleared at the second or third ``core_clk`` edge after ``core_rst_n`` falls,
+so that no macro access is made of old and cleared bits. ``core_rst_n`` must
+therefore stay low for at least three ``core_clk`` edges, and ``ring_rst_n``
+for at least three edges of each clock.
+
 A core reset (``core_rst_n`` low) clears the registers of the address map,
 the status, the frame in progress and the partial results. It does not
 change the macros: matrix, background map and state memory keep their
@@ -465,8 +490,9 @@ and until the next frame's commands.
 A ring reset (``ring_rst_n`` low) clears the node, the mailbox and the core
 reset flag, and ``ring_out_start`` and ``ring_out_data`` are 0 until words
 come through. The core keeps its registers and goes on with its frames. A
-write already taken by the core is carried out. A read already taken is
-abandoned and its data is never returned.
+write already taken by the core is carried out. A write still in the mailbox
+is dropped, although it was acknowledged. A read already taken is abandoned
+and its data is never returned.
 
 Test mode
 ---------

@@ -20,8 +20,8 @@ module core_config #(
   output logic [15:0]            tt_gain,
   output logic [23:0]            tt_clamp_hi,
   output logic [23:0]            tt_clamp_lo,
-  output logic [15:0]            tt_recip_stage,
-  output logic [99:0]            valid_stage,
+  output logic [15:0]            tt_recip_set,
+  output logic [99:0]            valid_set,
   output logic [LANES-1:0]       mx_req,
   output logic                   mx_write,
   output logic                   mx_bank,
@@ -99,6 +99,8 @@ module core_config #(
   logic [7:0]           frames;
   logic                 status_read;
   logic                 register_write;
+  logic [15:0]          tt_recip_stage;
+  logic [99:0]          valid_stage;
 
   // mailbox, core half
   assign mailbox_rst_n = rst_n & ring_rst_core_n;
@@ -339,6 +341,17 @@ module core_config #(
         5'h13: valid_stage[99:96] <= op_wdata[3:0];
         default: ;
       endcase
+    end
+  end
+
+  // committed map and reciprocal, taken by each frame at its start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tt_recip_set <= 16'h0000;
+      valid_set <= '0;
+    end else if (register_write && op_addr[4:0] == 5'h0D) begin
+      tt_recip_set <= tt_recip_stage;
+      valid_set <= valid_stage;
     end
   end
 

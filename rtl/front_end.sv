@@ -6,8 +6,8 @@ module front_end (
   input  logic               px_sol,
   input  logic [23:0]        px_data,
   input  logic [11:0]        threshold,
-  input  logic [99:0]        valid_stage,
-  input  logic [15:0]        recip_stage,
+  input  logic [99:0]        valid_set,
+  input  logic [15:0]        recip_set,
   input  logic               bg_req,
   input  logic               bg_write,
   input  logic [10:0]        bg_addr,
@@ -125,15 +125,15 @@ module front_end (
     end
   end
 
-  // frame copies of the staging registers
+  // frame copies of the committed set
   logic [99:0] valid_map;
   logic [15:0] recip;
   logic [9:0]  map_row;
 
   always_ff @(posedge clk) begin
     if (start_frame) begin
-      valid_map <= valid_stage;
-      recip <= recip_stage;
+      valid_map <= valid_set;
+      recip <= recip_set;
     end
   end
 

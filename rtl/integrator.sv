@@ -3,6 +3,7 @@ module integrator #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        out_rst_n,
   input  logic        walk_go,
   input  logic        tt_done,
   output logic [6:0]  walk_index,
@@ -136,7 +137,24 @@ module integrator #(
     gain_part2 <= $signed(gain) * $signed(error[23:16]);
   end
 
-  assign state = st_rd_data[23:0];
+  // the first walk after a reset reads states nobody has written, so it takes them as zero
+  logic       states_live;
+  logic [3:1] fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      states_live <= 1'b0;
+      fresh <= '0;
+    end else begin
+      fresh <= {fresh[2:1], walking & ~states_live};
+      if (walking && walk_index == LAST) begin
+        states_live <= 1'b1;
+      end
+    end
+  end
+
+  // read data come back three cycles after the request
+  assign state = fresh[3] ? 24'sd0 : st_rd_data[23:0];
 
   always_ff @(posedge clk) begin
     leak_part0 <= $signed({1'b0, leak}) * $signed({1'b0, state[7:0]});
@@ -194,16 +212,23 @@ module integrator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      walk_done <= 1'b0;
+    end else begin
+      walk_done <= dm_valid & dm_last;
+    end
+  end
+
+  // outputs clear as soon as the reset arrives
+  always_ff @(posedge clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
       dm_valid  <= 1'b0;
       dm_index  <= '0;
       dm_cmd    <= '0;
       dm_last   <= 1'b0;
-      walk_done <= 1'b0;
     end else begin
       dm_valid  <= valid[7];
       dm_index  <= valid[7] ? out_index : 7'd0;
       dm_last   <= valid[7] & (out_index == LAST);
-      walk_done <= dm_valid & dm_last;
       if (!valid[7]) begin
         dm_cmd <= '0;
       end else if (command > 15'sd8191) begin

@@ -34,6 +34,7 @@ module pewee_wfr #(
   logic ring_rst_sync_n;
   logic core_rst_ring_n;
   logic ring_rst_core_n;
+  logic core_rst_edge_n;
 
   reset_sync u_core_rst (
     .clk       (core_clk),
@@ -56,7 +57,15 @@ module pewee_wfr #(
     .rst_out_n (core_rst_ring_n)
   );
 
-  reset_sync u_ring_rst_core (
+  // the core's registers take resets on clock edges, the outputs at once
+  reset_edge u_core_rst_edge (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_edge_n)
+  );
+
+  reset_edge u_ring_rst_core (
     .clk       (core_clk),
     .rst_in_n  (ring_rst_n),
     .test_mode (test_mode),
@@ -74,8 +83,8 @@ module pewee_wfr #(
   logic [15:0] tt_gain;
   logic [23:0] tt_clamp_hi;
   logic [23:0] tt_clamp_lo;
-  logic [15:0] tt_recip_stage;
-  logic [99:0] valid_stage;
+  logic [15:0] tt_recip_set;
+  logic [99:0] valid_set;
 
   // background map access
   logic        bg_req;
@@ -192,14 +201,14 @@ module pewee_wfr #(
 
   front_end u_front_end (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_rst_edge_n),
     .px_valid    (px_valid),
     .px_sof      (px_sof),
     .px_sol      (px_sol),
     .px_data     (px_data),
     .threshold   (threshold),
-    .valid_stage (valid_stage),
-    .recip_stage (tt_recip_stage),
+    .valid_set   (valid_set),
+    .recip_set   (tt_recip_set),
     .bg_req      (bg_req),
     .bg_write    (bg_write),
     .bg_addr     (bg_addr),
@@ -221,7 +230,7 @@ module pewee_wfr #(
 
   centroid u_centroid (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (core_rst_edge_n),
     .sum_valid     (sum_valid),
     .sum_col       (sum_col),
     .sum_i         (sum_i),
@@ -257,7 +266,7 @@ module pewee_wfr #(
 
   pair_broadcast #(.LANES(LANES)) u_broadcast (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (core_rst_edge_n),
     .pair_valid (pair_valid),
     .pair_sx    (pair_sx),
     .pair_sy    (pair_sy),
@@ -282,7 +291,7 @@ module pewee_wfr #(
       .LANES (LANES)
     ) u_lane (
       .clk        (core_clk),
-      .rst_n      (core_rst_sync_n),
+      .rst_n      (core_rst_edge_n),
       .scan_en    (scan_en),
       .bc_valid   (bc_valid),
       .bc_sx      (bc_sx),
@@ -311,7 +320,8 @@ module pewee_wfr #(
 
   integrator #(.LANES(LANES)) u_integrator (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (core_rst_edge_n),
+    .out_rst_n        (core_rst_sync_n),
     .walk_go          (walk_go),
     .tt_done          (tt_done),
     .walk_index       (walk_index),
@@ -340,7 +350,8 @@ module pewee_wfr #(
 
   tip_tilt u_tip_tilt (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (core_rst_edge_n),
+    .out_rst_n   (core_rst_sync_n),
     .tt_start    (tt_start),
     .tt_sum_x    (tt_sum_x),
     .tt_sum_y    (tt_sum_y),
@@ -365,7 +376,7 @@ module pewee_wfr #(
 
   state_memory u_state_memory (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (core_rst_edge_n),
     .st_rd_req        (st_rd_req),
     .st_rd_addr       (st_rd_addr),
     .st_rd_data       (st_rd_data),
@@ -399,7 +410,7 @@ module pewee_wfr #(
     .LANES (LANES)
   ) u_config (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (core_rst_edge_n),
     .ring_rst_core_n (ring_rst_core_n),
     .mb_req_toggle   (mb_req_toggle),
     .mb_cmd          (mb_cmd),
@@ -417,8 +428,8 @@ module pewee_wfr #(
     .tt_gain         (tt_gain),
     .tt_clamp_hi     (tt_clamp_hi),
     .tt_clamp_lo     (tt_clamp_lo),
-    .tt_recip_stage  (tt_recip_stage),
-    .valid_stage     (valid_stage),
+    .tt_recip_set    (tt_recip_set),
+    .valid_set       (valid_set),
     .mx_req          (mx_req),
     .mx_write        (mx_write),
     .mx_bank         (mx_bank),

@@ -11,7 +11,6 @@ module sram_1p_1024x32 (
 
   logic        men_q;
   logic        wen_q;
-  logic        rd_q;
   logic [9:0]  addr_q;
   logic [31:0] din_q;
   logic [31:0] bm_q;
@@ -22,11 +21,9 @@ module sram_1p_1024x32 (
     if (!rst_n) begin
       men_q <= 1'b0;
       wen_q <= 1'b0;
-      rd_q  <= 1'b0;
     end else begin
       men_q <= req;
       wen_q <= req & write;
-      rd_q  <= men_q & ~wen_q;
     end
   end
 
@@ -58,10 +55,10 @@ module sram_1p_1024x32 (
     .A_BIST_BM   (32'd0)
   );
 
+  // the macro holds its output between reads, so the register loads every cycle
+  // and no logic stands between the macro and the register
   always_ff @(posedge clk) begin
-    if (rd_q) begin
-      rdata <= dout;
-    end
+    rdata <= dout;
   end
 
 endmodule

@@ -17,7 +17,6 @@ module sram_2p_256x32 (
 
   logic        a_men_q;
   logic        a_wen_q;
-  logic        a_rd_q;
   logic [7:0]  a_addr_q;
   logic [31:0] a_din_q;
   logic [31:0] a_bm_q;
@@ -25,7 +24,6 @@ module sram_2p_256x32 (
 
   logic        b_men_q;
   logic        b_wen_q;
-  logic        b_rd_q;
   logic [7:0]  b_addr_q;
   logic [31:0] b_din_q;
   logic [31:0] b_bm_q;
@@ -36,17 +34,13 @@ module sram_2p_256x32 (
     if (!rst_n) begin
       a_men_q <= 1'b0;
       a_wen_q <= 1'b0;
-      a_rd_q  <= 1'b0;
       b_men_q <= 1'b0;
       b_wen_q <= 1'b0;
-      b_rd_q  <= 1'b0;
     end else begin
       a_men_q <= a_req;
       a_wen_q <= a_req & a_write;
-      a_rd_q  <= a_men_q & ~a_wen_q;
       b_men_q <= b_req;
       b_wen_q <= b_req & b_write;
-      b_rd_q  <= b_men_q & ~b_wen_q;
     end
   end
 
@@ -103,16 +97,11 @@ module sram_2p_256x32 (
     .B_BIST_BM   (32'd0)
   );
 
+  // the macro holds its outputs between reads, so the registers load every cycle
+  // and no logic stands between the macro and the registers
   always_ff @(posedge clk) begin
-    if (a_rd_q) begin
-      a_rdata <= a_dout;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (b_rd_q) begin
-      b_rdata <= b_dout;
-    end
+    a_rdata <= a_dout;
+    b_rdata <= b_dout;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module tip_tilt (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               out_rst_n,
   input  logic               tt_start,
   input  logic signed [19:0] tt_sum_x,
   input  logic signed [19:0] tt_sum_y,
@@ -82,10 +83,8 @@ module tip_tilt (
       axis <= 1'b0;
       step <= 5'd0;
       tt_wr_req <= 1'b0;
-      tt_valid <= 1'b0;
       tt_done <= 1'b0;
     end else begin
-      tt_valid <= 1'b0;
       tt_done <= 1'b0;
 
       if (!busy) begin
@@ -107,11 +106,30 @@ module tip_tilt (
           axis <= 1'b1;
           if (axis) begin
             busy <= 1'b0;
-            tt_valid <= 1'b1;
             tt_done <= 1'b1;
           end
         end
       end
+    end
+  end
+
+  // the output clears as soon as the reset arrives
+  always_ff @(posedge clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
+      tt_valid <= 1'b0;
+    end else begin
+      tt_valid <= busy & advance & (step == WRITE) & axis;
+    end
+  end
+
+  // the first update after a reset reads states nobody has written, so it takes them as zero
+  logic states_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      states_live <= 1'b0;
+    end else if (tt_done) begin
+      states_live <= 1'b1;
     end
   end
 
@@ -147,7 +165,7 @@ module tip_tilt (
     end
 
     if (read_delay[2]) begin
-      state_value <= tt_rd_data[23:0];
+      state_value <= states_live ? tt_rd_data[23:0] : 24'sd0;
     end
   end
 
