@@ -81,10 +81,25 @@ def segment(layer, width, start, end, extension):
     return (layer, (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
 
 
+# Patch offsets are not returned by the Python decoder, so they are read from
+# the wire's own data, where each patch opcode is followed by its four offsets.
+WIRE_OPCODE_MASK = 0x1F
+WIRE_OPCODE_RECT = 14
+
+
+def patch_offsets(wire):
+    offsets = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & WIRE_OPCODE_MASK == WIRE_OPCODE_RECT:
+            offsets.append(tuple(wire.getData(index + step) for step in range(4)))
+    return offsets
+
+
 def wire_shapes(wire):
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     shapes = []
+    patches = None
     layer, width, point = None, 0, None
     while True:
         kind = decoder.next()
@@ -110,9 +125,10 @@ def wire_shapes(wire):
             layer = top if layer is not None and layer.getName() == bottom.getName() else bottom
             width = layer.getWidth()
         elif kind == odb.dbWireDecoder.RECT:
-            # The Python binding does not return a patch's offsets, so a patch
-            # is taken as a square of twice the wire width around its point.
-            shapes.append((layer, (point[0] - width, point[1] - width, point[0] + width, point[1] + width)))
+            if patches is None:
+                patches = iter(patch_offsets(wire))
+            x1, y1, x2, y2 = next(patches)
+            shapes.append((layer, (point[0] + min(x1, x2), point[1] + min(y1, y2), point[0] + max(x1, x2), point[1] + max(y1, y2))))
 
 
 def special_shapes(net):
