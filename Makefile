@@ -94,13 +94,21 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 # own checks on the routed block
 CHECK_DIR := $(BUILD_DIR)/reports/checks
 
+# every check runs even when an earlier one fails
 checks: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(CHECK_DIR)
-	CLOCK_SKEW_ODB=$(BUILD_DIR)/6_final.odb CLOCK_SKEW_SPEF=$(wildcard $(BUILD_DIR)/6_final.spef) \
-	  CLOCK_SKEW_REPORT=$(CHECK_DIR)/core_clk_latency.rpt \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl | tee $(CHECK_DIR)/clock_skew.log
-	openroad -python -no_splash -exit scripts/check_rules.py $(BUILD_DIR)/6_final.odb | tee $(CHECK_DIR)/check_rules.log
-	python3 scripts/scan_shift.py $(BUILD_DIR)/6_final.v --work $(CHECK_DIR)/scan_shift | tee $(CHECK_DIR)/scan_shift.log
+	@status=0; \
+	  CLOCK_SKEW_ODB=$(BUILD_DIR)/6_final.odb CLOCK_SKEW_SPEF=$(wildcard $(BUILD_DIR)/6_final.spef) \
+	    CLOCK_SKEW_REPORT=$(CHECK_DIR)/core_clk_latency.rpt \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl \
+	    | tee $(CHECK_DIR)/clock_skew.log || status=1; \
+	  openroad -python -no_splash -exit scripts/check_rules.py $(BUILD_DIR)/6_final.odb \
+	    | tee $(CHECK_DIR)/check_rules.log || status=1; \
+	  python3 scripts/scan_shift.py $(BUILD_DIR)/6_final.v --work $(CHECK_DIR)/scan_shift \
+	    | tee $(CHECK_DIR)/scan_shift.log || status=1; \
+	  python3 scripts/check_macro_resets.py $(BUILD_DIR)/6_final.v --work $(CHECK_DIR)/macro_resets \
+	    | tee $(CHECK_DIR)/macro_resets.log || status=1; \
+	  exit $$status
 
 # hand-off views
 # netlist, SDC, abstract with the L outline, GDS, and SPEF and Liberty for
@@ -149,6 +157,7 @@ ci:
 	  status=$$?; cat $(CI_DIR)/early.log; grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/early.log && test $$status -eq 0
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(BUILD_DIR)/5_place.odb \
 	  --netlist $(BUILD_DIR)/1_synth.v
+	python3 scripts/check_macro_resets.py $(BUILD_DIR)/1_synth.v --work $(CI_DIR)/macro_resets
 
 clean:
 	rm -rf $(BUILD_DIR)
