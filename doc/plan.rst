@@ -136,13 +136,23 @@ Clocks and resets
 
 The two clocks are asynchronous. They meet only at the mailbox, whose held
 words are qualified by toggles crossing through two-flop synchronizers, and at
-the reset synchronizers. Each reset is asserted asynchronously and released
-by a two-flop ``reset_sync`` in its own domain. Each reset also reaches the
-other domain through a ``reset_sync`` of that domain, which clears the
-mailbox toggles there, so that neither reset alone can repeat or invent a
-transfer. SRAM enables are cleared by a reset sampled on a clock edge and the
-SRAM address, data and mask registers have no reset, so a reset never cuts a
-macro access short.
+the reset synchronizers. Each reset is released by two flip-flops in its own
+domain. Each reset also reaches the other domain, where it clears the mailbox
+toggles, so that neither reset alone can repeat or invent a transfer.
+
+In the ring domain both resets are asserted asynchronously through
+``reset_sync``. In the core, ``reset_sync`` clears only the mirror and
+tip-tilt output registers. Every other core register, and the core copy of
+the ring reset, takes its reset from ``reset_edge``, two flip-flops without a
+reset that sample the port, so that the reset asserts and releases on clock
+edges. A reset that fell just before an edge would otherwise clear some
+registers that feed a macro in time and not others, and the macro could
+write an address made of old and cleared bits. The paths from ``reset_edge``
+to the clear pins are timed as recovery and removal. SRAM enables are cleared
+by the same reset as a synchronous clear, and the SRAM address, data and mask
+registers have no reset, so a reset never cuts a macro access short either.
+``scripts/check_macro_resets.py`` checks on the netlist that no register in
+the fan-in of a macro has an asynchronously asserted reset.
 
 The partial sums are clock-gated. Each 36-bit entry has its own enable, and
 its clock is gated in six slices of six flip-flops by ``sg13g2_slgcp_1``
@@ -184,7 +194,9 @@ ns for the 1024x64). Of the 9.41 ns left after the 0.3 ns setup uncertainty,
 the 5% late derate takes 0.37 ns and the capture register's setup about
 0.15 ns, which leaves about 1.4 ns for the wire from the pin to the register
 and for clock skew between the macro and that register. The read register is
-therefore placed at the pins, and the macro's clock pin is balanced with it.
+therefore placed at the pins and loads every cycle, with no enable in front
+of it, since the macro holds its output between reads. The macro's clock pin
+is balanced with it.
 The state memory's 5.25 to 5.39 ns leaves about 3.4 ns.
 
 The macros' inputs need 0.31 to 0.85 ns of hold at the slow corner, more than
