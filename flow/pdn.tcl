@@ -5,8 +5,6 @@ set top_width 2.2
 set top_pitch 76.8
 set top_pair_offset 38.4
 set metal5_width 2.0
-set metal5_pitch 60.0
-set metal5_pair_offset 30.0
 
 load_stage 3_rules.odb
 set block [ord::get_db_block]
@@ -82,6 +80,9 @@ if {$misplaced > 0} {
 # These are drawn here rather than by pdngen, whose channel repair does not
 # finish once Metal5 straps cross the macros. Each strap spans the L at its
 # height and meets the TopMetal1 straps of its net with two TopVia1 cuts.
+# The via stacks from TopMetal1 down to the rails have Metal5 pads, so every
+# strap is centred between two rails and the pitch is a whole number of rows,
+# which keeps each strap clear of the other net's pads.
 set core_box [$block getCoreArea]
 set core_right [ord::dbu_to_microns [$core_box xMax]]
 set core_top [ord::dbu_to_microns [$core_box yMax]]
@@ -90,7 +91,10 @@ set notch_y [ord::dbu_to_microns [[odb::dbIntProperty_find $block core_notch_y] 
 set metal5 [$tech findLayer Metal5]
 set top_via [$tech findVia TopVia1EWNS]
 set top_via_pitch 1.26
-set metal5_first 20.0
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set metal5_pitch [expr {16 * $row_height}]
+set metal5_pair_offset [expr {8 * $row_height}]
+set metal5_first [expr {5.5 * $row_height - $metal5_width / 2.0}]
 set metal5_count 0
 foreach net_name {VDD VSS} offset [list 0.0 $metal5_pair_offset] {
   set net [$block findNet $net_name]
@@ -122,6 +126,50 @@ foreach net_name {VDD VSS} offset [list 0.0 $metal5_pair_offset] {
   }
 }
 puts "Metal5 straps: $metal5_count"
+
+# Metal5 clearance check
+set metal5_spacing [$metal5 getSpacing]
+set metal5_shapes {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] via_x via_y
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] eq $metal5} {
+            dict lappend metal5_shapes $net_name [list [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+              [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $metal5 && [$box getWireShapeType] eq "STRIPE"} {
+        dict lappend metal5_shapes $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] strap]
+      }
+    }
+  }
+}
+set clashes 0
+foreach net_name {VDD VSS} other {VSS VDD} {
+  foreach strap [dict get $metal5_shapes $net_name] {
+    if {[lindex $strap 4] ne "strap"} {
+      continue
+    }
+    lassign $strap x1 y1 x2 y2
+    foreach shape [dict get $metal5_shapes $other] {
+      lassign $shape a1 b1 a2 b2
+      if {$a1 < $x2 + $metal5_spacing && $a2 > $x1 - $metal5_spacing && \
+            $b1 < $y2 + $metal5_spacing && $b2 > $y1 - $metal5_spacing} {
+        incr clashes
+      }
+    }
+  }
+}
+if {$clashes > 0} {
+  utl::error FLW 13 "$clashes Metal5 shapes of one supply lie within spacing of the other supply's Metal5 straps"
+}
 
 # SRAM supply pins
 # Each Metal4 supply pin is joined to the Metal5 straps that cross it with
