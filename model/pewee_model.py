@@ -31,6 +31,7 @@ REG_TT_GAIN = 0x6009
 REG_TT_CLAMP_HI = 0x600A
 REG_TT_CLAMP_LO = 0x600B
 REG_TT_RECIP = 0x600C
+REG_COMMIT = 0x600D
 REG_VALID = 0x6010
 
 STATE_INTEGRATOR = 128
@@ -121,9 +122,9 @@ def map_words(positions):
 
 
 class Frame:
-    def __init__(self, valid_words, recip, dropped=()):
-        self.valid = set(map_positions(valid_words))
-        self.recip = recip
+    def __init__(self, committed, dropped=()):
+        self.valid = set(map_positions(committed[:4]))
+        self.recip = committed[4]
         self.dropped = set(dropped)
         self.overrun = False
         self.line = 0
@@ -155,9 +156,13 @@ class Pewee:
 
     def core_reset(self):
         self.registers = {address: reset for address, (mask, reset) in REGISTERS.items()}
+        self.committed = [0] * 5
         self.sticky = 0
         self.frames_issued = 0
         self.frame = None
+        # states read as 0 until the first whole walk and the first tip-tilt update
+        self.fresh_walk = True
+        self.fresh_tip_tilt = True
 
     def register(self, address, bits=None):
         value = self.registers[address]
@@ -165,6 +170,9 @@ class Pewee:
 
     def valid_words(self):
         return [self.registers[REG_VALID + n] for n in range(4)]
+
+    def commit(self):
+        self.committed = self.valid_words() + [self.registers[REG_TT_RECIP]]
 
     # ring access
 
@@ -183,6 +191,8 @@ class Pewee:
             self.state[address - STATE] = data
         elif address in REGISTERS:
             self.registers[address] = data & REGISTERS[address][0]
+        elif address == REG_COMMIT:
+            self.commit()
 
     def peek(self, address):
         """Read without side effects; None for a word never written."""
@@ -221,7 +231,7 @@ class Pewee:
             if self.frame is not None:
                 self.sticky |= STATUS_CUT
                 self.end_frame(cut=True)
-            self.frame = Frame(self.valid_words(), self.registers[REG_TT_RECIP], self.next_dropped)
+            self.frame = Frame(self.committed, self.next_dropped)
             self.next_dropped = set()
         elif self.frame is None:
             return
@@ -286,7 +296,9 @@ class Pewee:
             frame.pairs += 1
             frame.slopes.append((q, slope_x, slope_y))
 
-    def state_value(self, word):
+    def state_value(self, word, fresh=False):
+        if fresh:
+            return 0
         value = self.state[word]
         if value is None:
             raise UnknownWord("state word %d" % word)
@@ -303,11 +315,12 @@ class Pewee:
         for word, total in ((STATE_TIP, frame.total_x), (STATE_TILT, frame.total_y)):
             mean = sat(round_shift(total * frame.recip, 16), 24)
             leak = self.register(REG_TT_LEAK)
-            new = integrate(leak, self.state_value(word) if leak else 0,
+            new = integrate(leak, self.state_value(word, self.fresh_tip_tilt) if leak else 0,
                             self.register(REG_TT_GAIN, 16), mean,
                             self.register(REG_TT_CLAMP_LO, 24), self.register(REG_TT_CLAMP_HI, 24))
             self.store_state(word, new)
             tip_tilt.append(command(new))
+        self.fresh_tip_tilt = False
 
         commands = []
         shift = self.register(REG_SHIFT)
@@ -315,11 +328,12 @@ class Pewee:
             word = STATE_INTEGRATOR + actuator
             error = sat(frame.partial[actuator] >> shift, 24)
             leak = self.register(REG_LEAK)
-            new = integrate(leak, self.state_value(word) if leak else 0,
+            new = integrate(leak, self.state_value(word, self.fresh_walk) if leak else 0,
                             self.register(REG_GAIN, 16), error,
                             self.register(REG_CLAMP_LO, 24), self.register(REG_CLAMP_HI, 24))
             self.store_state(word, new)
             commands.append(command(new))
+        self.fresh_walk = False
 
         self.frames_issued += 1
         self.outputs.append({"tip": tip_tilt[0], "tilt": tip_tilt[1], "commands": commands,
