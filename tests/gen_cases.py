@@ -123,6 +123,7 @@ class Scenario:
         self.lines = 0
         self.reported = 0
         self.recording = None
+        self.commits = 0
 
     # script
 
@@ -255,6 +256,23 @@ class Scenario:
         for n, word in enumerate(pm.map_words(positions)):
             self.write(pm.REG_VALID + n, word)
 
+    def commit(self):
+        self.commits += 1
+        self.write(pm.REG_COMMIT, 0xC0000000 | self.commits)
+
+    def prime(self):
+        """One frame on the reset registers, so that the states loaded after it are used.
+
+        Only row 9 completes, on the empty map of a reset, and the walk writes
+        every state.
+        """
+        assert self.model.committed == [0] * 5
+        self.op(OP_CAM_GO)
+        for y in range(pm.LINES):
+            self.line(0, y, pm.PAIRS if y == pm.LINES - 1 else 1, sof=y == 0, sol=y > 0)
+        self.cam_stop()
+        self.wait_out()
+
     def set_loop(self, threshold, shift, leak, gain, clamp_hi=0x7FFFFF, clamp_lo=0x800000):
         self.write(pm.REG_THRESHOLD, threshold)
         self.write(pm.REG_SHIFT, shift)
@@ -380,9 +398,11 @@ def build_workload(images):
     rng = sc.rng
     mapped = pick(rng, 62, range(90)) + list(range(90, 100))
     everything = list(range(pm.SUBAPERTURES))
+    sc.prime()
     sc.set_loop(threshold=60, shift=5, leak=29491, gain=4096)
     sc.set_tip_tilt(leak=29491, gain=32767, recip=recip(72))
     sc.set_valid(mapped)
+    sc.commit()
     standard_load(sc, everything, pairs=pm.MAX_PAIRS)
 
     sc.note(1)
@@ -395,6 +415,7 @@ def build_workload(images):
     # frame 4 keeps the map taken at its start, frame 5 has all 100 positions valid
     sc.set_valid(everything)
     sc.write(pm.REG_TT_RECIP, recip(72))
+    sc.commit()
     sc.fence()
     sc.op(OP_LINES_BELOW, frame_four + 70)
     sc.frame(4, first=6)
@@ -428,6 +449,7 @@ def build_workload(images):
                 mapped += pick(rng, 4 if row in followers else 2, range(10 * row, 10 * row + 10))
         sc.set_valid(mapped)
         sc.write(pm.REG_TT_RECIP, recip(len(mapped)))
+        sc.commit()
         sc.fence()
         sc.op(OP_CAM_GO)
         sc.open_frame(sorted(followers), lambda: close_rows(sc, 14 + n, followers, settle=350))
@@ -441,6 +463,7 @@ def build_workload(images):
     row_zero = list(range(10))
     sc.set_valid(row_zero + pick(rng, 20, range(10, 100)))
     sc.write(pm.REG_TT_RECIP, recip(30))
+    sc.commit()
     sc.fence()
     sc.op(OP_CAM_GO)
     for n, cut in enumerate((4, 20, 36)):
@@ -462,6 +485,7 @@ def build_workload(images):
     mapped = list(range(3, 10)) + pick(rng, 15, range(10, 90)) + list(range(90, 100))
     sc.set_valid(mapped)
     sc.write(pm.REG_TT_RECIP, recip(len(mapped)))
+    sc.commit()
     sc.fence()
     sc.op(OP_CAM_GO)
     for n, gap in enumerate((0, 0, 40)):
@@ -480,9 +504,11 @@ def build_ring(images):
     mapped = [0, 1, 2, 3, 4, 5, 23, 57]
     loop = dict(threshold=90, shift=3, leak=30000, gain=-5000)
     tip_tilt = dict(leak=30000, gain=32000, recip=recip(len(mapped)))
+    sc.prime()
     sc.set_loop(**loop)
     sc.set_tip_tilt(**tip_tilt)
     sc.set_valid(mapped)
+    sc.commit()
     standard_load(sc, mapped)
 
     # identity and register widths
@@ -500,7 +526,7 @@ def build_ring(images):
     sc.read(pm.REG_STATUS)
 
     # unmapped and ignored words
-    for address in (0x4640, 0x4FFF, 0x5100, 0x5FFF, 0x600D, 0x600F, 0x6014, 0x7000, 0xFFFF,
+    for address in (0x4640, 0x4FFF, 0x5100, 0x5FFF, 0x600E, 0x600F, 0x6014, 0x7000, 0xFFFF,
                     128 * 3 + 112, 128 * 3 + 127, 128 * 72, 128 * 72 + 5, 0x3FFF):
         sc.write(address, rng.getrandbits(32))
         sc.read(address)
@@ -543,6 +569,7 @@ def build_ring(images):
     sc.set_loop(**loop)
     sc.set_tip_tilt(**tip_tilt)
     sc.set_valid(mapped)
+    sc.commit()
     sc.fence()
 
     # reads while the lanes stream from their banks
@@ -664,9 +691,10 @@ def build_reset_core(images):
     for n in range(6):
         sc.read(0x5000 + 242 + n)
 
-    # Pulses shorter than a ring period reach the ring domain as well, so the
-    # first acknowledge after each one carries the core reset flag.
-    for hold in (2, 5, 12, 30):
+    # Pulses shorter than a ring period, but of the three core_clk edges that
+    # a core reset needs, reach the ring domain as well, so the first
+    # acknowledge after each one carries the core reset flag.
+    for hold in (30, 33, 36, 39):
         sc.fence()
         sc.op(OP_CORE_RESET, hold)
         sc.model.core_reset()
@@ -674,7 +702,7 @@ def build_reset_core(images):
         sc.write(pm.REG_SHIFT, hold)
         sc.read(pm.REG_THRESHOLD)
         sc.read(pm.REG_SHIFT)
-    sc.op(OP_RESET_FORK, 0, 1130, 3)
+    sc.op(OP_RESET_FORK, 0, 1130, 30)
     for n in range(6):
         sc.write(0x5000 + 242 + n, 0x300 + n)
     sc.op(OP_RESET_JOIN)
@@ -753,8 +781,10 @@ def build_reset_traffic(images):
         sc.set_loop(**loop)
         sc.set_tip_tilt(**tip_tilt)
         sc.set_valid(mapped)
+        sc.commit()
         sc.fence()
 
+    sc.prime()
     configure()
     standard_load(sc, mapped)
     for n in range(12):
@@ -832,8 +862,10 @@ def build_reset_traffic(images):
 def build_frames(images):
     sc = Scenario("frames", 6, images)
     mapped = [2, 17, 30, 31, 35, 41, 44, 58, 76, 95]
+    sc.prime()
     sc.set_loop(threshold=110, shift=4, leak=29500, gain=7000)
     sc.set_tip_tilt(leak=30000, gain=32767, recip=recip(len(mapped)))
+    sc.commit()
     standard_load(sc, mapped)
 
     # lines before any frame start, then an empty map: no pairs, the leak still acts
@@ -845,6 +877,7 @@ def build_frames(images):
     sc.wait_out()
     sc.read(pm.REG_STATUS)
     sc.set_valid(mapped)
+    sc.commit()
     sc.fence()
 
     # extra pairs and lines, a cut at line 45, a dropped row, a cut inside a line,
@@ -892,6 +925,7 @@ def build_integrator(images):
         return image
 
     # open-loop decay toward zero from both signs
+    sc.prime()
     sc.set_loop(threshold=0, shift=0, leak=32440, gain=0)
     sc.set_tip_tilt(leak=32440, gain=0, recip=0)
     load_special()
@@ -908,6 +942,7 @@ def build_integrator(images):
     sc.load_background(mapped)
     sc.load_matrix(len(mapped))
     sc.set_valid(mapped)
+    sc.commit()
     sc.fence()
 
     settings = [
@@ -932,6 +967,7 @@ def build_integrator(images):
     for n, setting in enumerate(settings):
         sc.set_loop(**setting["loop"])
         sc.set_tip_tilt(**setting["tt"])
+        sc.commit()
         if n in (0, 2, 5):
             load_special()
         sc.fence()
@@ -948,9 +984,11 @@ def build_midframe(images):
     rng = sc.rng
     first_map = pick(rng, 6, range(50, 100))
     second_map = sorted(set(first_map) | set(pick(rng, 5, range(0, 50))))
+    sc.prime()
     sc.set_loop(threshold=70, shift=4, leak=29000, gain=6000)
     sc.set_tip_tilt(leak=31000, gain=30000, recip=recip(len(first_map)))
     sc.set_valid(first_map)
+    sc.commit()
     standard_load(sc, first_map)
 
     # a frame runs on the first map while words it does not use are written
@@ -981,6 +1019,7 @@ def build_midframe(images):
     sc.frame(2, stop=10)
     sc.set_valid(second_map)
     sc.write(pm.REG_TT_RECIP, recip(len(second_map)))
+    sc.commit()
     sc.frame(2, first=10)
     sc.frame(3)
     sc.cam_stop()
@@ -1010,10 +1049,12 @@ def build_random(images, name, seed):
     rng = sc.rng
     count = rng.randrange(10, 16)
     mapped = pick(rng, count, range(100))
+    sc.prime()
     sc.set_loop(threshold=rng.randrange(0, 200), shift=rng.randrange(3, 7), leak=rng.randrange(26000, 33000),
                 gain=rng.randrange(-8000, 8000))
     sc.set_tip_tilt(leak=rng.randrange(28000, 33000), gain=rng.randrange(-20000, 20000), recip=recip(count))
     sc.set_valid(mapped)
+    sc.commit()
     standard_load(sc, mapped, references=list(range(100)), magnitude=rng.choice((4000, 32767)))
     for group in range(2):
         sc.op(OP_CAM_GO)
@@ -1026,6 +1067,7 @@ def build_random(images, name, seed):
         mapped = pick(rng, rng.randrange(1, len(mapped) + 1), mapped)
         sc.set_valid(mapped)
         sc.write(pm.REG_TT_RECIP, recip(len(mapped)))
+        sc.commit()
         sc.write(pm.REG_THRESHOLD, rng.randrange(0, 300))
         sc.write(pm.REG_GAIN, rng.randrange(-12000, 12000) & 0xFFFF)
         sc.fence()
