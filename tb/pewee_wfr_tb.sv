@@ -40,6 +40,7 @@ module pewee_wfr_tb;
   localparam logic [7:0] OP_RESET_JOIN = 8'h18;
   localparam logic [7:0] OP_LOAD_PHASE = 8'h19;
   localparam logic [7:0] OP_READ_STATUS = 8'h1A;
+  localparam logic [7:0] OP_WRITE_GAP = 8'h1B;
 
   localparam logic [3:0] CAM_STOP = 4'd0;
   localparam logic [3:0] CAM_LINE = 4'd1;
@@ -98,7 +99,7 @@ module pewee_wfr_tb;
 
   logic [95:0] script [SCRIPT_DEPTH];
   logic [31:0] camera [CAMERA_DEPTH];
-  logic [31:0] expected [EXPECT_DEPTH];
+  logic [32:0] expected [EXPECT_DEPTH];
   logic [23:0] images [IMAGES * IMAGE_WORDS];
 
   string test_name = "workload";
@@ -222,8 +223,9 @@ module pewee_wfr_tb;
   // mirror and tip-tilt checker
 
   // A frame whose dropped rows the specification leaves open has several
-  // candidate blocks of 113 words. Header bits: 31 latency measured,
-  // 30 rows dropped, 29 another candidate follows, 28 OVERRUN either way.
+  // candidate blocks of 113 words. Header bits: 32 the core may drop the
+  // whole frame, 31 latency measured, 30 rows dropped, 29 another candidate
+  // follows, 28 OVERRUN either way.
   int frames_expected = 0;
   int frame_base [FRAMES_MAX];
   int frame_candidates [FRAMES_MAX];
@@ -237,12 +239,13 @@ module pewee_wfr_tb;
   bit abort_allowed = 1'b0;
   int latency_worst = 0;
   int latency_frames = 0;
+  int frames_skipped = 0;
 
   function automatic string frame_text(int frame);
     return $sformatf("frame %0d", frame);
   endfunction
 
-  function automatic logic [31:0] frame_word(int frame, int candidate, int position);
+  function automatic logic [32:0] frame_word(int frame, int candidate, int position);
     return expected[frame_base[frame] + candidate * FRAME_WORDS + position];
   endfunction
 
@@ -280,6 +283,30 @@ module pewee_wfr_tb;
     dm_position = 0;
   endtask
 
+  function automatic bit frame_optional(int frame);
+    return frame < frames_expected && frame_word(frame, 0, 0)[32] === 1'b1;
+  endfunction
+
+  // a frame that the core dropped must have set OVERRUN, and is missing from FRAMES
+  task automatic skip_frame();
+    frames_skipped++;
+    overrun_seen = 1'b1;
+    retire_frame();
+    tt_count++;
+  endtask
+
+  function automatic logic [CANDIDATES_MAX-1:0] tip_tilt_match(int frame);
+    logic [CANDIDATES_MAX-1:0] match;
+    logic [32:0] head;
+    match = '0;
+    for (int n = 0; n < frame_candidates[frame]; n++) begin
+      head = frame_word(frame, n, 0);
+      if (tt_x === head[27:14] && tt_y === head[13:0])
+        match[n] = 1'b1;
+    end
+    return match;
+  endfunction
+
   always @(negedge core_clk) begin
     if (run_started) begin
       if (!dm_valid && (dm_index !== 7'd0 || dm_cmd !== 14'd0 || dm_last !== 1'b0))
@@ -304,7 +331,7 @@ module pewee_wfr_tb;
       end
 
       if (tt_valid) begin
-        logic [31:0] head;
+        logic [32:0] head;
         if (tt_last)
           fail("tt_valid high for more than one cycle");
         if (tt_count >= frames_expected)
@@ -313,11 +340,10 @@ module pewee_wfr_tb;
         if (tt_count > dm_frame)
           fail($sformatf("tip-tilt of %s before %s finished its commands",
                          frame_text(tt_count), frame_text(dm_frame)));
-        alive = '0;
-        for (int n = 0; n < frame_candidates[tt_count]; n++) begin
-          head = frame_word(tt_count, n, 0);
-          if (tt_x === head[27:14] && tt_y === head[13:0])
-            alive[n] = 1'b1;
+        alive = tip_tilt_match(tt_count);
+        while (alive == '0 && frame_optional(tt_count) && tt_count + 1 < frames_expected) begin
+          skip_frame();
+          alive = tip_tilt_match(tt_count);
         end
         head = frame_word(tt_count, 0, 0);
         if (alive == '0)
@@ -329,7 +355,7 @@ module pewee_wfr_tb;
       tt_last = tt_valid;
 
       if (dm_valid) begin
-        logic [31:0] want;
+        logic [32:0] want;
         logic [CANDIDATES_MAX-1:0] still;
         int first;
         if (dm_position == 0 && dm_frame >= frames_expected)
@@ -497,7 +523,9 @@ module pewee_wfr_tb;
 
   bit read_outstanding = 1'b0;
   int write_gap = 0;
+  bit write_gap_fixed = 1'b0;
   int writes_done = 0;
+  int writes_refused = 0;
   int write_attempts = 0;
 
   function automatic logic [15:0] header(input logic [1:0] command, input logic [3:0] reserved);
@@ -544,10 +572,14 @@ module pewee_wfr_tb;
         fail($sformatf("write of %04x never acknowledged", address));
     end
     writes_done++;
-    if (attempts > 1 && write_gap < 8)
-      write_gap++;
-    else if (attempts == 1 && write_gap > 0 && writes_done % 8 == 0)
-      write_gap--;
+    if (attempts > 1)
+      writes_refused++;
+    if (!write_gap_fixed) begin
+      if (attempts > 1 && write_gap < 8)
+        write_gap++;
+      else if (attempts == 1 && write_gap > 0 && writes_done % 8 == 0)
+        write_gap--;
+    end
   endtask
 
   task automatic ring_read(input logic [15:0] address, input bit outstanding,
@@ -730,13 +762,15 @@ module pewee_wfr_tb;
               fail($sformatf("watchdog: %0d of %0d frames issued at the end", dm_frame, frames_expected));
           end
           repeat (600) @(negedge core_clk);
+          while (dm_position == 0 && tt_count == dm_frame && frame_optional(dm_frame))
+            skip_frame();
           if (tt_count != frames_expected || dm_frame != frames_expected)
             fail($sformatf("%0d tip-tilt pairs and %0d command sets, %0d expected", tt_count, dm_frame,
                            frames_expected));
           if (resets_running != 0)
             fail("a reset was still running at the end");
-          $display("frames %0d, worst latency %0d cycles over %0d measured frames, %0d writes in %0d packets",
-                   dm_frame, latency_worst, latency_frames, writes_done, write_attempts);
+          $display("frames %0d (%0d dropped by the core), worst latency %0d cycles over %0d measured frames, %0d writes in %0d packets",
+                   dm_frame, frames_skipped, latency_worst, latency_frames, writes_done, write_attempts);
           if (test_name == "workload")
             $display("FIGURE latency_cycles %0d", latency_worst);
           $display("BENCH PASS");
@@ -757,6 +791,7 @@ module pewee_wfr_tb;
           if (returned !== a[15:0])
             fail($sformatf("read of %04x returned address %04x", a[15:0], returned));
           want = b | {29'd0, overrun_seen, 2'd0};
+          want[15:8] = b[15:8] - 8'(frames_skipped);
           mask = overrun_unknown ? c & ~32'd4 : c;
           if ((data & mask) !== (want & mask))
             fail($sformatf("status read: expected %08x, seen %08x (mask %08x)", want, data, mask));
@@ -877,10 +912,17 @@ module pewee_wfr_tb;
             $display("FIGURE stream_start_ns %0d", longint'($time / 1ns));
           else if (a == 24'd2)
             $display("FIGURE stream_end_ns %0d", longint'($time / 1ns));
+          else if (a == 24'd3)
+            $display("%0d writes so far, %0d of them refused at least once, in %0d packets", writes_done,
+                     writes_refused, write_attempts);
           else
             $display("note %0d at %0t", a, $time);
         end
         OP_RESET_FORK: fork_reset(a, b, c);
+        OP_WRITE_GAP: begin
+          write_gap = int'(a);
+          write_gap_fixed = b[0];
+        end
         OP_RESET_JOIN: begin
           deadline = core_cycle + 400000;
           while (resets_running != 0) begin
