@@ -62,7 +62,10 @@
       "+test=frames",
       "+test=integrator",
       "+test=midframe",
-      "+test=random"
+      "+test=random",
+      "+test=memory_order",
+      "+test=fresh_commit",
+      "+test=cut_walk"
     ]
   },
   "spec": "doc/interface.rst",

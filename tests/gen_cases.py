@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Writes the testbench cases in tests/cases from the reference model."""
 
+import argparse
 import copy
 import itertools
 import math
 import os
 import random
+import shutil
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -44,6 +46,7 @@ OP_RESET_FORK = 0x17
 OP_RESET_JOIN = 0x18
 OP_LOAD_PHASE = 0x19
 OP_READ_STATUS = 0x1A
+OP_WRITE_GAP = 0x1B
 
 # camera stream words
 CAM_STOP = 0
@@ -51,6 +54,7 @@ CAM_LINE = 1
 CAM_IDLE = 2
 
 # expected header bits beside the tip-tilt pair
+OPTIONAL = 1 << 32
 MEASURED = 1 << 31
 DROPPED = 1 << 30
 MORE = 1 << 29
@@ -124,6 +128,7 @@ class Scenario:
         self.reported = 0
         self.recording = None
         self.commits = 0
+        self.frame_offsets = []
 
     # script
 
@@ -154,6 +159,8 @@ class Scenario:
         self.op(OP_IDLE, cycles)
 
     def wait_out(self):
+        assert not self.frames or not self.expect[self.frame_offsets[-1]] & OPTIONAL, \
+            "a wait must end on a frame that the core cannot drop"
         self.op(OP_WAIT_OUT, self.frames)
 
     # camera
@@ -165,6 +172,7 @@ class Scenario:
             self.reported += 1
             if not result["cut"]:
                 self.camera[word_index] |= 1 << 27
+            self.frame_offsets.append(len(self.expect))
             self.expect.extend(self.block(result))
             self.frames += 1
 
@@ -249,6 +257,56 @@ class Scenario:
         if len(states) > 1:
             for word in range(pm.STATE_INTEGRATOR, pm.STATE_TILT + 1):
                 self.model.state[word] = None
+
+    def optional(self, first, stop):
+        """Lets the core drop frames first to stop - 1, which must be cut, alike and unlike the next frame."""
+        blocks = {tuple(self.expect[self.frame_offsets[f]:self.frame_offsets[f] + FRAME_WORDS])
+                  for f in range(first, stop)}
+        assert len(blocks) == 1, "frames that may be dropped must give the same commands"
+        block = blocks.pop()
+        assert not block[0] & (MEASURED | MORE)
+        following = self.expect[self.frame_offsets[stop]]
+        assert (following ^ block[0]) & 0xFFFFFFF, "the frame after the droppable ones must differ in tip-tilt"
+        for f in range(first, stop):
+            self.expect[self.frame_offsets[f]] |= OPTIONAL
+
+    def must_differ(self, emit, checks):
+        """Emits frames and checks that each changed model, given as (change, what), issues other commands."""
+        others = []
+        for change, what in checks:
+            other = copy.deepcopy(self.model)
+            change(other)
+            others.append((other, what))
+        issued = len(self.model.outputs)
+        self.recording = []
+        emit()
+        pairs, self.recording = self.recording, None
+
+        def issued_words(model):
+            return [(out["tip"], out["tilt"], out["commands"]) for out in model.outputs[issued:]]
+
+        for other, what in others:
+            for pair in pairs:
+                other.pair(*pair)
+            assert issued_words(self.model) != issued_words(other), "the frames do not show " + what
+
+    def ensure_loaded(self, positions, pairs=None, magnitude=32767):
+        """Loads the reference slopes, background words and matrix words of positions not yet written."""
+        pairs = len(positions) if pairs is None else pairs
+        for q in positions:
+            if self.model.state[q] is None:
+                x = self.rng.randrange(-600, 601)
+                y = self.rng.randrange(-600, 601)
+                self.write(pm.STATE + q, (y & 0xFFF) << 16 | (x & 0xFFF))
+        for g in background_words(positions):
+            if self.model.peek(pm.BACKGROUND + g) is None:
+                self.write(pm.BACKGROUND + g, self.rng.getrandbits(32) & 0x7F7F7F7F)
+        for k in range(pairs):
+            for a in range(pm.ACTUATORS):
+                if (a, k) not in self.model.matrix:
+                    cx = self.rng.randrange(-magnitude - 1, magnitude + 1)
+                    cy = self.rng.randrange(-magnitude - 1, magnitude + 1)
+                    self.write(128 * k + a, (cy & 0xFFFF) << 16 | (cx & 0xFFFF))
 
     # setup
 
@@ -340,21 +398,22 @@ class Scenario:
 
     # output
 
-    def save(self):
+    def save(self, folder=CASES):
         self.op(OP_END, self.frames)
         self.cam_stop()
-        with open(os.path.join(CASES, self.name + ".script.hex"), "w") as stream:
+        with open(os.path.join(folder, self.name + ".script.hex"), "w") as stream:
             stream.write(BANNER)
             for code, a, b, c in self.script:
                 stream.write("%02x%06x%08x%08x\n" % (code, a, b, c))
-        with open(os.path.join(CASES, self.name + ".camera.hex"), "w") as stream:
+        with open(os.path.join(folder, self.name + ".camera.hex"), "w") as stream:
             stream.write(BANNER)
             for word in self.camera:
                 stream.write("%08x\n" % word)
-        with open(os.path.join(CASES, self.name + ".expect.hex"), "w") as stream:
+        with open(os.path.join(folder, self.name + ".expect.hex"), "w") as stream:
             stream.write(BANNER)
             for word in self.expect:
                 stream.write("%08x\n" % word)
+        assert not self.frames or not self.expect[self.frame_offsets[-1]] & OPTIONAL
         frames = self.frames
         print("%-14s %6d ops %5d camera words %3d frames %5d expected words" % (
             self.name, len(self.script), len(self.camera), frames, len(self.expect)))
@@ -1076,7 +1135,353 @@ def build_random(images, name, seed):
     return sc
 
 
+def build_busy_bank(sc):
+    """Ring writes to lane 0's bank 0 while the lane reads it every cycle."""
+    sc.rng = rng = random.Random(11)
+    rows = list(range(20))
+    sc.set_loop(threshold=50, shift=6, leak=31000, gain=5000)
+    sc.set_tip_tilt(leak=31000, gain=20000, recip=recip(len(rows)))
+    sc.set_valid(rows)
+    sc.commit()
+    sc.op(OP_LOAD_PHASE, 1)
+    sc.ensure_loaded(rows)
+    sc.fence()
+    sc.op(OP_LOAD_PHASE, 0)
+
+    # Frames of 24 lines, each cut by the next with zero blanking, bring rows
+    # 0 and 1 every 960 cycles, and each row keeps bank 0 of lane 0 busy for
+    # 280 cycles. The words written lie in that bank beyond the frame's pairs.
+    targets = [128 * k + a for k in range(20, 36) for a in range(28)]
+    sc.op(OP_CAM_GO)
+    start = sc.lines
+    cut_frames = 40
+    for n in range(cut_frames):
+        sc.frame(n % 22, stop=24)
+    sc.frame(22)
+    sc.cam_stop()
+    sc.op(OP_WAIT_LINES, start + 8)
+    sc.op(OP_NOTE, 3)
+    sc.op(OP_WRITE_GAP, 0, 1)
+    for address in targets:
+        sc.write(address, rng.getrandbits(32))
+    sc.op(OP_NOTE, 3)
+    sc.op(OP_LINES_BELOW, start + 24 * cut_frames)
+    sc.op(OP_WRITE_GAP, 0, 0)
+    sc.wait_out()
+    for address in targets:
+        sc.read(address)
+    sc.read(pm.REG_STATUS)
+
+
+def build_stale_ref(sc):
+    """Row 0 after a frame cut in row 5, and words written while the camera pauses."""
+    sc.rng = rng = random.Random(12)
+    row_zero = [0, 3, 6, 9]
+    row_five = [50, 53, 56, 59]
+    mapped = row_zero + row_five
+    sc.set_loop(threshold=30, shift=5, leak=30000, gain=7000)
+    sc.set_tip_tilt(leak=30000, gain=30000, recip=recip(len(mapped)))
+    sc.set_valid(mapped)
+    sc.commit()
+    for q in row_zero:
+        sc.write(pm.STATE + q, (rng.randrange(300, 900) & 0xFFF) << 16 | (-rng.randrange(300, 900) & 0xFFF))
+    for q in row_five:
+        sc.write(pm.STATE + q, (-rng.randrange(300, 900) & 0xFFF) << 16 | (rng.randrange(300, 900) & 0xFFF))
+    sc.ensure_loaded(mapped)
+    sc.fence()
+
+    def row_five_references(model):
+        for q in row_zero:
+            model.state[q] = model.state[q + 50]
+
+    # a cut at several points of row 5, each followed by a whole frame
+    def cut_frames():
+        for n, (line, pairs) in enumerate(((41, 10), (44, 0), (47, 39), (45, 25))):
+            sc.frame(2 + n, stop=line)
+            if pairs:
+                sc.line(2 + n, line, count=pairs)
+            sc.frame(6 + n)
+
+    sc.op(OP_CAM_GO)
+    sc.must_differ(cut_frames, [(row_five_references, "row 5's reference slopes in row 0")])
+    sc.cam_stop()
+    sc.wait_out()
+    sc.read(pm.REG_STATUS)
+
+    # New reference slopes for row 0 and new background words from word 0 on,
+    # written while the camera pauses after a frame. The first time they are
+    # read back, the second time the last access is a write of word 0. The
+    # third time the frame before the pause is cut just after its row 0, and
+    # the words are written during a frame of one line, once that row 0 has
+    # been handled.
+    for variant in range(3):
+        readback = variant == 0
+        if variant == 2:
+            sc.op(OP_CAM_GO)
+            sc.frame(13, stop=8)
+            sc.line(14, 0, sof=True, sol=False)
+            sc.cam_stop()
+            sc.op(OP_WAIT_CAM)
+            sc.wait_out()
+        old = copy.deepcopy(sc.model)
+        words = [[1, 2, 20, 21, 40, 140, 0], [60, 61, 1, 0], [0, 41]][variant]
+        for q in row_zero:
+            x = rng.randrange(-900, 900)
+            y = rng.randrange(-900, 900)
+            sc.write(pm.STATE + q, (y & 0xFFF) << 16 | (x & 0xFFF))
+        for g in words:
+            sc.write(pm.BACKGROUND + g, rng.getrandbits(32) | 0xC0C0C0C0)
+        if readback:
+            for q in row_zero:
+                sc.read(pm.STATE + q)
+            for g in sorted(words, reverse=True):
+                sc.read(pm.BACKGROUND + g)
+        sc.fence()
+
+        def old_references(model):
+            for q in row_zero:
+                model.state[q] = old.state[q]
+
+        def old_first_word(model):
+            model.background[:4] = old.background[:4]
+
+        image = (10, 12, 14)[variant]
+        sc.op(OP_CAM_GO)
+        sc.must_differ(lambda: sc.frame(image), [(old_references, "the new reference slopes"),
+                                                 (old_first_word, "the new background word 0")])
+        sc.cam_stop()
+        sc.wait_out()
+        sc.read(pm.REG_STATUS)
+    sc.read_states(range(128, 242, 5))
+
+
+def build_fresh_state(sc):
+    """States written before the first walk and tip-tilt update after a reset have no effect."""
+    sc.rng = rng = random.Random(13)
+    mapped = [8, 14, 27, 41, 55, 63, 72, 86, 97]
+
+    def configure(leak):
+        sc.set_loop(threshold=40, shift=5, leak=leak, gain=9000)
+        sc.set_tip_tilt(leak=leak, gain=32767, recip=65535)
+        sc.set_valid(mapped)
+        sc.commit()
+
+    def random_states():
+        for word in range(pm.STATE_INTEGRATOR, pm.STATE_TILT + 1):
+            value = rng.randrange(-(1 << 23), 1 << 23)
+            sc.write(pm.STATE + word, (value & 0xFFFFFF) | rng.getrandbits(8) << 24)
+        sc.read_states([128, 170, 239, 240, 241])
+
+    def written_states(model):
+        model.fresh_walk = False
+        model.fresh_tip_tilt = False
+
+    def first_frames(*frames):
+        sc.op(OP_CAM_GO)
+        sc.must_differ(lambda: [sc.frame(image, stop=stop) for image, stop in frames],
+                       [(written_states, "the states written before them")])
+        sc.cam_stop()
+        sc.wait_out()
+        sc.read_states()
+
+    # after power-up with a leak of 1.0, then 0.99
+    configure(32768)
+    sc.ensure_loaded(mapped)
+    random_states()
+    first_frames((0, None), (1, None))
+    sc.write(pm.REG_LEAK, 32440)
+    sc.write(pm.REG_TT_LEAK, 32440)
+    sc.fence()
+    sc.op(OP_CAM_GO)
+    sc.frame(2)
+    sc.cam_stop()
+    sc.wait_out()
+    sc.read_states(range(128, 242, 4))
+
+    # after a core reset with a leak of 0.99, the first walk from a cut frame
+    sc.op(OP_CORE_RESET, 300)
+    sc.model.core_reset()
+    configure(32440)
+    random_states()
+    first_frames((3, 30), (4, None))
+
+    # with a leak of 1.0 and an empty first frame, whose commands are its states alone
+    sc.op(OP_CORE_RESET, 300)
+    sc.model.core_reset()
+    configure(32768)
+    random_states()
+    first_frames((5, 5), (6, None))
+    sc.read(pm.REG_STATUS)
+
+
+def build_commit(sc):
+    """Maps and reciprocals committed while frames run."""
+    sc.rng = rng = random.Random(14)
+    upper = [4, 17, 33, 61, 78]
+    maps = [upper + [90, 91, 92, 93, 94, 95],
+            upper + [96, 97, 98, 99],
+            [11, 35, 47, 58, 70, 80, 90, 93, 99],
+            [2, 20, 44, 52, 66, 81, 96, 98]]
+    # reciprocals above 1/N, so that the tip-tilt commands show them
+    recips = [60000, 16000, 40000, 25000]
+    sc.set_loop(threshold=45, shift=6, leak=29000, gain=8000)
+    sc.set_tip_tilt(leak=29000, gain=32767, recip=recips[0])
+    sc.set_valid(maps[0])
+    sc.commit()
+    sc.op(OP_LOAD_PHASE, 1)
+    sc.ensure_loaded(sorted(set().union(*maps)), pairs=max(len(m) for m in maps))
+    sc.fence()
+    sc.op(OP_LOAD_PHASE, 0)
+
+    # Each map is committed during the frame before the one that takes it,
+    # which follows with zero blanking, so the old frame's row 9 and mean
+    # slopes are handled after the new px_sof. The first two maps differ in
+    # row 9 and the reciprocal only.
+    sc.op(OP_CAM_GO)
+    start = sc.lines
+    for n in range(4):
+        begin = start + pm.LINES * n
+        if n in (0, 1):
+            sc.frame(12 + n, stop=30 + 20 * n)
+            sc.op(OP_WAIT_LINES, begin + 30 + 20 * n)
+            sc.set_valid(maps[n + 1])
+            sc.write(pm.REG_TT_RECIP, recips[n + 1])
+            sc.read(pm.REG_COMMIT)
+            sc.write(pm.REG_COMMIT, rng.getrandbits(32))
+            sc.fence()
+            sc.op(OP_LINES_BELOW, begin + pm.LINES - 2)
+            following = [q for q in maps[n + 1] if q >= 90]
+
+            def new_recip(model):
+                model.frame.recip = recips[n + 1]
+
+            def new_row_nine(model):
+                model.frame.valid = {q for q in model.frame.valid if q < 90} | set(following)
+
+            sc.must_differ(lambda: sc.frame(12 + n, first=30 + 20 * n),
+                           [(new_recip, "the new reciprocal in the old frame"),
+                            (new_row_nine, "the new map's row 9 in the old frame")])
+        else:
+            sc.frame(12 + n)
+    sc.cam_stop()
+    sc.wait_out()
+    sc.read(pm.REG_STATUS)
+
+    # The four VALID words and TT_RECIP are written one a frame, each after
+    # the frame's px_sof, and committed in the frame after the last of them.
+    staged = [(pm.REG_VALID + n, word) for n, word in enumerate(pm.map_words(maps[3]))]
+    staged.append((pm.REG_TT_RECIP, recips[3]))
+    assert all(new != old for new, old in zip(pm.map_words(maps[3]), pm.map_words(maps[2])))
+    sc.op(OP_CAM_GO)
+    start = sc.lines
+    for n in range(len(staged) + 3):
+        begin = start + pm.LINES * n
+        sc.frame(16 + n, stop=3)
+        if n < len(staged):
+            sc.op(OP_WAIT_LINES, begin + 2)
+            sc.write(*staged[n])
+            sc.read(staged[n][0])
+        elif n == len(staged):
+            sc.op(OP_WAIT_LINES, begin + 2)
+            sc.commit()
+            sc.fence()
+            sc.op(OP_LINES_BELOW, begin + pm.LINES - 2)
+        sc.frame(16 + n, first=3)
+    sc.cam_stop()
+    sc.wait_out()
+    sc.read(pm.REG_STATUS)
+
+
+def build_cut_walk(sc):
+    """Frames that end while the previous frame's commands are computed."""
+    sc.rng = random.Random(15)
+    mapped = [5, 38] + list(range(90, 100))
+    sc.set_loop(threshold=30, shift=6, leak=31130, gain=12000)
+    sc.set_tip_tilt(leak=31130, gain=32767, recip=65535)
+    sc.set_valid(mapped)
+    sc.commit()
+    sc.op(OP_LOAD_PHASE, 1)
+    sc.ensure_loaded(mapped)
+    sc.fence()
+    sc.op(OP_LOAD_PHASE, 0)
+
+    # Frame B follows a whole frame A with zero blanking and is cut the given
+    # number of cycles after A's last pair, while A's row 9 is handled and
+    # its commands are computed. Where a reciprocal is given, it is committed
+    # during A, so that B, which ends close behind A, takes another one.
+    sc.op(OP_CAM_GO)
+    cuts = ((300, None), (260, None), (360, None), (430, None), (280, None),
+            (2, 2000), (5, 65535), (8, 3000), (9, 65535), (16, 2500))
+    for n, (offset, reciprocal) in enumerate(cuts):
+        begin = sc.lines
+        if reciprocal is None:
+            sc.frame(n)
+        else:
+            sc.frame(n, stop=20)
+            sc.op(OP_WAIT_LINES, begin + 20)
+            sc.write(pm.REG_TT_RECIP, reciprocal)
+            sc.commit()
+            sc.fence()
+            sc.op(OP_LINES_BELOW, begin + pm.LINES - 2)
+
+            def new_reciprocal(model):
+                model.frame.recip = reciprocal
+
+            sc.must_differ(lambda: sc.frame(n, first=20), [(new_reciprocal, "B's reciprocal in A's mean slopes")])
+        whole, rest = divmod(offset - 1, pm.PAIRS)
+        sc.frame(12 + n, stop=whole)
+        if rest:
+            sc.line(12 + n, whole, count=rest, sof=whole == 0, sol=whole > 0)
+    sc.frame(10)
+    sc.cam_stop()
+    sc.wait_out()
+    sc.read(pm.REG_STATUS)
+    sc.read_states()
+
+    # Bursts of frames that each hold one line or less, so that frame ends
+    # come faster than commands can be issued. The first and the last end
+    # while nothing else is pending, and the core may drop any of the others.
+    # With a leak of 1.0 and no slope pairs every set it issues is the same,
+    # so the bench only counts them.
+    sc.write(pm.REG_LEAK, 32768)
+    sc.write(pm.REG_TT_LEAK, 32768)
+    sc.write(pm.REG_TT_RECIP, 65535)
+    sc.commit()
+    sc.fence()
+    for n, (period, count) in enumerate(((40, 40), (1, 24), (115, 12))):
+        sc.op(OP_CAM_GO)
+        first = sc.frames
+        for line in range(count):
+            sc.line(20, line, count=period, sof=True, sol=False)
+        sc.cam_idle(700)
+        sc.frame(11 + n)
+        sc.cam_stop()
+        sc.optional(first + 2, first + count)
+        sc.wait_out()
+        sc.read(pm.REG_STATUS)
+    sc.read_states()
+
+
+REVIEW_RUNS = {
+    "memory_order": [build_busy_bank, build_stale_ref],
+    "fresh_commit": [build_fresh_state, build_commit],
+    "cut_walk": [build_cut_walk],
+}
+
+
+def build_review(images, name, parts):
+    sc = Scenario(name, 0, images)
+    for part in parts:
+        part(sc)
+    return sc
+
+
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--parts", metavar="FOLDER",
+                        help="also write each part of the review runs as a case of its own in FOLDER")
+    args = parser.parse_args()
+
     os.makedirs(CASES, exist_ok=True)
     rng = random.Random(2026)
     images = [make_image(rng, "dark" if n == 23 else "spots") for n in range(IMAGES)]
@@ -1090,6 +1495,15 @@ def main():
     for builder in builders:
         builder(images).save()
     build_random(images, "random", 9).save()
+    for name, parts in REVIEW_RUNS.items():
+        build_review(images, name, parts).save()
+
+    if args.parts:
+        os.makedirs(args.parts, exist_ok=True)
+        shutil.copy(os.path.join(CASES, "images.hex"), args.parts)
+        for parts in REVIEW_RUNS.values():
+            for part in parts:
+                build_review(images, part.__name__[len("build_"):], [part]).save(args.parts)
 
 
 if __name__ == "__main__":
