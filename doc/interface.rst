@@ -217,7 +217,11 @@ The tip-tilt pair is issued once a frame, as a one-cycle ``tt_valid`` pulse,
 before the frame's first mirror command. A frame cut short, or one with no
 valid subaperture, is issued the same way, so that the leak still acts. Each
 frame that ends gives exactly one tip-tilt pair and one set of 112 commands,
-in frame order.
+in frame order, with one exception. A frame end waits while the previous
+frame's end has not yet been queued for the lanes, and a third frame end that
+comes meanwhile (``px_sof`` at very short intervals) is dropped and sets
+OVERRUN. A subaperture row that completes while a frame end or an earlier row
+is still being handled is likewise dropped and sets OVERRUN.
 
 ``dm_index``, ``dm_cmd`` and ``dm_last`` are zero whenever ``dm_valid`` is
 low, and ``tt_x`` and ``tt_y`` are zero whenever ``tt_valid`` is low.
@@ -410,8 +414,7 @@ them has no effect.
      - a frame was cut short by ``px_sof`` (sticky)
    * - 2
      - OVERRUN
-     - a row or frame end came while the previous one was still being
-       handled, and was dropped (sticky)
+     - a subaperture row or a frame end was dropped (sticky); see Outputs
    * - 15:8
      - FRAMES
      - number of frames whose commands were issued, modulo 256

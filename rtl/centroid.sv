@@ -49,6 +49,9 @@ module centroid (
   state_t state;
 
   logic        end_pending;
+  logic        end_next;
+  logic        defer_end;
+  logic [15:0] next_recip;
   logic        row_lost;
   logic        accept_row;
   logic        accept_end;
@@ -64,6 +67,10 @@ module centroid (
 
   assign accept_row = row_valid & (state == IDLE) & ~end_pending & ~row_lost;
   assign accept_end = frame_end & ~end_pending;
+
+  // a second frame end, such as a frame cut just after the previous one ended,
+  // waits for the first one to be queued rather than being dropped
+  assign defer_end = frame_end & end_pending & ~end_next;
 
   // row buffer in sign and magnitude, an entry stays locked until its divide has taken it
   logic [17:0] row_i [10];
@@ -413,6 +420,8 @@ module centroid (
     if (!rst_n) begin
       state <= IDLE;
       end_pending <= 1'b0;
+      end_next <= 1'b0;
+      next_recip <= 16'd0;
       job_row <= 4'd0;
       todo <= 10'd0;
       ref_need <= 10'd0;
@@ -431,9 +440,13 @@ module centroid (
     end else begin
       stat_overflow <= 1'b0;
       stat_cut <= frame_end & frame_cut;
-      stat_overrun <= (row_valid & ~accept_row) | (frame_end & ~accept_end);
+      stat_overrun <= (row_valid & ~accept_row) | (frame_end & ~accept_end & ~defer_end);
       tt_start <= 1'b0;
 
+      if (defer_end) begin
+        end_next <= 1'b1;
+        next_recip <= frame_recip;
+      end
       if (accept_end) begin
         end_pending <= 1'b1;
       end
@@ -509,7 +522,13 @@ module centroid (
           end
         end
         END_CLEAR: begin
-          end_pending <= 1'b0;
+          end_pending <= end_next | defer_end;
+          end_next <= 1'b0;
+          if (end_next) begin
+            tt_recip <= next_recip;
+          end else if (defer_end) begin
+            tt_recip <= frame_recip;
+          end
           k <= 7'd0;
           eof_sent <= 1'b0;
           frame_first <= 1'b1;
