@@ -106,3 +106,81 @@ covers it. A run named ``test=...`` is a run of the top-level testbench.
      - medium
      - Each entry is gated in slices of at most six flip-flops on one enable.
      - sign-off electrical and clock checks, trunk-layer rule check
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases,
+found without running anything. Each was turned into a directed run or a
+check and run on the design. The outcome column says whether the design
+already handled the case or was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 10 30 24
+
+   * - id
+     - failing case
+     - outcome
+     - fix or reason it holds
+     - covered by
+   * - S1
+     - A ring write to a matrix bank that a lane reads every cycle of a row
+       waits in the core, and the next write, accepted by the emptied
+       mailbox, overwrites it although the first was acknowledged.
+     - already handled
+     - The core takes a request from the mailbox only when it is idle, so the
+       second write stays in the mailbox and the node refuses a third. The
+       specification now states the rule, and that a ring reset drops a
+       write still in the mailbox.
+     - ``test=memory_order``
+   * - S2
+     - With zero blanking the next frame's copy of the valid map and
+       reciprocal lands while the old frame's last row is divided, and a
+       ``px_sof`` between the controller's map writes gives a frame half a
+       map.
+     - fixed
+     - The old frame's row mask and reciprocal were already latched at its
+       last row. VALID and TT_RECIP are now staged, and a write to COMMIT
+       copies them at once into the set that each frame takes at its
+       ``px_sof``.
+     - ``test=fresh_commit``
+   * - S3
+     - The integrator and tip-tilt states are never written before the first
+       frame, so random words reach the mirror and decay slowly or never.
+     - fixed
+     - After a core reset the first walk and the first tip-tilt update take
+       the states as zero.
+     - ``test=fresh_commit``
+   * - S4
+     - A frame cut in row 5, or new references written between frames,
+       leaves row 0 of the next frame with stale reference slopes or a stale
+       prefetched background word.
+     - already handled
+     - The reference buffer is tagged by row and dropped at every frame end,
+       and is refilled only after the next frame's first sums. The first
+       background word is read at ``px_sof`` itself.
+     - ``test=memory_order``
+   * - S5
+     - A cut frame's tip-tilt update runs into the previous frame's walk on
+       the state memory, and ``px_sof`` on every line overflows the pair
+       queue.
+     - already handled; a related fault fixed
+     - The state memory gives the walk priority and tip-tilt waits for its
+       grants, and a frame's end-of-frame entry is queued only after the
+       previous frame's walk has begun, so neither collision nor overflow
+       occurs. The directed run found that a frame cut 2 to 100 cycles after
+       a whole frame ended was dropped, since its end came while the whole
+       frame's end was pending. The centroid now holds that second end and
+       drops only a third.
+     - ``test=cut_walk``
+   * - S6
+     - A core reset that falls just before a clock edge clears some of the
+       registers feeding a macro in time and not others, while the enables
+       still capture a write, so the macro writes a wrong word.
+     - fixed
+     - Every core register in the fan-in of a macro takes the reset from
+       ``reset_edge`` on a clock edge, and those paths are timed. Only the
+       mirror and tip-tilt outputs clear at once.
+     - ``scripts/check_macro_resets.py``, sign-off recovery and removal
+       checks
