@@ -61,6 +61,11 @@ proc write_stage {odb} {
 # correlated against its extraction rules
 proc set_parasitics {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+  # The platform's Metal5 capacitance is half of what extraction gives on this
+  # block (0.17 fF/um, fitted over its routed nets), so long Metal5 nets were
+  # left unbuffered at global route and missed slew and setup at sign-off.
+  set_layer_rc -layer Metal5 -capacitance 1.72E-04
 }
 
 # The flow leaves the scan enable and test mode free, so that repair reaches

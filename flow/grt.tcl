@@ -2,6 +2,8 @@ source [file dirname [info script]]/common.tcl
 
 set antenna_margin 50
 set hold_margin 0.06
+set setup_margin 0.15
+set electrical_margin 25
 
 load_stage 6_1_cts.odb
 set ::clock_tree_built 1
@@ -20,14 +22,16 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_2_grt_congestion.rpt -verbose
 
 # repair on global-route parasitics
-# Each round legalizes the changed cells and routes their nets again.
+# Each round legalizes the changed cells and routes their nets again. Sign-off
+# times the slow corner with the extracted capacitance times 1.12, which the
+# flow leaves out, so the slew, capacitance and setup margins cover it.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_2_grt_congestion_design.rpt
 
-repair_timing -setup -skip_last_gasp -max_passes 10
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
