@@ -66,6 +66,11 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 set_max_delay 9.71 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
+# the reset_edge flops sample the ports as data, so each port gets an input
+# delay on its own clock, which makes those endpoints timed under the bound above
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+
 # mailbox between core_clk and ring_clk
 # the two clocks stay asynchronous while the chains shift, and the toggles and
 # held words still reach the other domain only through the mailbox, so keep the
