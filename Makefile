@@ -125,9 +125,11 @@ views: $(BUILD_DIR)/6_final.gds
 # sign-off
 # Every check of the sign-off command, then the project's own checks. All of
 # them run even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# figures.
 signoff: views
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  scripts/four_state.sh || status=1; \
 	  scripts/four_state.sh --netlist $(BUILD_DIR)/6_final.v || status=1; \

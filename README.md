@@ -77,6 +77,7 @@ deliberately broken input and failed as it should.
 | `scripts/check_rules.py` | trunk wires on Metal4 and Metal5 with the double-spacing rule, padding of cells with six or more pins, nothing on reserved Metal4 tracks | a signal wire and a grid via on a reserved track, a padded cell moved against its neighbour, a Metal3 trunk segment |
 | `scripts/clock_skew.tcl` | `core_clk` skew within 0.6 ns and insertion delay within 3.0 ns over every register and SRAM clock pin | a tree of 0.652 ns skew and 3.1 ns insertion |
 | `scripts/scan_shift.py` | a pattern flushed through every chain arrives unchanged after exactly the chain's length | a scan enable tied low, a cut chain |
+| `scripts/check_macro_resets.py` | no `core_clk` flip-flop in the fan-in of a macro input has an asynchronously asserted reset (netlist, `test_mode` and `scan_en` low) | the netlist of the RTL before the edge-asserted core reset (727 flip-flops) |
 
 ## Status
 
