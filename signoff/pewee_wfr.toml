@@ -11,6 +11,12 @@ synth = "build/pewee_wfr/1_synth.v"
 odb = "build/pewee_wfr/$stage.odb"
 gds = "build/pewee_wfr/6_final.gds"
 
+# The kit's extra rule decks ran for over 105 minutes on one tile of the
+# routed block without finishing. The release bar leaves them out above 10,000
+# cells, and every run does so here too, which sign-off prints.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pewee_wfr.func.sdc"]
