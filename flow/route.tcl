@@ -14,15 +14,19 @@ set route_args [list -output_drc $report_dir/6_3_route_drc.rpt -drc_report_iter_
 detailed_route {*}$route_args
 write_stage 6_3_route.odb
 
-# Long nets that the router moved can break an antenna rule again, which a
-# further round of diodes and routing mends. The diodes are legalized with
-# the padding rule while every routed cell is locked in place.
-if {[check_antennas] > 0} {
+# Long nets that the router moved can break an antenna rule again, which
+# further rounds of diodes and routing mend. The diodes are legalized with
+# the padding rule while every routed cell is locked in place. The repair
+# makes one pass on routed wires, and a single round left seven nets over the
+# ratio, so rounds repeat until none is left, three at most.
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  incr antenna_rounds
   set status [dict create]
   foreach inst [$block getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
   }
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   foreach inst [$block getInsts] {
     if {[dict exists $status [$inst getName]] && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus LOCKED
