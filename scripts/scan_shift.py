@@ -259,6 +259,30 @@ def run(command, log, limit, what):
     return status
 
 
+# The kit's functional models switch Q in zero time, so a flop whose clock
+# passes more tree buffers samples its neighbour's new value and the chain
+# skips a bit. A run-time copy of the models gives every flop output 0.1 ns,
+# which orders the events as the hold-checked layout does.
+def flop_delay_copy(models, work):
+    text = Path(models).read_text(errors="replace")
+    flop = re.compile(r"(module\s+sg13g2_s?df\w*\s*\(.*?endmodule)", re.S)
+    output = re.compile(r"\b(buf|not)\s*\((Q|Q_N)\s*,")
+    count = 0
+
+    def delayed(match):
+        nonlocal count
+        body, changes = output.subn(lambda gate: f"{gate[1]} #0.1 ({gate[2]},", match[1])
+        count += changes
+        return body
+
+    text = flop.sub(delayed, text)
+    if count == 0:
+        fail(f"no flip-flop output found to delay in {models}")
+    copy = work / Path(models).name
+    copy.write_text(text)
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flush a pattern through every scan chain of a stitched pewee_wfr netlist.")
     parser.add_argument("netlist", help="stitched gate-level netlist (Verilog)")
@@ -293,8 +317,9 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     image = work / "scan_shift.vvp"
     image.unlink(missing_ok=True)
+    simulated = [flop_delay_copy(models[0], work)] + models[1:]
     status = run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", str(image), str(BENCH), args.netlist]
-                 + [str(path) for path in models], work / "compile.log", args.timeout, "iverilog")
+                 + [str(path) for path in simulated], work / "compile.log", args.timeout, "iverilog")
     if status != 0 or not image.is_file():
         lines = [line for line in (work / "compile.log").read_text().splitlines()
                  if ("error" in line.lower() or "sorry" in line) and "sorry: ifnone" not in line]
