@@ -104,8 +104,22 @@ included).
      - 0 router violations, 0 antenna
      - 2.93
 
+   * - pass-2 sign-off
+     - 4f6b8a4, sign-off at 72316ce
+     - make signoff from a clean checkout, sign-off's figures
+     - -0.373
+     - -0.373
+     - +0.005
+     - 0
+     - 0 router violations, DRC and LVS clean, 1 antenna net
+     - 2.94
+
 Records:
 
 - ``lanes.rst``: cell counts at first synthesis and the choice of ``LANES``.
 - ``trial_placement.rst``: the walk read path, from place-1 to place-4.
 - ``first_pass.rst``: scan, clock tree and routing of the frozen RTL.
+- ``second_pass.rst``: the first complete sign-off run, with the own checks.
+- ``signoff.csv``: the sign-off figures of that run, written by
+  ``signoff run --record`` and compared by later runs.
+- ``layout_routed.png``: the routed block of that run.

@@ -13,27 +13,30 @@ clock.
 
 ## Targets and results
 
-Slow corner (1.08 V, 125 C) unless stated. Figures name the run and commit
-that produced them; see [runs/](runs/) for the records.
+Slow corner (1.08 V, 125 C) unless stated. Unless a row says otherwise, the
+figures come from run pass-2: `make signoff` on a clean checkout of 4f6b8a4,
+with the sign-off configuration of 72316ce ([runs/second_pass.rst](runs/second_pass.rst)).
+Its RTL is that of c326d42.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core period 9.71 ns, setup at placement | WNS no worse than -0.49 ns before the clock tree | WNS -0.170 ns, TNS -1.239 ns | place-4, 36440ec |
-| setup after the clock tree / global route | WNS >= 0 | +0.009 ns / +0.005 ns (estimated wires) | runs/first_pass.rst |
-| setup after detailed routing, flow's extraction read back at both corners | WNS >= 0 | -0.251 ns, TNS -0.469 ns | runs/first_pass.rst, bb6e29b |
-| hold after detailed routing | >= 0 | sign-off: func met at every corner; shift -0.590 ns on the mailbox crossing | runs/first_pass.rst, bb6e29b |
-| setup in every mode and corner, sign-off | >= 0 | func slow -0.450 ns on 16 endpoints | runs/first_pass.rst, bb6e29b |
-| hold, fast corner, after the clock tree / global route | >= 0 with 50 ps uncertainty | +0.059 ns / +0.060 ns (estimated wires) | runs/first_pass.rst |
-| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, 64c902b |
-| standard cells at synthesis, LANES = 4 | about 32,000 | 59,743 at the frozen RTL (57,020 at 80e4c5a) | runs/lanes.rst, 406f56f |
-| utilization of the core L | 52% at RTL freeze | 51.9% at synthesis (RTL frozen at 406f56f, outline 3,075 x 1,875 um) | floorplan check |
-| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.471 ns / 2.190 ns on the routed block with extracted parasitics | scripts/clock_skew.tcl, bb6e29b |
-| scan shift through every chain | pattern arrives unchanged | 8 chains flushed, 0 mismatches on the routed netlist | scripts/scan_shift.py, bb6e29b |
-| static IR drop per rail | 3% | not yet run | |
-| manufacturability rules | no exception on the routed database | padding clean; trunk wires below Metal4 and signal shapes in reserved Metal4 bands remain (signoff/pending) | scripts/check_rules.py, bb6e29b |
-| testbench, coverage, mutants | pass, 90% lines and branches | pass; 99.4% lines, 98.4% branches; 30/30 and 20/20 mutants | sign-off `--only`, 406f56f |
-| router violations / antenna | 0 / 0 | 0 router violations; antenna: 0 by the flow's check, 7 nets by sign-off's | pass-1 route, bb6e29b |
-| sign-off | SIGNOFF PASS | not signed off: no complete sign-off run yet | |
+| setup in every mode and corner, sign-off | >= 0 | func slow -0.373 ns on 1 of 22,006 endpoints (lane walk read mux); shift slow +0.505 ns; typical and fast met | pass-2 |
+| hold in every mode and corner, sign-off | >= 0 | +0.005 ns (func and shift, fast corner) | pass-2 |
+| setup after detailed routing, flow's extraction | WNS >= 0 | +0.219 ns | pass-2 |
+| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, pass-2 |
+| standard cells at synthesis, LANES = 4 | about 32,000 | 59,514 (57,020 at 80e4c5a) | pass-2, runs/lanes.rst |
+| utilization of the core L | 52% at RTL freeze | 52.0% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, pass-2 |
+| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.528 ns / 2.340 ns over every register and SRAM clock pin, extracted parasitics | scripts/clock_skew.tcl, pass-2 |
+| static IR drop per rail | 3% | VDD 0.23%, VSS 0.25%, fed at the chip's TopMetal2 crossings | sign-off ir, pass-2 |
+| power on the workload, typical corner | none set | 68.5 mW (clock 33.5 mW) | sign-off power, pass-2 |
+| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, extra decks left out) / clean | pass-2 |
+| antenna | 0 | 1 net (ratio 326 against 200 on Metal3) | sign-off antenna, pass-2 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, pass-2 |
+| manufacturability rules | no exception on the routed database | padding and reserved Metal4 bands clean; 12,315 trunk shapes below Metal4 | scripts/check_rules.py, pass-2 |
+| scan shift through every chain | pattern arrives unchanged | failed in pass-2 (4 bits, harness race); with the fixed harness (d20a53d) 8 chains, 0 mismatches on the pass-2 netlist | scripts/scan_shift.py |
+| no asynchronously cleared register feeding a macro | none | none (864 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, pass-2 |
+| testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass; 99.4% lines, 98.6% branches; 30/30 and 20/20 mutants | pass-2 |
+| sign-off | SIGNOFF PASS | not signed off: setup and antenna open (signoff/pending) | pass-2 |
 
 ## Layout of the repository
 
@@ -59,11 +62,17 @@ SIGNOFF PASS counts as signed off.
 ## Use
 
     make ci          # the test command: testbench, coverage and mutants in sign-off,
-                     # flow through global placement, early sign-off, floorplan check
+                     # flow through placement, early sign-off, floorplan and macro-reset checks
     make place       # synthesis to detailed placement, build/pewee_wfr/5_place.odb
+    make gds         # through detailed routing, fill and GDS
+    make checks      # the own checks on the routed block
+    make signoff     # GDS, hand-off views, every sign-off check, then the own checks
+                     # (about two hours on 8 threads; SIGNOFF_ARGS=--record renews runs/signoff.csv)
 
 Each stage saves a database in `build/pewee_wfr/` and reruns only when the
-content of its inputs changes.
+content of its inputs changes. The power stage fails if a Metal5 strap of one
+supply comes within spacing of the other supply's via pads, which it did
+with the first pass's strap pitch (961 shapes).
 
 ## Own checks
 
@@ -81,10 +90,16 @@ deliberately broken input and failed as it should.
 
 ## Status
 
-The RTL is frozen at commit 406f56f. The flow runs from synthesis through
-scan stitching, the clock tree, routing and GDS (commit bb6e29b) with zero
-router violations. Sign-off's timing checks on the routed block miss setup by
-0.45 ns on 16 endpoints and shift-mode hold on the mailbox crossing, and a
-complete sign-off run is open, so the design is not signed off. The cell count is well above the planned
-32,000. Open items are listed in
-`signoff/pending` with their figures.
+The RTL was frozen at commit 406f56f with the outline at 3,075 x 1,875 um.
+Since then it has changed only for reasons found in review or in the routed
+reports, each given in its commit: the COMMIT register for the valid map and
+reciprocal, zero states after a core reset, the edge-asserted reset of every
+register that feeds a macro, SRAM read registers without a load enable, and a
+second frame end held in `centroid` (8706c50, c326d42). The outline stays.
+
+The first complete sign-off run (pass-2) passes every check of the sign-off
+command except setup, by 0.373 ns on one endpoint, and antenna, on one net,
+so the design is not signed off. The own rule check fails on trunk clock
+jogs below Metal4, and the scan flush failed in that run from a race in its
+harness, since fixed. Open items stand in `signoff/pending` with their
+figures. The cell count is well above the planned 32,000.
