@@ -244,7 +244,10 @@ and 7.56 um, an outline of 3,075 x 1,875 um gives a core L of 4.723 mm2, or
        (3065.28, 7.56), (1032.96, 7.56)
 
 Later RTL changes need a reason from a report, a review or a failing test,
-written in the commit.
+written in the commit. The changes since the freeze (commits 8706c50 and
+c326d42) came from the second review of the plan, the routed timing report
+and a failing directed run. They raise the synthesized cells to 0.976 mm2,
+and the core L then reads 52.0%, so the outline stands.
 
 The east part is 2,052 um wide, which takes four 416.6 um banks with 40 um
 between them (1,787 um) along each strip. Each strip is 336.5 um deep,

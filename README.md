@@ -70,7 +70,7 @@ SIGNOFF PASS counts as signed off.
                      # (about two hours on 8 threads; SIGNOFF_ARGS=--record renews runs/signoff.csv)
 
 Each stage saves a database in `build/pewee_wfr/` and reruns only when the
-content of its inputs changes. The power stage fails if a Metal5 strap of one
+content of its inputs changes. The power-grid stage fails if a Metal5 strap of one
 supply comes within spacing of the other supply's via pads, which it did
 with the first pass's strap pitch (961 shapes).
 
