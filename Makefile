@@ -26,7 +26,7 @@ TIMED = /usr/bin/time -f "%e s, %M kB" -o $(BUILD_DIR)/logs/$(1).time
 STAMPS := $(BUILD_DIR)/stamps
 COMMON := flow/common.tcl
 
-.PHONY: all synth floorplan rules pdn place scan cts grt route gds final checks ci clean clean_floorplan FORCE views signoff
+.PHONY: all synth floorplan rules pdn place scan cts grt route gds final checks ci clean clean_floorplan FORCE views signoff eco
 all: gds
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -90,6 +90,26 @@ $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
 
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	$(call TIMED,6_4_gds) $(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/6_final.def $@ > $(BUILD_DIR)/logs/6_4_gds.log 2>&1
+
+# closure ECO on the routed block
+# Repair reads sign-off's own extraction of the routed block, so a sign-off
+# run on 6_final must come first. The result is 7_eco, with its GDS, which
+# sign-off reads with -D stage=7_eco -D gds_stage=7_eco.
+ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+ECO_SPEF := $(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+
+eco: $(BUILD_DIR)/7_eco.gds
+
+$(eval $(call content_stamp,eco,$(COMMON) flow/eco.tcl $(BUILD_DIR)/6_final.odb $(ECO_SPEF) $(SDC_FILE),$(SDC_FILE)))
+$(eval $(call content_stamp,eco_gds,flow/stream_gds.py $(BUILD_DIR)/7_eco.def,$(SRAM_MACROS)))
+
+$(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call TIMED,7_eco) $(OPENROAD) -log $(BUILD_DIR)/logs/7_eco.log flow/eco.tcl
+
+$(BUILD_DIR)/7_eco.def: $(BUILD_DIR)/7_eco.odb
+
+$(BUILD_DIR)/7_eco.gds: $(STAMPS)/eco_gds.sha
+	$(call TIMED,7_eco_gds) $(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/7_eco.def $@ > $(BUILD_DIR)/logs/7_eco_gds.log 2>&1
 
 # own checks on the routed block
 CHECK_DIR := $(BUILD_DIR)/reports/checks

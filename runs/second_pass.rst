@@ -183,3 +183,47 @@ flop output 0.1 ns in a run-time copy of the models (commit d20a53d). On this
 run's netlist it then passes, 8 chains with 0 mismatches, and with one
 flop's scan enable tied low it still fails, with 33 mismatches. It has not
 yet run inside a complete ``make signoff``.
+
+Closure ECO
+-----------
+
+``flow/eco.tcl`` was then run on a copy of this run's routed database, with
+sign-off's extracted parasitics of it. Repair resized two cells up on the
+walk read path, the ten nets of those cells were routed again, and a
+further antenna round added two diodes. It took 42 minutes on 8 threads,
+with 0 router violations and 0 antenna violations at the end. The flow's
+timing before the ECO, on sign-off's parasitics, was -0.494 ns on the same
+endpoint.
+
+Sign-off was run on the result with ``--only`` (a copy of the configuration
+pointing at the ECO database and its GDS), so it is not a complete run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - check
+     - result
+     - figures
+   * - slack
+     - pass
+     - 39 of 39 items; setup func slow +0.541 ns, shift slow +0.511 ns;
+       hold +0.006 ns worst (func and shift, fast)
+   * - antenna, electrical
+     - pass
+     - no net over the ratio; slew, capacitance and fanout met
+   * - routing, placement, parasitics, corners, clocks
+     - pass
+     -
+   * - equiv, structure
+     - pass
+     - the ECO netlist against the synthesized one
+   * - drc, lvs
+     - pass
+     - main decks with no marker; LVS clean
+
+The own checks on the ECO database: clock skew 0.528 ns and insertion
+2.338 ns (pass), scan flush with the fixed harness (pass, 0 mismatches),
+macro-reset check (pass), rule check (fail, the same 12,315 trunk shapes).
+The ECO is a make target (``make eco``) but is not yet part of ``make
+signoff``, and no complete sign-off run has read its result.

@@ -2,14 +2,16 @@ include = ["signoff/pewee_wfr.limits.toml", "signoff/pewee_wfr.power.toml"]
 design = "design.json"
 
 # the routed stage that sign-off reads; an earlier stage's database can stand
-# in while routing is still running (-D stage=6_2_grt)
+# in while routing is still running (-D stage=6_2_grt), and the closure ECO's
+# result is read with -D stage=7_eco -D gds_stage=7_eco
 [vars]
 stage = "6_final"
+gds_stage = "6_final"
 
 [files]
 synth = "build/pewee_wfr/1_synth.v"
 odb = "build/pewee_wfr/$stage.odb"
-gds = "build/pewee_wfr/6_final.gds"
+gds = "build/pewee_wfr/$gds_stage.gds"
 
 # The kit's extra rule decks ran for over 105 minutes on one tile of the
 # routed block without finishing. The release bar leaves them out above 10,000

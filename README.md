@@ -37,6 +37,7 @@ Its RTL is that of c326d42.
 | no asynchronously cleared register feeding a macro | none | none (864 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, pass-2 |
 | testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass; 99.4% lines, 98.6% branches; 30/30 and 20/20 mutants | pass-2 |
 | sign-off | SIGNOFF PASS | not signed off: setup and antenna open (signoff/pending) | pass-2 |
+| closure ECO on the pass-2 database (`make eco`) | setup, hold, antenna | setup +0.541 ns, hold +0.006 ns, no antenna net; DRC and LVS clean (sign-off with `--only`, 12 checks, not a complete run) | runs/second_pass.rst |
 
 ## Layout of the repository
 
@@ -68,6 +69,8 @@ SIGNOFF PASS counts as signed off.
     make checks      # the own checks on the routed block
     make signoff     # GDS, hand-off views, every sign-off check, then the own checks
                      # (about two hours on 8 threads; SIGNOFF_ARGS=--record renews runs/signoff.csv)
+    make eco         # closure ECO on the routed block, timed with sign-off's extraction
+                     # of it (needs a sign-off run first); 7_eco.odb and its GDS
 
 Each stage saves a database in `build/pewee_wfr/` and reruns only when the
 content of its inputs changes. The power-grid stage fails if a Metal5 strap of one
@@ -99,7 +102,10 @@ second frame end held in `centroid` (8706c50, c326d42). The outline stays.
 
 The first complete sign-off run (pass-2) passes every check of the sign-off
 command except setup, by 0.373 ns on one endpoint, and antenna, on one net,
-so the design is not signed off. The own rule check fails on trunk clock
+so the design is not signed off. A closure ECO on that database resizes two
+cells and mends the net, and sign-off run with `--only` on its result passes
+timing, antenna, electrical, routing, DRC and LVS; it still needs a complete
+run as part of `make signoff`. The own rule check fails on trunk clock
 jogs below Metal4, and the scan flush failed in that run from a race in its
 harness, since fixed. Open items stand in `signoff/pending` with their
 figures. The cell count is well above the planned 32,000.
