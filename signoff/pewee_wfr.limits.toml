@@ -69,3 +69,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_latency_cycles"
 max = 430
+
+# outline fixed at RTL freeze: 3,075 x 1,875 um, the L at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5765625
