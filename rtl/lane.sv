@@ -296,23 +296,27 @@ module lane #(
 
   // walk read port
   // Every lane counts the walk's slots itself, in step with the integrator,
-  // so that the select of its read mux starts from a local register. The
-  // selected sum is registered here too, and only a register-to-register hop
-  // crosses the die to the integrator.
-  logic [4:0] walk_slot;
+  // so that the select of its read mux starts from a local register. Each
+  // six-bit slice of the mux has its own copy of the count, because a single
+  // count driving all 36 bits of 28 entries was buffered into long fanout
+  // chains and missed setup. The selected sum is registered here too, and
+  // only a register-to-register hop crosses the die to the integrator.
+  for (genvar s = 0; s < SLICES; s++) begin : g_walk
+    (* keep *) logic [4:0] walk_slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      walk_slot <= '0;
-    end else if (walk_start || walk_slot == 5'(S - 1)) begin
-      walk_slot <= '0;
-    end else begin
-      walk_slot <= walk_slot + 5'd1;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        walk_slot <= '0;
+      end else if (walk_start || walk_slot == 5'(S - 1)) begin
+        walk_slot <= '0;
+      end else begin
+        walk_slot <= walk_slot + 5'd1;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    walk_sum <= psum[walk_slot];
+    always_ff @(posedge clk) begin
+      walk_sum[6*s +: 6] <= psum[walk_slot][6*s +: 6];
+    end
   end
 
 endmodule
