@@ -38,7 +38,8 @@ scan: place
 cts: $(BUILD_DIR)/6_1_cts.odb
 grt: $(BUILD_DIR)/6_2_grt.odb
 route: $(BUILD_DIR)/6_final.odb
-gds: $(BUILD_DIR)/6_final.gds
+eco: $(BUILD_DIR)/7_eco.odb
+gds: $(BUILD_DIR)/7_eco.gds
 final: gds checks
 
 # A stage reruns only when the content of its inputs changes. Each stamp holds a
@@ -59,7 +60,6 @@ $(eval $(call content_stamp,place,$(COMMON) flow/place.tcl flow/scan.tcl $(BUILD
 $(eval $(call content_stamp,cts,$(COMMON) flow/cts.tcl $(BUILD_DIR)/5_place.odb $(SDC_FILE),$(SDC_FILE)))
 $(eval $(call content_stamp,grt,$(COMMON) flow/grt.tcl $(BUILD_DIR)/6_1_cts.odb $(SDC_FILE),$(SDC_FILE)))
 $(eval $(call content_stamp,route,$(COMMON) flow/route.tcl $(BUILD_DIR)/6_2_grt.odb $(SDC_FILE),$(SDC_FILE)))
-$(eval $(call content_stamp,gds,flow/stream_gds.py $(BUILD_DIR)/6_final.def,$(SRAM_MACROS)))
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 	$(call TIMED,1_synth) $(YOSYS) -l $(BUILD_DIR)/logs/1_synth.log -c flow/synth.tcl
@@ -82,51 +82,46 @@ $(BUILD_DIR)/6_1_cts.odb: $(STAMPS)/cts.sha
 $(BUILD_DIR)/6_2_grt.odb: $(STAMPS)/grt.sha
 	$(call TIMED,6_2_grt) $(OPENROAD) -log $(BUILD_DIR)/logs/6_2_grt.log flow/grt.tcl
 
-# the DEF and netlist come with the database
+# the DEF, the netlist and the parasitics come with the database
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/route.sha
 	$(call TIMED,6_3_route) $(OPENROAD) -log $(BUILD_DIR)/logs/6_3_route.log flow/route.tcl
 
-$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
-
-$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
-	$(call TIMED,6_4_gds) $(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/6_final.def $@ > $(BUILD_DIR)/logs/6_4_gds.log 2>&1
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef: $(BUILD_DIR)/6_final.odb
 
 # closure ECO on the routed block
-# Repair reads sign-off's own extraction of the routed block, so a sign-off
-# run on 6_final must come first. The result is 7_eco, with its GDS, which
-# sign-off reads with -D stage=7_eco -D gds_stage=7_eco.
-ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
-ECO_SPEF := $(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+# Repair reads the routing stage's extraction, scaled as sign-off scales it.
+# The result is the final database, 7_eco, which every later step and
+# sign-off read. A block that already holds the margins passes unchanged.
+FINAL := $(BUILD_DIR)/7_eco
+ROUTED := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef
 
-eco: $(BUILD_DIR)/7_eco.gds
+$(eval $(call content_stamp,eco,$(COMMON) flow/eco.tcl $(ROUTED) $(SDC_FILE),$(SDC_FILE)))
+$(eval $(call content_stamp,gds,flow/stream_gds.py $(FINAL).def,$(SRAM_MACROS)))
 
-$(eval $(call content_stamp,eco,$(COMMON) flow/eco.tcl $(BUILD_DIR)/6_final.odb $(ECO_SPEF) $(SDC_FILE),$(SDC_FILE)))
-$(eval $(call content_stamp,eco_gds,flow/stream_gds.py $(BUILD_DIR)/7_eco.def,$(SRAM_MACROS)))
+$(FINAL).odb: $(STAMPS)/eco.sha
+	$(call TIMED,7_eco) $(OPENROAD) -log $(BUILD_DIR)/logs/7_eco.log flow/eco.tcl
 
-$(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
-	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call TIMED,7_eco) $(OPENROAD) -log $(BUILD_DIR)/logs/7_eco.log flow/eco.tcl
+$(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef: $(FINAL).odb
 
-$(BUILD_DIR)/7_eco.def: $(BUILD_DIR)/7_eco.odb
-
-$(BUILD_DIR)/7_eco.gds: $(STAMPS)/eco_gds.sha
-	$(call TIMED,7_eco_gds) $(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/7_eco.def $@ > $(BUILD_DIR)/logs/7_eco_gds.log 2>&1
+$(FINAL).gds: $(STAMPS)/gds.sha
+	$(call TIMED,7_gds) $(PYTHON_EXE) flow/stream_gds.py $(FINAL).def $@ > $(BUILD_DIR)/logs/7_gds.log 2>&1
 
 # own checks on the routed block
 CHECK_DIR := $(BUILD_DIR)/reports/checks
 
 # every check runs even when an earlier one fails
-checks: $(BUILD_DIR)/6_final.odb
+checks: $(FINAL).odb
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
-	  CLOCK_SKEW_ODB=$(BUILD_DIR)/6_final.odb CLOCK_SKEW_SPEF=$(wildcard $(BUILD_DIR)/6_final.spef) \
+	  CLOCK_SKEW_ODB=$(FINAL).odb CLOCK_SKEW_SPEF=$(FINAL)_slow.spef \
 	    CLOCK_SKEW_REPORT=$(CHECK_DIR)/core_clk_latency.rpt \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl \
 	    | tee $(CHECK_DIR)/clock_skew.log || status=1; \
-	  openroad -python -no_splash -exit scripts/check_rules.py $(BUILD_DIR)/6_final.odb \
+	  openroad -python -no_splash -exit scripts/check_rules.py $(FINAL).odb \
 	    | tee $(CHECK_DIR)/check_rules.log || status=1; \
-	  python3 scripts/scan_shift.py $(BUILD_DIR)/6_final.v --work $(CHECK_DIR)/scan_shift \
+	  python3 scripts/scan_shift.py $(FINAL).v --work $(CHECK_DIR)/scan_shift \
 	    | tee $(CHECK_DIR)/scan_shift.log || status=1; \
-	  python3 scripts/check_macro_resets.py $(BUILD_DIR)/6_final.v --work $(CHECK_DIR)/macro_resets \
+	  python3 scripts/check_macro_resets.py $(FINAL).v --work $(CHECK_DIR)/macro_resets \
 	    | tee $(CHECK_DIR)/macro_resets.log || status=1; \
 	  exit $$status
 
@@ -135,7 +130,7 @@ checks: $(BUILD_DIR)/6_final.odb
 # each corner, the corners in sessions of their own
 VIEW_DIR := $(BUILD_DIR)/views
 
-views: $(BUILD_DIR)/6_final.gds
+views: $(FINAL).gds
 	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/logs/7_views_slow.log flow/views.tcl
 	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/logs/7_views_fast.log flow/views.tcl
 	openroad -python -no_splash -exit flow/lef_outline.py $(BUILD_DIR)/6_final.odb \
@@ -152,8 +147,8 @@ signoff: views
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  scripts/four_state.sh || status=1; \
-	  scripts/four_state.sh --netlist $(BUILD_DIR)/6_final.v || status=1; \
-	  openroad -python -no_splash -exit scripts/check_floorplan.py $(BUILD_DIR)/6_final.odb \
+	  scripts/four_state.sh --netlist $(FINAL).v || status=1; \
+	  openroad -python -no_splash -exit scripts/check_floorplan.py $(FINAL).odb \
 	    --netlist $(BUILD_DIR)/1_synth.v || status=1; \
 	  exit $$status
 

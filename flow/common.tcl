@@ -57,15 +57,83 @@ proc write_stage {odb} {
   file rename -force $build_dir/$odb.tmp $build_dir/$odb
 }
 
-# wire estimates use the kit flow platform's layer values, which it
-# correlated against its extraction rules
+# wire estimates
+# The kit flow platform's layer values, which it correlated against its
+# extraction rules, with the capacitance scaled at each corner as sign-off
+# scales the extracted one. The platform's Metal5 capacitance is half of what
+# extraction gives on this block (0.17 fF/um, fitted over its routed nets), so
+# long Metal5 nets were left unbuffered at global route and missed slew and
+# setup at sign-off.
 proc set_parasitics {} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  global capacitance_scale
+  set channel [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  set lines [split [read $channel] "\n"]
+  close $channel
 
-  # The platform's Metal5 capacitance is half of what extraction gives on this
-  # block (0.17 fF/um, fitted over its routed nets), so long Metal5 nets were
-  # left unbuffered at global route and missed slew and setup at sign-off.
-  set_layer_rc -layer Metal5 -capacitance 1.72E-04
+  set count 0
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
+      continue
+    }
+    set flags [lsearch -all -inline -regexp $arguments {^-(signal|clock)$}]
+    set options [dict create {*}[lsearch -all -inline -not -regexp $arguments {^-(signal|clock)$}]]
+    if {[dict exists $options -layer] && [dict get $options -layer] eq "Metal5"} {
+      dict set options -capacitance 1.72E-04
+    }
+    dict for {corner scale} $capacitance_scale {
+      set scaled $options
+      if {[dict exists $scaled -capacitance]} {
+        dict set scaled -capacitance [expr {[dict get $scaled -capacitance] * $scale}]
+      }
+      $command {*}$flags {*}$scaled -corner $corner
+    }
+    incr count
+  }
+  if {$count < 13} {
+    utl::error FLW 51 "read $count wire values from the platform, expected 13"
+  }
+}
+
+# extraction as sign-off reads it
+# Sign-off extracts with the kit's nominal rules and scales only the
+# capacitance, by the spread of the kit's other rule sets: 1.12 at the slow
+# corner (max RC) and 0.88 at the fast one (min RC). Timing on one unscaled
+# extraction read 0.6 ns better than sign-off at the slow corner, so every
+# stage that extracts writes and reads the two scaled files instead.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale [dict create slow 1.12 fast 0.88]
+
+proc extract_corner_parasitics {stem} {
+  global extraction_rules capacitance_scale
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $stem.nominal.spef
+
+  set channel [open $stem.nominal.spef]
+  set text [read $channel]
+  close $channel
+  file delete $stem.nominal.spef
+  if {[string first "*C_UNIT 1 PF" $text] < 0} {
+    utl::error FLW 50 "extraction wrote no capacitance unit of 1 PF"
+  }
+
+  # a slash in a flat name would be read as a hierarchy divider
+  set header [string range $text 0 [string first "*D_NET" $text]]
+  set divider /
+  if {[regexp -line {^\*\d+ \S*[^\\\s]/} $header]} {
+    set divider |
+    regsub {\*DIVIDER /} $text {*DIVIDER |} text
+  }
+
+  dict for {corner scale} $capacitance_scale {
+    set start [string first "*C_UNIT 1 PF" $text]
+    set channel [open ${stem}_$corner.spef w]
+    puts -nonewline $channel [string replace $text $start [expr {$start + 11}] "*C_UNIT $scale PF"]
+    close $channel
+    sta::set_path_divider $divider
+    read_spef -corner $corner ${stem}_$corner.spef
+    sta::set_path_divider /
+  }
 }
 
 # The flow leaves the scan enable and test mode free, so that repair reaches

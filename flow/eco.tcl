@@ -1,5 +1,8 @@
 source [file dirname [info script]]/common.tcl
 
+set setup_margin 0.1
+set hold_margin 0.05
+
 load_stage 6_final.odb
 set ::clock_tree_built 1
 read_constraints
@@ -7,23 +10,54 @@ set_parasitics
 set block [ord::get_db_block]
 set route_args [list -output_drc $report_dir/7_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
 
-# sign-off's parasitics
-# Repair reads the extraction that sign-off times, so that it sees the same
-# paths; nets that the edits create or move fall back on estimates.
-set spef_dir $::env(ECO_SPEF_DIR)
-read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
-read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+# the routing stage's extraction, scaled as sign-off scales it
+read_spef -corner slow $build_dir/6_final_slow.spef
+read_spef -corner fast $build_dir/6_final_fast.spef
 report_stage_timing 7_eco_before
+
+# A routed block that already holds both margins and every antenna rule is
+# passed on unchanged, since each ECO reroutes for half an hour.
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+set antennas_before [check_antennas]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d antenna nets" $setup_before $hold_before $antennas_before]
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $antennas_before == 0} {
+  puts "eco: no edit needed"
+  write_stage 7_eco.odb
+  write_def $build_dir/7_eco.def
+  file copy -force $build_dir/6_final.v $build_dir/7_eco.v
+  foreach corner {slow fast} {
+    file copy -force $build_dir/6_final_$corner.spef $build_dir/7_eco_$corner.spef
+  }
+  report_stage_timing 7_eco
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco_electrical.rpt
+  exit
+}
 
 # edits
 set before [dict create]
+set locked {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp -max_passes 5
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# only new and resized cells move
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # every net of a changed, new or moved cell is routed again
 set touched {}
@@ -87,11 +121,8 @@ puts "antenna violations: [check_antennas -report_file $report_dir/7_eco_antenna
 write_stage 7_eco.odb
 write_def $build_dir/7_eco.def
 
-# timing on the flow's extraction, both corners
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build_dir/7_eco.spef
-read_spef -corner slow $build_dir/7_eco.spef
-read_spef -corner fast $build_dir/7_eco.spef
+# timing on extracted parasitics, as sign-off scales them
+extract_corner_parasitics $build_dir/7_eco
 read_constraints
 report_stage_timing 7_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco_electrical.rpt

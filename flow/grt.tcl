@@ -22,9 +22,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_2_grt_congestion.rpt -verbose
 
 # repair on global-route parasitics
-# Each round legalizes the changed cells and routes their nets again. Sign-off
-# times the slow corner with the extracted capacitance times 1.12, which the
-# flow leaves out, so the slew, capacitance and setup margins cover it.
+# Each round legalizes the changed cells and routes their nets again. The
+# estimates carry sign-off's capacitance scaling at each corner, and the
+# margins cover the step from estimates to extraction.
 estimate_parasitics -global_routing
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 global_route -start_incremental

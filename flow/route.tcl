@@ -66,13 +66,8 @@ puts "antenna violations: $antennas"
 write_stage 6_final.odb
 write_def $build_dir/6_final.def
 
-# timing on extracted parasitics
-# The extraction annotates only one of the two corners, so both read the
-# written SPEF back, and the port budgets follow the extracted tree.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef -corner slow $build_dir/6_final.spef
-read_spef -corner fast $build_dir/6_final.spef
+# timing on extracted parasitics, as sign-off scales them
+extract_corner_parasitics $build_dir/6_final
 read_constraints
 report_stage_timing 6_3_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_3_route_electrical.rpt

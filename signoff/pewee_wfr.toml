@@ -1,12 +1,12 @@
 include = ["signoff/pewee_wfr.limits.toml", "signoff/pewee_wfr.power.toml"]
 design = "design.json"
 
-# the routed stage that sign-off reads; an earlier stage's database can stand
-# in while routing is still running (-D stage=6_2_grt), and the closure ECO's
-# result is read with -D stage=7_eco -D gds_stage=7_eco
+# the stage that sign-off reads: the closure ECO's result, which is the final
+# database; an earlier stage's database can stand in while the flow is still
+# running (-D stage=6_2_grt -D gds_stage=...)
 [vars]
-stage = "6_final"
-gds_stage = "6_final"
+stage = "7_eco"
+gds_stage = "7_eco"
 
 [files]
 synth = "build/pewee_wfr/1_synth.v"
