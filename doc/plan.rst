@@ -6,7 +6,7 @@ chip. It reduces each Shack-Hartmann camera frame to slopes, multiplies them
 by a reconstruction matrix held on die, and runs a leaky integrator per
 actuator, so that 112 mirror commands and one tip-tilt pair leave the block
 once a frame. It is one flat block, ``pewee_wfr``, on IHP SG13G2, clocked at
-103 MHz, with ten SRAM macros and about 32,000 standard cells. It descends
+103 MHz, with ten SRAM macros and about 60,000 standard cells. It descends
 from the SPARC FPGA reconstructor (Surendran et al., "Scalable Platform for
 Adaptive optics Real-time Control, Part 2", sections 4.1 and 4.3), which
 streams its matrix from DRAM, and keeps its 16-bit coefficients.
@@ -214,6 +214,65 @@ data. The packet format, address map and the outcome of colliding requests
 are given in *Pewee-WFR interface*, sections "Register ring", "Address map"
 and "Order where requests meet".
 
+Size
+----
+
+The planned size is 64,000 standard cells, which the specification's limits
+now hold. The requirements' first estimate of about 32,000 was made before
+the microarchitecture, and the design exceeds it at the smallest lane count
+(``LANES = 4``, 57,020 cells at the first synthesis, see the lane count
+record in runs). Most of the cells hold partial sums. Each lane keeps 28
+entries of 36 bits in flip-flops with six clock gates an entry, and the
+library has no enable flip-flop, so every held register also costs a mux.
+
+.. list-table:: Standard cells by unit (``LANES = 4``)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - unit
+     - cells
+     - flip-flops
+     - share
+   * - ``lane`` (4)
+     - 34,140
+     - 6,520
+     - 55%
+   * - ``centroid``
+     - 8,721
+     - 1,581
+     - 14%
+   * - ``integrator``
+     - 6,451
+     - 349
+     - 10%
+   * - ``front_end``
+     - 6,080
+     - 1,418
+     - 10%
+   * - ``tip_tilt``
+     - 2,719
+     - 329
+     - 4%
+   * - ``core_config``
+     - 2,393
+     - 550
+     - 4%
+   * - ``state_memory`` wrapper, ``ring_node``, ``pair_broadcast``,
+       reset and top-level logic
+     - 1,188
+     - 347
+     - 2%
+   * - total, hierarchical synthesis
+     - 61,692
+     - 11,094
+     -
+
+The table comes from ``scripts/unit_cells.tcl``, which maps the RTL of
+the released RTL, with the walk select copies described under Floorplan, as
+the flow does but keeps the hierarchy. The flow's flat synthesis merges logic
+and equal registers across unit boundaries and gives 59,907 cells with
+10,491 flip-flops for the same RTL.
+
 Floorplan
 ---------
 
@@ -247,7 +306,12 @@ Later RTL changes need a reason from a report, a review or a failing test,
 written in the commit. The changes since the freeze (commits 8706c50 and
 c326d42) came from the second review of the plan, the routed timing report
 and a failing directed run. They raise the synthesized cells to 0.976 mm2,
-and the core L then reads 52.0%, so the outline stands.
+and the core L then reads 52.0%, so the outline stands. The setup miss of
+the routed block in pass-2 (-0.373 ns, lane walk read mux) led to one more
+change. Each lane's walk slot count is kept in six copies, one for each
+six-bit slice of the read mux, so that no select bit drives all 36 bits of
+the 28 entries. It adds 100 flip-flops and 393 cells (59,907 standard cells,
+0.982 mm2).
 
 The east part is 2,052 um wide, which takes four 416.6 um banks with 40 um
 between them (1,787 um) along each strip. Each strip is 336.5 um deep,

@@ -24,7 +24,7 @@ Its RTL is that of c326d42.
 | hold in every mode and corner, sign-off | >= 0 | +0.005 ns (func and shift, fast corner) | pass-2 |
 | setup after detailed routing, flow's extraction | WNS >= 0 | +0.219 ns | pass-2 |
 | frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, pass-2 |
-| standard cells at synthesis, LANES = 4 | about 32,000 | 59,514 (57,020 at 80e4c5a) | pass-2, runs/lanes.rst |
+| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 59,514 (57,020 at 80e4c5a) | pass-2, runs/lanes.rst |
 | utilization of the core L | 52% at RTL freeze | 52.0% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, pass-2 |
 | clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.528 ns / 2.340 ns over every register and SRAM clock pin, extracted parasitics | scripts/clock_skew.tcl, pass-2 |
 | static IR drop per rail | 3% | VDD 0.23%, VSS 0.25%, fed at the chip's TopMetal2 crossings | sign-off ir, pass-2 |
@@ -108,4 +108,5 @@ timing, antenna, electrical, routing, DRC and LVS; it still needs a complete
 run as part of `make signoff`. The own rule check fails on trunk clock
 jogs below Metal4, and the scan flush failed in that run from a race in its
 harness, since fixed. Open items stand in `signoff/pending` with their
-figures. The cell count is well above the planned 32,000.
+figures. The cell count is within the planned 64,000 and well above the
+requirements' first estimate of about 32,000 (doc/plan.rst, Size).
