@@ -131,11 +131,25 @@ checks: $(FINAL).odb
 VIEW_DIR := $(BUILD_DIR)/views
 
 views: $(FINAL).gds
-	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD_DIR)/logs/7_views_slow.log flow/views.tcl
-	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD_DIR)/logs/7_views_fast.log flow/views.tcl
-	openroad -python -no_splash -exit flow/lef_outline.py $(BUILD_DIR)/6_final.odb \
-	  $(VIEW_DIR)/$(DESIGN)_rect.lef $(VIEW_DIR)/$(DESIGN).lef
-	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
+	@mkdir -p $(VIEW_DIR)
+	$(call TIMED,7_views) $(OPENROAD) -log $(BUILD_DIR)/logs/7_views.log flow/views.tcl
+	openroad -python -no_splash -exit flow/lef_outline.py $(FINAL).odb \
+	  $(VIEW_DIR)/work/$(DESIGN)_rect.lef $(VIEW_DIR)/$(DESIGN).lef
+	openroad -python -no_splash -exit flow/pin_order.py $(FINAL).odb $(VIEW_DIR)/$(DESIGN)_pins.txt
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    export VIEW_MODE=$$mode VIEW_CORNER=$$corner; \
+	    $(call TIMED,7_views_$${mode}_$${corner}_lib) \
+	      $(OPENROAD) -log $(BUILD_DIR)/logs/7_views_$${mode}_$${corner}_lib.log flow/view_timing.tcl || exit 1; \
+	    $(call TIMED,7_views_$${mode}_$${corner}_sdc) \
+	      $(OPENROAD) -log $(BUILD_DIR)/logs/7_views_$${mode}_$${corner}_sdc.log flow/view_sdc.tcl || exit 1; \
+	    $(call TIMED,7_views_$${mode}_$${corner}_sdc_check) \
+	      $(OPENROAD) -log $(BUILD_DIR)/logs/7_views_$${mode}_$${corner}_sdc_check.log flow/check_view_sdc.tcl || exit 1; \
+	  done; \
+	done
+	cp $(FINAL)_slow.spef $(VIEW_DIR)/$(DESIGN)_slow.spef
+	cp $(FINAL)_fast.spef $(VIEW_DIR)/$(DESIGN)_fast.spef
+	cp $(FINAL).gds $(VIEW_DIR)/$(DESIGN).gds
 
 # sign-off
 # Every check of the sign-off command, then the project's own checks. All of
