@@ -184,3 +184,30 @@ already handled the case or was changed.
        mirror and tip-tilt outputs clear at once.
      - ``scripts/check_macro_resets.py``, sign-off recovery and removal
        checks
+
+Changes from layout
+-------------------
+
+The routed block's reports gave one more change after the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 10 30 24
+
+   * - id
+     - failing case
+     - outcome
+     - fix or reason it holds
+     - covered by
+   * - L1
+     - Each lane's walk slot count selects one of 28 partial sums of 36
+       bits, so each count bit drives about 250 mux inputs. Timing repair
+       buffered the count with chains of the smallest buffer, and the
+       routed block of pass-2 missed setup by 0.373 ns at the slow corner
+       on the lane's walk read mux.
+     - fixed
+     - Each six-bit slice of the read mux has its own copy of the count,
+       which cuts each select's fanout by six and adds 100 flip-flops.
+       After placement the walk read paths have 2.8 ns of slack.
+     - every testbench run (the walk reads each partial sum), mutants,
+       equivalence, sign-off setup
