@@ -180,6 +180,23 @@ def clear_tracks(rectangles, macros, first, pitch, band):
     return tracks
 
 
+def reserved_tracks(block, metal4):
+    """First track and pitch, from the obstructions of one wire width that the rules stage puts on each track."""
+    centres = set()
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        layer = box.getTechLayer()
+        if layer and layer.getName() == metal4.getName() and box.xMax() - box.xMin() == metal4.getWidth():
+            centres.add((box.xMin() + box.xMax()) // 2)
+    centres = sorted(centres)
+    if len(centres) < 2:
+        sys.exit("lef_outline: the database has no reserved Metal4 tracks")
+    pitch = centres[1] - centres[0]
+    if any(right - left != pitch for left, right in zip(centres, centres[1:])):
+        sys.exit("lef_outline: the reserved Metal4 tracks are not evenly spaced")
+    return centres[0], pitch
+
+
 def rect_line(rectangle):
     left, bottom, right, top = rectangle
     return f"      RECT {left:.3f} {bottom:.3f} {right:.3f} {top:.3f} ;"
@@ -198,13 +215,10 @@ def main():
 
     rectangles, points = l_rectangles(block, dbu)
     macros = macro_boxes(block, dbu, rectangles)
-    first = odb.dbIntProperty_find(block, "reserved_metal4_first")
-    pitch = odb.dbIntProperty_find(block, "reserved_metal4_pitch")
-    if first is None or pitch is None:
-        sys.exit("lef_outline: the database has no reserved Metal4 track properties")
-    first = first.getValue() / dbu
-    pitch = pitch.getValue() / dbu
     metal4 = tech.findLayer("Metal4")
+    first, pitch = reserved_tracks(block, metal4)
+    first /= dbu
+    pitch /= dbu
     band = metal4.getWidth() / dbu / 2 + metal4.getSpacing() / dbu
 
     if source == "--check":
