@@ -38,10 +38,16 @@ set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 
+# Once the constraints have asked for a clock arrival, the timer keeps each
+# net's reduced model, which loads set later do not reach, so the
+# parasitics are read again.
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(ENDPOINT_SPEF)] 1]
+read_spef $::env(ENDPOINT_SPEF)
+sta::set_path_divider /
+
 set count 0
 set channel [open $::env(ENDPOINT_OUT) w]
-foreach vertex [sta::endpoints] {
-  set pin [$vertex pin]
+foreach pin [sta::endpoints] {
   set setup [get_property $pin slack_max]
   set hold [get_property $pin slack_min]
   if {$setup eq "INF" && $hold eq "INF"} {
