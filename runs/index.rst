@@ -123,3 +123,5 @@ Records:
 - ``signoff.csv``: the sign-off figures of that run, written by
   ``signoff run --record`` and compared by later runs.
 - ``layout_routed.png``: the routed block of that run.
+- ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
+  trunk-first routing, with a close-up of one jog, ``trunk_jog_before.png``.
