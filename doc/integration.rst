@@ -1,47 +1,126 @@
 Pewee-WFR integration notes
 ===========================
 
-These notes are for the chip team that places ``pewee_wfr`` beside the camera
-receiver, the mirror driver and the host interface. The ports and their
-behaviour are specified in *Pewee-WFR interface*.
+``pewee_wfr`` is delivered to the chip as a hard block, placed beside the
+camera receiver, the mirror driver and the host interface. The ports and
+their behaviour are specified in *Pewee-WFR interface*. These notes give what
+the chip team needs to place, route, supply and time the block.
+
+Views
+-----
+
+``make views`` builds every view from the final database,
+``build/pewee_wfr/7_eco.odb``, into ``build/pewee_wfr/views/``. The
+abstract, the Liberty models, the constraints and the pin order are also
+committed in ``views/``. Each file names the script that generates it in its
+first line. The committed views and the figures in these notes were taken
+from ``6_final.odb``, the routed database before the closure ECO, and are
+renewed from the final run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``pewee_wfr.gds``
+     - layout, a copy of ``7_eco.gds``
+   * - ``pewee_wfr.v``
+     - netlist for timing and simulation, without fillers and decaps
+   * - ``pewee_wfr_physical.v``
+     - netlist for LVS, with every cell and the ``VDD`` and ``VSS``
+       connections
+   * - ``pewee_wfr.lef``
+     - abstract with the L outline (``flow/lef_outline.py``)
+   * - ``pewee_wfr_pins.txt``
+     - pin order along the edges (``flow/pin_order.py``)
+   * - ``pewee_wfr_MODE_CORNER.lib``
+     - timing model for ``func`` and ``shift`` at ``slow`` and ``fast``
+       (``flow/view_timing.tcl``)
+   * - ``pewee_wfr.MODE.CORNER.sdc``
+     - constraints for each mode and corner (``flow/view_sdc.tcl``)
+   * - ``pewee_wfr_slow.spef``, ``pewee_wfr_fast.spef``
+     - parasitics of the final database, as timing and sign-off read them
 
 Outline and pins
 ----------------
 
 The block is an L of 3,075 x 1,875 um with its south-west corner, 1,023.36 x
-937.44 um, left open for the camera receiver. The abstract leaves that notch
-free of obstructions, and no pin lies inside it.
+937.44 um, left open for the camera receiver. No pin lies inside the notch.
+Signal pins are 0.2 x 1.0 um, placed on the edges in interface order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 16 46 10 28
 
-   * - pins
-     - edge
+   * - edge
+     - ports in index order
      - layer
-   * - ``px_*``, ``core_clk``, ``core_rst_n``
-     - north edge of the notch, in interface order, ``core_clk`` nearest
-       the inner corner
+     - position (um)
+   * - notch, north edge
+     - ``core_clk``, ``core_rst_n``, ``px_valid``, ``px_sof``, ``px_sol``,
+       ``px_data[0]`` to ``px_data[23]``
      - Metal2
-   * - ``dm_*``, ``tt_*``
-     - east edge, between the bank strips
+     - y = 937.94, x = 1,004.16 westward to 735.36 at a 9.6 um pitch
+   * - east
+     - ``dm_valid``, ``dm_index[0]`` to ``[6]``, ``dm_cmd[0]`` to ``[13]``,
+       ``dm_last``, ``tt_valid``, ``tt_x[0]`` to ``[13]``, ``tt_y[0]`` to
+       ``[13]``
      - Metal3
-   * - ``ring_*``, ``scan_*``, ``test_mode``
-     - north edge, between the background map and the first bank
+     - x = 3,074.5, y = 690.48 northward to 1,180.20 at 9.6 um on the
+       0.42 um grid
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_start``, ``ring_in_data[0]``
+       to ``[15]``, ``ring_out_start``, ``ring_out_data[0]`` to ``[15]``,
+       ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[7]``,
+       ``scan_out[0]`` to ``[7]``
      - Metal2
+     - y = 1,874.5, x = 844.80 eastward to 1,226.40 at a 7.2 um pitch
 
-The flow writes the exact order and coordinates to
-``build/pewee_wfr/pewee_wfr_pins.txt`` (port, edge, index, layer, x, y) for
-the neighbouring blocks.
+``pewee_wfr_pins.txt`` lists every pin as port, edge, index, layer and the x
+and y of its centre, read from the final database. The index counts from
+west to east on the north edge, from south to north on the east edge, and
+westward from the notch's inner corner on the notch. ``core_clk`` is
+therefore nearest the inner corner.
 
 Routing over the block
 ----------------------
 
 The block routes signals on Metal1 to Metal5 and its grid on Metal5 and
 TopMetal1. TopMetal2 is left to the chip. Every fourth Metal4 track, counted
-from the first track of the core at x = 9.6 um, is kept free of the block's
-own wires and vias for the chip's nets to the host interface: tracks at
-x = 9.6 + 1.92 n um.
+from the first track of the core, is kept free of the block's own wires and
+vias for the chip's nets to the host interface. These reserved tracks lie at
+x = 9.6 + 1.92 n um, 1,592 of them across the L.
+
+The SRAMs use Metal1 to Metal4 inside and have their supply pins on Metal4,
+so the reserved tracks are open to the chip only outside the macros and
+their halos. 230 tracks, at x = 816.00 to 1,255.68 um, cross the block from
+edge to edge clear of every macro. Those at x below 1,023.36 um run from the
+north edge of the notch to the north edge, the others from the south edge to
+the north edge. The other reserved tracks are open only between the macro
+rows.
+
+The abstract obstructs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - layer
+     - obstruction
+   * - OVERLAP
+     - the L
+   * - Metal1 to Metal3, Metal5, TopMetal1
+     - the whole L
+   * - Metal4
+     - the whole L, less a band of 0.62 um (the track with its width and
+       spacing on each side) on each reserved track; over each macro grown
+       by its halo (20 um east and west, 4.8 um north and south) there is
+       no band
+   * - TopMetal2
+     - nothing
+
+The notch is free of obstructions on every layer.
 
 Power
 -----
@@ -60,17 +139,95 @@ budget for the rails must leave room for the block's share.
 Clocks and resets
 -----------------
 
-``core_clk`` (103 MHz) and ``ring_clk`` (25 MHz) are asynchronous to each
-other. Port budgets count from the mean clock arrival at the block's
-registers: pixel inputs 3.4 ns, mirror and tip-tilt outputs 4.9 ns, ring
-inputs and outputs 18 ns, with a ``sg13g2_buf_4`` driver and a 20 fF load.
-Both resets are asynchronous and may be asserted at any time; each is
-released inside the block by its own synchronizer.
+``core_clk`` (103 MHz, 9.71 ns) and ``ring_clk`` (25 MHz, 40 ns) are
+asynchronous to each other, and the block times every crossing between them
+against one core period. Port budgets count from the mean clock arrival at
+the block's registers: pixel inputs 3.4 ns, mirror and tip-tilt outputs
+4.9 ns, ring inputs and outputs 18 ns, with a ``sg13g2_buf_4`` driver and a
+20 fF load. Both resets are asynchronous and may be asserted at any time.
+Each is released inside the block by its own synchronizer, and its wire to
+the synchronizers is bounded to 9.71 ns.
 
 Test
 ----
 
 In scan shift both clocks run at 40 ns with ``scan_en`` and ``test_mode`` at
-1. Chain 7 holds the ``ring_clk`` flip-flops and chains 0 to 6 the
-``core_clk`` flip-flops, each from ``scan_in[i]`` to ``scan_out[i]``. In
-functional operation both test inputs are held at 0.
+1. The chains run from ``scan_in[i]`` to ``scan_out[i]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - flip-flops per chain
+   * - 0, 2, 3, 4, 6
+     - ``core_clk``
+     - 1,473
+   * - 1, 5
+     - ``core_clk``
+     - 1,472
+   * - 7
+     - ``ring_clk``
+     - 82
+
+The lengths are those of the scan stitching in this run's placement report
+(``5_place_scan_chains.rpt``). In functional operation both test inputs are
+held at 0. The scan ports take 45% of their chain's period, in both modes.
+
+Timing views
+------------
+
+The Liberty models are written by OpenSTA's ``write_timing_model`` from the
+final database with the extracted parasitics, one mode and one corner to a
+session. With several corners loaded, the fast model would take the slow
+clock-to-output times and hide hold misses at the chip level. The
+constraints are the sign-off ones without their ``set_driving_cell``, which
+the model would otherwise count into every arc, so the models hold the
+block alone and the chip times its own drivers. ``core_clk`` and
+``ring_clk`` carry the block's clock tree latency as ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs, for balancing against the chip's tree.
+
+The SPEF files are the final database's extraction with the kit's nominal
+rules, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the
+fast one, as timing and sign-off read it. The scale is carried in the
+``*C_UNIT`` line. Where a flat name holds a slash, the divider is ``|``.
+
+The sign-off constraints count each port delay from the clock at one
+register near the mean arrival, picked by a helper of the sign-off tools.
+The constraints in ``views/`` put the measured arrival at that register into
+each delay as a number, so they count from the clock edge at the port and
+need no helper. The arrival differs between corners, so there is a file for
+each mode and corner. ``flow/check_view_sdc.tcl`` times every port with the
+written file and fails when a slack differs from the sign-off constraints'
+by more than 2 ps.
+
+The figures below are the same in both modes. The arrival includes the
+``sg13g2_buf_4`` driver that the constraints put on the clock port. The
+model's clock tree paths leave it out and span the earliest to the latest
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - clock
+     - corner
+     - arrival at the reference register (ns, early to late)
+     - clock tree path in the model, rising (ns, min to max)
+   * - ``core_clk``
+     - slow
+     - 2.064 to 2.335
+     - 1.613 to 2.233
+   * - ``core_clk``
+     - fast
+     - 0.909 to 1.045
+     - 0.757 to 1.062
+   * - ``ring_clk``
+     - slow
+     - 0.792 to 0.904
+     - 0.616 to 0.669
+   * - ``ring_clk``
+     - fast
+     - 0.338 to 0.389
+     - 0.284 to 0.321
