@@ -12,6 +12,7 @@ foreach lib [dict get $corner_libs $corner] {
 }
 read_stage_spef $corner
 read_sdc $view_dir/$design.$mode.$corner.sdc
+time_as_signoff $corner
 
 set channel [open $work_dir/$design.$mode.$corner.port_slacks]
 set expected [read $channel]

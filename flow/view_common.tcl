@@ -10,7 +10,7 @@ set constraints_dir [file normalize [file dirname [info script]]/../constraints]
 # the stage's own extraction, scaled as sign-off scales it
 # The extraction writes a divider of | when flat names hold a slash, and the
 # reader must then take | as the hierarchy divider too.
-proc read_stage_spef {corner {scene_option {}}} {
+proc read_stage_spef {corner} {
   global build_dir stage
   set file $build_dir/${stage}_$corner.spef
   if {![file exists $file]} {
@@ -26,8 +26,18 @@ proc read_stage_spef {corner {scene_option {}}} {
     utl::error FLW 61 "no divider in the header of $file"
   }
   sta::set_path_divider $divider
-  read_spef {*}$scene_option $file
+  read_spef $file
   sta::set_path_divider /
+}
+
+# timer settings of the sign-off sessions
+# Once the constraints have asked for a clock arrival, the timer keeps each
+# net's reduced model, which the loads set later do not reach, so the
+# parasitics are read again after the constraints.
+proc time_as_signoff {corner} {
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  read_stage_spef $corner
 }
 
 # worst setup and hold slack from or to each port

@@ -18,6 +18,7 @@ foreach lib [dict get $corner_libs $corner] {
 read_stage_spef $corner
 set ::clock_tree_built 1
 read_sdc $source_sdc
+time_as_signoff $corner
 
 # early and late clock arrival at the register that the helper chose
 proc reference_arrival {clock} {

@@ -24,9 +24,10 @@ puts -nonewline $channel $text
 close $channel
 puts "views: $drivers set_driving_cell lines left out of the $mode constraints"
 
+read_stage_spef $corner
 set ::clock_tree_built 1
 read_sdc $sdc
-read_stage_spef $corner
+time_as_signoff $corner
 
 set lib $view_dir/${design}_${mode}_$corner.lib
 write_timing_model -library_name ${design}_${mode}_$corner $lib.tmp
