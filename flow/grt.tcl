@@ -48,4 +48,46 @@ report_stage_timing 6_2_grt
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_2_grt_electrical.rpt
 
+# clock trunks first
+# The detailed router has no layer range for clock nets and takes Metal2 and
+# Metal3 wherever they are cheaper, which left trunk jogs at most trunk pins.
+# The trunk nets are therefore detail-routed here, alone, with Metal4 as the
+# lowest layer, and reach their pins, which the clock tree stage put under
+# open tracks, by straight via stacks. This is done at the end of this stage
+# rather than in the routing stage because the router keeps settings such as
+# the iteration limit from one call to the next within a session. It routes
+# only nets with guides, so the guides of the other nets are set aside
+# meanwhile (hiding them as special nets stops the router on their guides).
+# The nets of the two clock ports are left to the routing stage, because both
+# ports lie on reserved tracks and must step aside on Metal2 or Metal3 first.
+# The pass ends after five iterations, since later ones only repeat on the
+# few pins left off the open tracks. The routing stage routes the rest around
+# the trunks and leaves them in place unless a violation beside them needs a
+# rip-up.
+set block [ord::get_db_block]
+set trunk_count 0
+set guides {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [llength [$net getBTerms]] == 0} {
+    incr trunk_count
+    continue
+  }
+  foreach guide [$net getGuides] {
+    lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+}
+set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
+detailed_route -output_drc $report_dir/6_2_grt_trunk_drc.rpt -droute_end_iter 4 -verbose 1
+foreach entry $guides {
+  lassign $entry net layer via_layer box congested jumper connected
+  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $connected
+}
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+puts "clock trunk: $trunk_count nets detail-routed on Metal4 and Metal5"
+
 write_stage 6_2_grt.odb

@@ -10,49 +10,7 @@ set block [ord::get_db_block]
 # The reserved Metal4 tracks are routing obstructions of the block, so the
 # router keeps off them without further settings.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-
-# The router keeps the last iteration limit it was given, so after the trunk
-# pass's limit of five every later call names the largest limit it accepts.
-set route_args [list -output_drc $report_dir/6_3_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1]
-
-# clock trunks first
-# The detailed router has no layer range for clock nets and takes Metal2 and
-# Metal3 wherever they are cheaper, which left trunk jogs at most trunk pins.
-# The trunk nets are therefore routed alone with Metal4 as the lowest layer,
-# reaching their pins, which the clock tree stage put under open tracks, by
-# straight via stacks. The router routes only nets with guides, so the guides
-# of the other nets are set aside meanwhile (hiding them as special nets
-# stops the router on their guides). The nets of the two clock ports wait for
-# the second pass, because both ports lie on reserved tracks and must step
-# aside on Metal2 or Metal3 first. The trunk pass ends after five iterations,
-# since later ones only repeat on the few pins left off the open tracks. The
-# second pass routes the rest around the trunks, which it leaves in place
-# unless a violation beside them needs a rip-up.
-set trunk_count 0
-set guides {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [llength [$net getBTerms]] == 0} {
-    incr trunk_count
-    continue
-  }
-  foreach guide [$net getGuides] {
-    lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    odb::dbGuide_destroy $guide
-  }
-}
-set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
-detailed_route -output_drc $report_dir/6_3_route_trunk_drc.rpt -droute_end_iter 4 -verbose 1
-foreach entry $guides {
-  lassign $entry net layer via_layer box congested jumper connected
-  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-  $guide setIsJumper $jumper
-  $guide setIsConnectedToTerm $connected
-}
-puts "clock trunk: $trunk_count nets routed on Metal4 and Metal5 first"
-
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set route_args [list -output_drc $report_dir/6_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 write_stage 6_3_route.odb
 
