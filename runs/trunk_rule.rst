@@ -169,16 +169,22 @@ now provides:
   around it. The legalizer treats ``FIRM`` cells as fixed, the antenna
   rounds give every cell its own status back, and the ECO locks and
   releases only the cells it finds ``PLACED``.
-- ``flow/route.tcl``: the guides of all other nets are set aside, the trunk
-  nets are routed with ``set_routing_layers -signal Metal4-Metal5`` for five
-  iterations, the guides are restored and the full route follows. The router
-  treats the trunk wires as an existing route and leaves them in place
-  unless a violation beside them needs a rip-up. The nets of ``core_clk``
-  and ``ring_clk`` go to the full route, because both ports sit on reserved
-  tracks (x = 1004.16 and 844.80 um), so a straight stack above them lands
-  in the reserved band (t3c). The router keeps the iteration limit of the
-  trunk pass for later calls, so the full route and the antenna rounds now
-  name ``-droute_end_iter 64``, the most it accepts.
+- ``flow/grt.tcl``, at the end: the guides of all other nets are set aside,
+  the trunk nets are detail-routed with ``set_routing_layers -signal
+  Metal4-Metal5`` for five iterations, and the guides are restored before
+  the database is written. The routing stage then routes all nets in a
+  session of its own. The router treats the trunk wires as an existing
+  route and leaves them in place unless a violation beside them needs a
+  rip-up (p2 below). The nets of ``core_clk`` and ``ring_clk`` are left to
+  the routing stage, because both ports sit on reserved tracks
+  (x = 1004.16 and 844.80 um), so a straight stack above them lands in the
+  reserved band (t3c).
+
+The trunk pass was first written into ``flow/route.tcl`` ahead of the full
+route (commit 54616cc), but within one session the router keeps an earlier
+call's iteration limit (``-droute_end_iter`` is only set when given), so
+the full route would have stopped after five iterations. It was moved to
+the global-route stage in 375f60e.
 
 Hiding the other nets as special nets instead of setting their guides
 aside made the router stop on their guides (``Guide is not connected to
@@ -189,7 +195,7 @@ fixed under open tracks (2,679 moved); every ``sg13g2_slgcp_1`` pin and all
 but one ``sg13g2_buf_16`` input then have a via position on an open track.
 Two ``sg13g2_buf_8`` fan-out buffers cannot be aligned at all, since the
 via positions of their A and X pins are 2.4 um apart, and four buffers in
-crowded rows found no place; their pins are routed by the second pass.
+crowded rows found no place; their pins are left to the routing stage.
 Legalization, the placement check and the padding check pass.
 
 Attempts
@@ -224,11 +230,11 @@ Attempts
      - violations 3,703, 91, 30, 13 and 13; no wire on Metal1 to Metal3;
        ``check_rules.py`` passes the trunk layers but fails
        ``tracks/signal`` on 6 shapes of the two port nets
-   * - second pass over t3c, Metal2 to Metal5, with the 2,213 signal nets
+   * - full route over t3c, Metal2 to Metal5, with the 2,213 signal nets
        that lie inside 1000-1300 x 850-1150 um (p2)
      - 59
      - violations 506, 52, 30, 7, then 2 and 0 at the 13th iteration; the
-       59 shapes are on 9 trunk nets that the second pass ripped up and
+       59 shapes are on 9 trunk nets that this route ripped up and
        routed again, among them those at the 13 violations t3c left
        (``clknet_leaf_115_core_clk`` 14, ``clknet_leaf_76_core_clk`` 13)
 
@@ -237,15 +243,18 @@ Runtime
 
 Alignment adds about a minute to the clock tree stage (52 s for loading,
 alignment and legalization on 4 threads). The global route is unchanged.
-The routing stage gains the trunk pass, which took 14 minutes on 4 threads
-in t3c: 3.5 minutes of pin access, which the second pass repeats, and
-10.5 minutes of routing, most of it in the first two iterations. On the
-flow's 8 threads that should come to 8 to 10 minutes.
+The global-route stage gains the trunk pass, which took 14 minutes on 4
+threads in t3c: 3.5 minutes of pin access, which the routing stage repeats,
+and 10.5 minutes of routing, most of it in the first two iterations. On the
+flow's 8 threads that should come to 8 to 10 minutes. The routing stage
+itself should take about as long as before.
 
 Not checked
 -----------
 
-No complete route has run with the fix; the final run is the first. The
+No complete route has run with the fix; the final run is the first, and
+the stages as committed were not run end to end in the scratch folder (the
+trunk pass was run by a scratch script with the same commands). The
 scratch runs routed the two port nets in the trunk pass, which the flow
 now leaves to the full route, and none ran the antenna rounds. The effect
 of the moved clock cells on skew and of the fixed cells on the
