@@ -124,4 +124,5 @@ Records:
   ``signoff run --record`` and compared by later runs.
 - ``layout_routed.png``: the routed block of that run.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
-  trunk-first routing, with a close-up of one jog, ``trunk_jog_before.png``.
+  trunk-first routing, with close-ups of one trunk pin before and after,
+  ``trunk_jog_before.png`` and ``trunk_jog_after.png``.

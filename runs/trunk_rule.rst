@@ -186,6 +186,14 @@ call's iteration limit (``-droute_end_iter`` is only set when given), so
 the full route would have stopped after five iterations. It was moved to
 the global-route stage in 375f60e.
 
+.. image:: trunk_jog_after.png
+
+The same input in t3c, moved one site to the right by the alignment: a via
+stack rises from the pin to a short Metal4 stub on the open track at
+1725.12 um, and Metal5 (pink) joins it to the net's Metal4 wire on the
+left. The small Metal2 and Metal3 pads at the right belong to the stacks of
+other trunk pins.
+
 Hiding the other nets as special nets instead of setting their guides
 aside made the router stop on their guides (``Guide is not connected to
 design``, t3 first try).
