@@ -191,8 +191,7 @@ the global-route stage in 375f60e.
 The same input in t3c, moved one site to the right by the alignment: a via
 stack rises from the pin to a short Metal4 stub on the open track at
 1725.12 um, and Metal5 (pink) joins it to the net's Metal4 wire on the
-left. The small Metal2 and Metal3 pads at the right belong to the stacks of
-other trunk pins.
+left, on the open track at 1721.28 um.
 
 Hiding the other nets as special nets instead of setting their guides
 aside made the router stop on their guides (``Guide is not connected to
