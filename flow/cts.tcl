@@ -62,7 +62,7 @@ foreach net [lsort -unique $clock_nets] {
     }
     set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
     set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
       -buffer_name clock_fanout_$groups -net_name clock_fanout_$groups
     incr groups
   }

@@ -189,7 +189,7 @@ for {set index 0} {$index < [llength $banks]} {incr index} {
 set pin_length 1.0
 set pin_rows {}
 proc place_group {ports edge start step} {
-  global die_width die_height notch_y pin_length pin_rows
+  global die_width die_height notch_y pin_length pin_rows core_left
   set position $start
   set index 0
   foreach port $ports {
@@ -212,6 +212,13 @@ proc place_group {ports edge start step} {
         set y [snap $position 0.42]
         set size [list $pin_length 0.2]
       }
+    }
+    # A clock pin stands under the middle one of the three open Metal4
+    # tracks between two reserved ones (every fourth track from the core's
+    # left edge), so that its trunk rises straight to Metal4.
+    if {$port in {core_clk ring_clk}} {
+      set open_track [expr {$core_left + 0.96}]
+      set x [expr {$open_track + round(($x - $open_track) / 1.92) * 1.92}]
     }
     place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size -placed_status
     lappend pin_rows [list $port $edge $index $layer $x $y]
