@@ -1,10 +1,11 @@
 """Slack of the worst endpoints in a reference list against another list.
 
 python3 scripts/compare_slack.py REFERENCE.tsv OTHER.tsv [--count 100]
-Both files come from scripts/endpoint_slack.tcl. For setup and for hold, the
-worst endpoints of the reference are looked up in the other file, and the
-difference (other minus reference) is summarized. An endpoint missing from
-the other file, or a file with no endpoints, fails.
+Each file is either from scripts/endpoint_slack.tcl or a sign-off session's
+sta.tsv (its slack rows). For setup and for hold, the worst endpoints of the
+reference are looked up in the other file, and the difference (other minus
+reference) is summarized. An endpoint missing from the other file, or a file
+with no endpoints, fails.
 """
 
 import argparse
@@ -16,6 +17,18 @@ def read(path):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
+            if path.endswith("sta.tsv"):
+                if fields[0] != "slack":
+                    continue
+                if len(fields) < 6 or fields[1] not in ("max", "min"):
+                    sys.exit(f"compare_slack: FAIL {path}:{number}: unreadable slack row")
+                setup, hold = table.get(fields[5], (float("inf"), float("inf")))
+                try:
+                    value = float(fields[4])
+                except ValueError:
+                    sys.exit(f"compare_slack: FAIL {path}:{number}: unreadable slack")
+                table[fields[5]] = (min(setup, value), hold) if fields[1] == "max" else (setup, min(hold, value))
+                continue
             if len(fields) != 3:
                 sys.exit(f"compare_slack: FAIL {path}:{number}: expected 3 fields")
             name, setup, hold = fields
