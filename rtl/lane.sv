@@ -314,8 +314,12 @@ module lane #(
       end
     end
 
+    logic [35:0] entry;
+
+    assign entry = psum[walk_slot];
+
     always_ff @(posedge clk) begin
-      walk_sum[6*s +: 6] <= psum[walk_slot][6*s +: 6];
+      walk_sum[6*s +: 6] <= entry[6*s +: 6];
     end
   end
 
