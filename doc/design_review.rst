@@ -208,6 +208,7 @@ The routed block's reports gave one more change after the second review.
      - fixed
      - Each six-bit slice of the read mux has its own copy of the count,
        which cuts each select's fanout by six and adds 100 flip-flops.
-       After placement the walk read paths have 2.8 ns of slack.
+       After placement the walk read paths have 2.8 ns of slack, and
+       +2.95 ns at sign-off in closure-1.
      - every testbench run (the walk reads each partial sum), mutants,
        equivalence, sign-off setup

@@ -13,9 +13,9 @@ Views
 ``build/pewee_wfr/7_eco.odb``, into ``build/pewee_wfr/views/``. The
 abstract, the Liberty models, the constraints and the pin order are also
 committed in ``views/``. Each file names the script that generates it in its
-first line. The committed views and the figures in these notes were taken
-from ``6_final.odb``, the routed database before the closure ECO, and are
-renewed from the final run.
+first line. The committed views and the figures in these notes come from
+run closure-1 (``make signoff`` on a clean checkout of 4e7e2b6, record in
+``runs/closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,9 @@ Outline and pins
 
 The block is an L of 3,075 x 1,875 um with its south-west corner, 1,023.36 x
 937.44 um, left open for the camera receiver. No pin lies inside the notch.
-Signal pins are 0.2 x 1.0 um, placed on the edges in interface order.
+Signal pins are 0.2 x 1.0 um, placed on the edges in interface order. Each
+clock pin stands under an open Metal4 track between two reserved ones, so
+it sits 0.96 um off the pitch of its group.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +63,8 @@ Signal pins are 0.2 x 1.0 um, placed on the edges in interface order.
      - ``core_clk``, ``core_rst_n``, ``px_valid``, ``px_sof``, ``px_sol``,
        ``px_data[0]`` to ``px_data[23]``
      - Metal2
-     - y = 937.94, x = 1,004.16 westward to 735.36 at a 9.6 um pitch
+     - y = 937.94, ``core_clk`` at x = 1,005.12, the others from 994.56
+       westward to 735.36 at a 9.6 um pitch
    * - east
      - ``dm_valid``, ``dm_index[0]`` to ``[6]``, ``dm_cmd[0]`` to ``[13]``,
        ``dm_last``, ``tt_valid``, ``tt_x[0]`` to ``[13]``, ``tt_y[0]`` to
@@ -75,7 +78,8 @@ Signal pins are 0.2 x 1.0 um, placed on the edges in interface order.
        ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[7]``,
        ``scan_out[0]`` to ``[7]``
      - Metal2
-     - y = 1,874.5, x = 844.80 eastward to 1,226.40 at a 7.2 um pitch
+     - y = 1,874.5, ``ring_clk`` at x = 845.76, the others from 852.00
+       eastward to 1,226.40 at a 7.2 um pitch
 
 ``pewee_wfr_pins.txt`` lists every pin as port, edge, index, layer and the x
 and y of its centre, read from the final database. The index counts from
@@ -161,17 +165,14 @@ In scan shift both clocks run at 40 ns with ``scan_en`` and ``test_mode`` at
    * - chains
      - clock
      - flip-flops per chain
-   * - 0, 2, 3, 4, 6
+   * - 0 to 6
      - ``core_clk``
-     - 1,473
-   * - 1, 5
-     - ``core_clk``
-     - 1,472
+     - 1,487
    * - 7
      - ``ring_clk``
      - 82
 
-The lengths are those of the scan stitching in this run's placement report
+The lengths are those of the scan stitching in closure-1's placement report
 (``5_place_scan_chains.rpt``). In functional operation both test inputs are
 held at 0. The scan ports take 45% of their chain's period, in both modes.
 
@@ -217,17 +218,17 @@ register.
      - clock tree path in the model, rising (ns, min to max)
    * - ``core_clk``
      - slow
-     - 2.064 to 2.335
-     - 1.613 to 2.233
+     - 2.107 to 2.384
+     - 1.656 to 2.235
    * - ``core_clk``
      - fast
-     - 0.909 to 1.045
-     - 0.757 to 1.062
+     - 0.938 to 1.077
+     - 0.769 to 1.101
    * - ``ring_clk``
      - slow
-     - 0.792 to 0.904
-     - 0.616 to 0.669
+     - 0.688 to 0.782
+     - 0.570 to 0.599
    * - ``ring_clk``
      - fast
-     - 0.338 to 0.389
-     - 0.284 to 0.321
+     - 0.302 to 0.348
+     - 0.271 to 0.290

@@ -365,6 +365,15 @@ spacing. Skew is held within 0.6 ns and insertion delay within 3.0 ns at the
 slow corner. The SRAM clock pins are balanced with the registers that
 capture their read data.
 
+With double spacing and every fourth Metal4 track reserved, a trunk wire
+fits only on the middle track of the three between two reserved ones, one
+every 1.92 um. After the tree is built, every cell on a trunk net is moved
+along its row, by 12 sites at most, until each of its trunk pins lies under
+such a track, and is then fixed in place. Both clock pins stand under one
+too. The trunk nets are detail-routed alone on Metal4 and Metal5 at the end
+of global routing, before the other nets, since the detailed router has no
+layer range of its own for clock nets.
+
 Scan
 ----
 

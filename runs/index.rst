@@ -113,6 +113,42 @@ included).
      - 0
      - 0 router violations, DRC and LVS clean, 1 antenna net
      - 2.94
+   * - closure-0
+     - RTL of c326d42, flow of e8d7805
+     - detailed route, then sign-off's timing checks on ``6_final``
+     - +0.469 (sign-off), +0.358 (flow)
+     - 0
+     - +0.045 (sign-off), +0.009 (flow)
+     - 0
+     - 0 router violations, 0 antenna nets after three rounds
+     - 2.94
+   * - closure-1
+     - 4e7e2b6, sign-off repeated at 187695c
+     - make signoff from a clean checkout, sign-off's figures
+     - +0.748
+     - 0
+     - +0.080
+     - 0
+     - 0 router violations, DRC and LVS clean, 0 antenna nets
+     - 2.95
+   * - place-5a
+     - f011f3c with e8d7805
+     - placement with scan, walk select copies
+     - -0.130
+     - -0.959
+     - ideal clocks
+     - not run
+     - not run
+     - 2.76
+   * - place-5b
+     - place-5a with ``repair_design -buffer_gain 4.0``
+     - placement with scan
+     - -0.118
+     - -0.761
+     - ideal clocks
+     - not run
+     - not run
+     - 2.85
 
 Records:
 
@@ -122,7 +158,14 @@ Records:
 - ``second_pass.rst``: the first complete sign-off run, with the own checks.
 - ``signoff.csv``: the sign-off figures of that run, written by
   ``signoff run --record`` and compared by later runs.
-- ``layout_routed.png``: the routed block of that run.
+- ``layout_routed.png``: the routed block of pass-2.
+- ``layout_final.png``, ``trunk_pins_final.png``: closure-1's final
+  database, whole and around a clock gate with its trunk wires and the
+  reserved Metal4 tracks.
+- ``correlation.rst``: flow and sign-off timing on closure-0's routed
+  database.
+- ``closure.rst``: the complete run closure-1, by class of violation, with
+  the placement experiment place-5a and place-5b.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,
   ``trunk_jog_before.png`` and ``trunk_jog_after.png``.

@@ -9,35 +9,37 @@ and for tip-tilt. It is one flat block on IHP SG13G2 at 103 MHz, with ten SRAM
 macros, loaded and read back over a 16-bit register ring on its own 25 MHz
 clock.
 
-![routed layout](runs/layout_routed.png)
+![final layout of closure-1](runs/layout_final.png)
 
 ## Targets and results
 
 Slow corner (1.08 V, 125 C) unless stated. Unless a row says otherwise, the
-figures come from run pass-2: `make signoff` on a clean checkout of 4f6b8a4,
-with the sign-off configuration of 72316ce ([runs/second_pass.rst](runs/second_pass.rst)).
-Its RTL is that of c326d42.
+figures come from run closure-1: `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+on a clean checkout of 4e7e2b6 ([runs/closure.rst](runs/closure.rst)), with
+sign-off repeated on the same build at 187695c, whose only change is the
+pending list (see Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup in every mode and corner, sign-off | >= 0 | func slow -0.373 ns on 1 of 22,006 endpoints (lane walk read mux); shift slow +0.505 ns; typical and fast met | pass-2 |
-| hold in every mode and corner, sign-off | >= 0 | +0.005 ns (func and shift, fast corner) | pass-2 |
-| setup after detailed routing, flow's extraction | WNS >= 0 | +0.219 ns | pass-2 |
-| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, pass-2 |
-| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 59,514 (57,020 at 80e4c5a) | pass-2, runs/lanes.rst |
-| utilization of the core L | 52% at RTL freeze | 52.0% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, pass-2 |
-| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.528 ns / 2.340 ns over every register and SRAM clock pin, extracted parasitics | scripts/clock_skew.tcl, pass-2 |
-| static IR drop per rail | 3% | VDD 0.23%, VSS 0.25%, fed at the chip's TopMetal2 crossings | sign-off ir, pass-2 |
-| power on the workload, typical corner | none set | 68.5 mW (clock 33.5 mW) | sign-off power, pass-2 |
-| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, extra decks left out) / clean | pass-2 |
-| antenna | 0 | 1 net (ratio 326 against 200 on Metal3) | sign-off antenna, pass-2 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, pass-2 |
-| manufacturability rules | no exception on the routed database | padding and reserved Metal4 bands clean; 12,315 trunk shapes below Metal4 | scripts/check_rules.py, pass-2 |
-| scan shift through every chain | pattern arrives unchanged | failed in pass-2 (4 bits, harness race); with the fixed harness (d20a53d) 8 chains, 0 mismatches on the pass-2 netlist | scripts/scan_shift.py |
-| no asynchronously cleared register feeding a macro | none | none (864 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, pass-2 |
-| testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass; 99.4% lines, 98.6% branches; 30/30 and 20/20 mutants | pass-2 |
-| sign-off | SIGNOFF PASS | not signed off: setup and antenna open (signoff/pending) | pass-2 |
-| closure ECO on the pass-2 database (`make eco`) | setup, hold, antenna | setup +0.541 ns, hold +0.006 ns, no antenna net; DRC and LVS clean (sign-off with `--only`, 12 checks, not a complete run) | runs/second_pass.rst |
+| setup in every mode and corner, sign-off | >= 0 | func slow +0.748 ns; shift slow +1.412 ns; typical and fast met | closure-1 |
+| hold in every mode and corner, sign-off | >= 0 | +0.080 ns (func and shift, fast corner) | closure-1 |
+| setup / hold on the final database, flow's scaled extraction | WNS >= 0 | +0.697 ns / +0.050 ns (sign-off reads 0.051 / 0.030 ns more) | closure-1, runs/correlation.rst |
+| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, closure-1 |
+| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 59,907 | closure-1, runs/lanes.rst |
+| utilization of the core L | 52% at RTL freeze | 52.2% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, closure-1 |
+| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, closure-1 |
+| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.543 ns / 2.489 ns over 10,409 register and 11 SRAM clock pins, extracted parasitics | scripts/clock_skew.tcl, closure-1 |
+| static IR drop per rail | 3% | VDD 0.36%, VSS 0.46%, fed at the chip's TopMetal2 crossings | sign-off ir, closure-1 |
+| power on the workload, typical corner | none set | 68.8 mW (clock 33.5 mW) | sign-off power, closure-1 |
+| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules; extra decks and density left out) / clean | closure-1 |
+| antenna | 0 | 0 nets | sign-off antenna, closure-1 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, closure-1 |
+| manufacturability rules | no exception on the routed database | padding and reserved Metal4 bands clean; 406 trunk shapes below Metal4 on 39 of 1,864 trunk nets (pass-2: 12,315) | scripts/check_rules.py, closure-1 |
+| scan shift through every chain | pattern arrives unchanged | 8 chains (7 of 1,487 and 1 of 82 flops), 0 mismatches | scripts/scan_shift.py, closure-1 |
+| no asynchronously cleared register feeding a macro | none | none (964 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, closure-1 |
+| no unknown control output after reset | none | netlist: pass; RTL: failed, Icarus could not compile the walk read mux (fixed after the run, see Status) | scripts/four_state.sh, closure-1 |
+| testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass; 99.4% lines, 98.6% branches; 30/30 and 20/20 mutants; gate-level runs pass | closure-1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) at 187695c on closure-1's build; closure-1's own verdict was FAIL, only from two stale pending rows | closure-1 |
 
 ## Layout of the repository
 
@@ -65,12 +67,16 @@ SIGNOFF PASS counts as signed off.
     make ci          # the test command: testbench, coverage and mutants in sign-off,
                      # flow through placement, early sign-off, floorplan and macro-reset checks
     make place       # synthesis to detailed placement, build/pewee_wfr/5_place.odb
-    make gds         # through detailed routing, fill and GDS
-    make checks      # the own checks on the routed block
-    make signoff     # GDS, hand-off views, every sign-off check, then the own checks
-                     # (about two hours on 8 threads; SIGNOFF_ARGS=--record renews runs/signoff.csv)
-    make eco         # closure ECO on the routed block, timed with sign-off's extraction
-                     # of it (needs a sign-off run first); 7_eco.odb and its GDS
+    make route       # clock tree, global route with the clock trunks routed first,
+                     # detailed route, antenna rounds and fill, 6_final.odb
+    make eco         # closure ECO on the routed block, timed on its own extraction
+                     # scaled as sign-off scales it; 7_eco.odb, the final database
+    make gds         # the final database's GDS
+    make checks      # the own checks on the final database
+    make views       # hand-off views from the final database into build/pewee_wfr/views
+    make signoff     # all of the above, every sign-off check, then the own checks
+                     # (about three and a half hours on 8 threads; SIGNOFF_ARGS=--record
+                     # renews runs/signoff.csv)
 
 Each stage saves a database in `build/pewee_wfr/` and reruns only when the
 content of its inputs changes. The power-grid stage fails if a Metal5 strap of one
@@ -90,6 +96,10 @@ deliberately broken input and failed as it should.
 | `scripts/clock_skew.tcl` | `core_clk` skew within 0.6 ns and insertion delay within 3.0 ns over every register and SRAM clock pin | a tree of 0.652 ns skew and 3.1 ns insertion |
 | `scripts/scan_shift.py` | a pattern flushed through every chain arrives unchanged after exactly the chain's length | a scan enable tied low, a cut chain |
 | `scripts/check_macro_resets.py` | no `core_clk` flip-flop in the fan-in of a macro input has an asynchronously asserted reset (netlist, `test_mode` and `scan_en` low) | the netlist of the RTL before the edge-asserted core reset (727 flip-flops) |
+| `flow/lef_outline.py --check` (in `make views`) | the abstract's outline is the L, and Metal4 is closed over every macro and its halo | the abstract written before the macro obstruction (11 problems) |
+| `flow/check_view_sdc.tcl` (in `make views`) | every port's slack with the self-contained view SDC within 2 ps of the sign-off SDC's | a first writer that took the early clock arrival for output `-max` delays (154 ports, 0.307 ns) |
+| `flow/pin_order.py` (in `make views`) | every pin lies on an edge of the outline | `px_valid` moved 5 um inward in a copy of the placed database |
+| `scripts/compare_slack.py` | the worst endpoints of sign-off's timing found in the flow's list, with the difference | an endpoint missing from the flow's list |
 
 ## Status
 
@@ -97,16 +107,39 @@ The RTL was frozen at commit 406f56f with the outline at 3,075 x 1,875 um.
 Since then it has changed only for reasons found in review or in the routed
 reports, each given in its commit: the COMMIT register for the valid map and
 reciprocal, zero states after a core reset, the edge-asserted reset of every
-register that feeds a macro, SRAM read registers without a load enable, and a
-second frame end held in `centroid` (8706c50, c326d42). The outline stays.
+register that feeds a macro, SRAM read registers without a load enable, a
+second frame end held in `centroid` (8706c50, c326d42), and six copies of
+each lane's walk slot count after pass-2's setup miss (f011f3c). The outline
+stays.
 
-The first complete sign-off run (pass-2) passes every check of the sign-off
-command except setup, by 0.373 ns on one endpoint, and antenna, on one net,
-so the design is not signed off. A closure ECO on that database resizes two
-cells and mends the net, and sign-off run with `--only` on its result passes
-timing, antenna, electrical, routing, DRC and LVS; it still needs a complete
-run as part of `make signoff`. The own rule check fails on trunk clock
-jogs below Metal4, and the scan flush failed in that run from a race in its
-harness, since fixed. Open items stand in `signoff/pending` with their
-figures. The cell count is within the planned 64,000 and well above the
+Closure-1, the first complete `make signoff` with the closure ECO inside
+it, passed every check of the sign-off command on the design. Its own
+verdict was FAIL only because its commit still listed the slack and antenna
+misses of pass-2 in `signoff/pending`, and sign-off fails a pending row that
+nothing fails under. With those rows removed (187695c, which changes only
+the pending list), sign-off repeated on the same build gave SIGNOFF PASS,
+with 28 checks passed and lock, frozen, rebuilt, levels, faults and record
+not applicable. The own scripts in closure-1: clock skew, scan flush,
+macro-reset, floorplan and the netlist four-state run pass; the rule check
+fails on 406 trunk shapes, and the RTL four-state run failed because Icarus
+could not compile the walk read mux. That construct was rewritten after the
+run (3d93698), so the RTL at the head of main has not yet been
+through a complete run, and the block is not signed off until one complete
+`make signoff` from a clean checkout passes with every own script.
+
+The hand-off views in `views/` come from closure-1's build. Sign-off does
+not yet compare them with rebuilt ones (no `[[rebuilt]]` entry), since the
+RTL changed after that run; release 1.0 needs a complete run at a commit
+whose committed views equal that run's.
+
+Open items stand in `signoff/pending` with their figures and causes:
+
+- `rules` (own check): 406 clock trunk shapes below Metal4 on 39 of 1,864
+  trunk nets in closure-1, against 12,315 in pass-2. The trunks leave the
+  global-route stage with none; the full detailed route and the antenna
+  rounds reroute some trunk nets on Metal2 and Metal3, and the `ring_clk`
+  port needs a Metal2 run from the die edge. Holding the trunk wires while
+  the other nets are routed is the next attempt (runs/trunk_rule.rst).
+
+The cell count is within the planned 64,000 and well above the
 requirements' first estimate of about 32,000 (doc/plan.rst, Size).
