@@ -138,8 +138,8 @@ straps of the same net. Sign-off feeds the block at exactly those crossings
 (``signoff/pewee_wfr.power.toml``, written by ``scripts/power_sources.py``).
 The block's own static drop is held to 3% of the supply on each rail. In
 closure-1 it was 0.36% on VDD (4.3 mV) and 0.46% on VSS (5.5 mV) at 68.8 mW
-on the workload, with the worst points at the clock input buffers near the
-notch's inner corner. The chip's drop down to the TopMetal2 straps comes on
+on the workload, with the worst points at two of the ``core_clk`` tree's
+root delay buffers, near (2,035, 857) um. The chip's drop down to the TopMetal2 straps comes on
 top of it, so the chip's budget for the rails must leave room for the
 block's share.
 
