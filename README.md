@@ -21,7 +21,7 @@ pending list (see Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup in every mode and corner, sign-off | >= 0 | func slow +0.748 ns; shift slow +1.412 ns; typical and fast met | closure-1 |
+| setup in every mode and corner, sign-off | >= 0 | func slow +0.748 ns; shift slow +1.412 ns (recovery +1.228 ns); typical and fast met | closure-1 |
 | hold in every mode and corner, sign-off | >= 0 | +0.080 ns (func and shift, fast corner) | closure-1 |
 | setup / hold on the final database, flow's scaled extraction | WNS >= 0 | +0.697 ns / +0.050 ns (sign-off reads 0.051 / 0.030 ns more) | closure-1, runs/correlation.rst |
 | frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, closure-1 |
@@ -54,6 +54,7 @@ pending list (see Status).
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification (`plan.rst`, `interface.rst`) and review table |
 | `runs/` | run table, run records and layout pictures |
+| `views/` | hand-off views of the final database: abstract, pin order, Liberty and SDC for each mode and corner (doc/integration.rst) |
 
 ## Tools
 
