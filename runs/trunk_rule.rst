@@ -268,3 +268,23 @@ of the moved clock cells on skew and of the fixed cells on the
 global-route repair was not measured, and the ECO was not run on the
 result. The grid's via columns and the minimum-area patches were not
 examined separately.
+
+In closure-1
+------------
+
+The complete run closure-1 (``runs/closure.rst``) was the first to use the
+fix end to end. Its trunks left the global-route stage with no shape below
+Metal4. The full detailed route then left 278 shapes on 30 trunk nets, and
+the two antenna rounds 406 on 39 nets, which the ECO kept. Skew was 0.543 ns
+and insertion 2.489 ns, within their limits, and the ECO left the fixed
+cells in place.
+
+A probe on a copy of closure-1's ``6_final`` destroyed the wires of those 39
+nets (the two port nets among them), took the guides of every other net
+aside, and routed the 39 alone on Metal4 and Metal5 for five iterations, as
+the global-route stage does. It left no trunk shape below Metal4, including
+the port nets, but 24 router violations against the signal wires already
+on Metal4 and Metal5 (spacing and shorts), which a repair route would have
+to clear without moving the trunks back down. That repair route, or
+holding the trunk wires through the full route, is the next attempt; it
+was not run.
