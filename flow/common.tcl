@@ -322,3 +322,172 @@ proc check_supplies {} {
     }
   }
 }
+
+# trunk wires held through the signal route
+# The detailed router has no layer range for clock nets, and rips up and
+# reroutes any net beside a violation, so trunk nets that the global-route
+# stage routed on Metal4 and Metal5 came back with Metal2 and Metal3 jogs
+# after the full route and the antenna rounds. A net whose wire is of type
+# FIXED is never ripped up by the router, so the trunk wires are held as
+# FIXED while the signal nets are routed around them, and set back to ROUTED
+# before the database is written. The wire is encoded again with the same
+# opcodes and data, and the stream read back must differ from the old one
+# only in the type bits of its path opcodes.
+proc wire_stream {wire} {
+  set stream {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    lappend stream [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $stream
+}
+
+proc wire_operations {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set operations {}
+  while {1} {
+    set opcode [$decoder next]
+    switch -- $opcode {
+      0 { lappend operations [list path [$decoder getLayer]] }
+      1 { lappend operations [list junction [$decoder getJunctionValue]] }
+      2 { lappend operations [list short [$decoder getJunctionValue] [$decoder getLayer]] }
+      3 { lappend operations [list vwire [$decoder getJunctionValue] [$decoder getLayer]] }
+      4 { lappend operations [list point {*}[$decoder getPoint] [$decoder getProperty]] }
+      5 { lappend operations [list point_ext {*}[$decoder getPoint_ext] [$decoder getProperty]] }
+      6 { lappend operations [list via [$decoder getVia]] }
+      7 { lappend operations [list tech_via [$decoder getTechVia]] }
+      8 {
+        # The decoder gives a rectangle's offsets only through references,
+        # which Tcl lacks, so they are read from the stream at its index.
+        set index [$decoder getJunctionId]
+        set offsets {}
+        for {set i 0} {$i < 4} {incr i} {
+          lappend offsets [$wire getData [expr {$index + $i}]]
+        }
+        lappend operations [list rect {*}$offsets]
+      }
+      9 { lappend operations [list iterm [$decoder getITerm]] }
+      10 { lappend operations [list bterm [$decoder getBTerm]] }
+      11 { lappend operations [list rule [$decoder getRule]] }
+      12 { break }
+      default { utl::error FLW 60 "unknown wire opcode $opcode on [[$wire getNet] getName]" }
+    }
+  }
+  return $operations
+}
+
+proc set_wire_type {net type} {
+  set wire [$net getWire]
+  set before [wire_stream $wire]
+  set operations [wire_operations $wire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set count [llength $operations]
+  for {set i 0} {$i < $count} {incr i} {
+    set entry [lassign [lindex $operations $i] kind]
+    set rule {}
+    if {[lindex $operations [expr {$i + 1}] 0] eq "rule"} {
+      set rule [list [lindex $operations [expr {$i + 1}] 1]]
+    }
+    switch -- $kind {
+      path - junction { $encoder newPath [lindex $entry 0] $type {*}$rule }
+      short { $encoder newPathShort {*}$entry $type {*}$rule }
+      vwire { $encoder newPathVirtualWire {*}$entry $type {*}$rule }
+      point {
+        lassign $entry x y property
+        if {$property == 0} {
+          $encoder addPoint $x $y
+        } else {
+          $encoder addPoint $x $y $property
+        }
+      }
+      point_ext {
+        lassign $entry x y extension property
+        $encoder addPoint $x $y $extension $property
+      }
+      via { $encoder addVia {*}$entry }
+      tech_via { $encoder addTechVia {*}$entry }
+      rect { $encoder addRect {*}$entry }
+      iterm { $encoder addITerm {*}$entry }
+      bterm { $encoder addBTerm {*}$entry }
+      rule {}
+    }
+  }
+  $encoder end
+  $net setWireType $type
+  set after [wire_stream $wire]
+  set same [expr {[llength $after] == [llength $before]}]
+  if {$same} {
+    foreach {opcode data} $before {new_opcode new_data} $after {
+      set kind [expr {$opcode & 0x1f}]
+      if {$data != $new_data || $kind != ($new_opcode & 0x1f)
+          || ($kind ni {0 1 2 13} && $opcode != $new_opcode)} {
+        set same 0
+        break
+      }
+    }
+  }
+  if {!$same} {
+    utl::error FLW 61 "the wire of [$net getName] changed when its type was set to $type"
+  }
+}
+
+# Holds the routed trunk nets but those named in skip (nets left in
+# violation by the trunk pass) and the nets of the clock ports, which step
+# aside from the reserved tracks on Metal2 or Metal3. Returns a dict of the
+# held nets with their pin counts.
+proc hold_trunk_wires {{skip {}}} {
+  set held [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || [llength [$net getBTerms]] > 0
+        || [$net getWire] eq "NULL" || [lsearch -exact $skip [$net getName]] >= 0} {
+      continue
+    }
+    set_wire_type $net FIXED
+    dict set held [$net getName] [list $net [llength [$net getITerms]]]
+  }
+  puts "trunk wires held: [dict size $held] nets"
+  return $held
+}
+
+# Gives held nets whose pins changed, such as a net that got an antenna
+# diode, back to the router. Returns the nets still held.
+proc release_changed_trunks {held} {
+  dict for {name entry} $held {
+    lassign $entry net pins
+    if {[llength [$net getITerms]] != $pins} {
+      set_wire_type $net ROUTED
+      dict unset held $name
+      puts "trunk wire released: $name"
+    }
+  }
+  return $held
+}
+
+proc release_trunk_wires {held} {
+  dict for {name entry} $held {
+    set_wire_type [lindex $entry 0] ROUTED
+  }
+}
+
+# The nets named in a detailed router's violation report.
+proc violation_nets {report} {
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          set name [string range $source 4 end]
+          if {[lsearch -exact $nets $name] < 0} {
+            lappend nets $name
+          }
+        }
+      }
+    }
+  }
+  close $channel
+  return $nets
+}

@@ -80,6 +80,8 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
+# trunk wires stay where the routing stage put them (see hold_trunk_wires)
+set held [release_changed_trunks [hold_trunk_wires [dict keys $touched]]]
 detailed_route {*}$route_args
 
 # antennas, as after the first routing
@@ -91,6 +93,7 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
     dict set status [$inst getName] [$inst getPlacementStatus]
   }
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  set held [release_changed_trunks $held]
   foreach inst [$block getInsts] {
     if {[dict exists $status [$inst getName]] && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus LOCKED
@@ -104,6 +107,8 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
   }
   detailed_route {*}$route_args
 }
+
+release_trunk_wires $held
 
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"

@@ -11,6 +11,13 @@ set block [ord::get_db_block]
 # router keeps off them without further settings.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set route_args [list -output_drc $report_dir/6_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+
+# The trunk nets routed by the global-route stage are held while the rest is
+# routed (see hold_trunk_wires), but those that its trunk pass left in a
+# violation, which the router must still be free to mend.
+set skipped [violation_nets $report_dir/6_2_grt_trunk_drc.rpt]
+puts "trunk nets left to the router: [llength $skipped] ([join $skipped {, }])"
+set held [hold_trunk_wires $skipped]
 detailed_route {*}$route_args
 write_stage 6_3_route.odb
 
@@ -27,6 +34,7 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
     dict set status [$inst getName] [$inst getPlacementStatus]
   }
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  set held [release_changed_trunks $held]
   foreach inst [$block getInsts] {
     if {[dict exists $status [$inst getName]] && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus LOCKED
@@ -40,6 +48,8 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
   }
   detailed_route {*}$route_args
 }
+
+release_trunk_wires $held
 
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
