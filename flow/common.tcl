@@ -332,7 +332,9 @@ proc check_supplies {} {
 # FIXED while the signal nets are routed around them, and set back to ROUTED
 # before the database is written. The wire is encoded again with the same
 # opcodes and data, and the stream read back must differ from the old one
-# only in the type bits of its path opcodes.
+# only in the type bits of its path opcodes. Only the wire's paths change:
+# the net keeps its ROUTED flag, since the antenna checker builds a wire from
+# the guides for any net not flagged ROUTED, and fails on one that has a wire.
 proc wire_stream {wire} {
   set stream {}
   set length [$wire length]
@@ -415,7 +417,6 @@ proc set_wire_type {net type} {
     }
   }
   $encoder end
-  $net setWireType $type
   set after [wire_stream $wire]
   set same [expr {[llength $after] == [llength $before]}]
   if {$same} {
