@@ -434,15 +434,14 @@ proc set_wire_type {net type} {
   }
 }
 
-# Holds the routed trunk nets but those named in skip (nets left in
-# violation by the trunk pass) and the nets of the clock ports, which step
-# aside from the reserved tracks on Metal2 or Metal3. Returns a dict of the
-# held nets with their pin counts.
+# Holds the routed trunk nets, the nets of the clock ports among them, but
+# those named in skip (nets left in violation by the trunk pass). Returns a
+# dict of the held nets with their pin counts.
 proc hold_trunk_wires {{skip {}}} {
   set held [dict create]
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || [llength [$net getBTerms]] > 0
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"
         || [$net getWire] eq "NULL" || [lsearch -exact $skip [$net getName]] >= 0} {
       continue
     }

@@ -58,18 +58,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # the iteration limit from one call to the next within a session. It routes
 # only nets with guides, so the guides of the other nets are set aside
 # meanwhile (hiding them as special nets stops the router on their guides).
-# The nets of the two clock ports are left to the routing stage, because both
-# ports lie on reserved tracks and must step aside on Metal2 or Metal3 first.
-# The pass ends after five iterations, since later ones only repeat on the
-# few pins left off the open tracks. The routing stage routes the rest around
-# the trunks and leaves them in place unless a violation beside them needs a
-# rip-up.
+# The nets of the two clock ports are routed here too, since both ports stand
+# under open Metal4 tracks (floorplan stage). The pass ends after five
+# iterations, since later ones only repeat on the few pins left off the open
+# tracks. The routing stage holds these wires while it routes the rest around
+# them (hold_trunk_wires), but on nets this pass left in a violation.
 set block [ord::get_db_block]
 set trunk_count 0
 set guides {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [llength [$net getBTerms]] == 0} {
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
     incr trunk_count
     continue
   }
