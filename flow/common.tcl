@@ -453,14 +453,19 @@ proc hold_trunk_wires {{skip {}}} {
 }
 
 # Gives held nets whose pins changed, such as a net that got an antenna
-# diode, back to the router. Returns the nets still held.
+# diode, back to the router, and drops those whose wire the antenna repair
+# took away (closure-2 stopped on one), which the router then routes anew.
+# Returns the nets still held.
 proc release_changed_trunks {held} {
   dict for {name entry} $held {
     lassign $entry net pins
-    if {[llength [$net getITerms]] != $pins} {
+    if {[$net getWire] eq "NULL"} {
+      dict unset held $name
+      puts "trunk wire released: $name, its wire was removed"
+    } elseif {[llength [$net getITerms]] != $pins} {
       set_wire_type $net ROUTED
       dict unset held $name
-      puts "trunk wire released: $name"
+      puts "trunk wire released: $name, its pins changed"
     }
   }
   return $held
@@ -468,7 +473,12 @@ proc release_changed_trunks {held} {
 
 proc release_trunk_wires {held} {
   dict for {name entry} $held {
-    set_wire_type [lindex $entry 0] ROUTED
+    set net [lindex $entry 0]
+    if {[$net getWire] eq "NULL"} {
+      puts "trunk wire released: $name, its wire was removed"
+    } else {
+      set_wire_type $net ROUTED
+    }
   }
 }
 

@@ -105,6 +105,7 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
       $inst setPlacementStatus [dict get $status [$inst getName]]
     }
   }
+  set held [release_changed_trunks $held]
   detailed_route {*}$route_args
 }
 
