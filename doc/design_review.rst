@@ -188,7 +188,7 @@ already handled the case or was changed.
 Changes from layout
 -------------------
 
-The routed block's reports gave one more change after the second review.
+The routed block's reports gave two more changes after the second review.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,20 @@ The routed block's reports gave one more change after the second review.
        +2.95 ns at sign-off in closure-1.
      - every testbench run (the walk reads each partial sum), mutants,
        equivalence, sign-off setup
+   * - L2
+     - The slice copies of L1 first read ``psum[walk_slot][6*s +: 6]``,
+       which Icarus could not compile (``scripts/four_state.sh`` failed
+       on the RTL in closure-1). Written through a 36-bit wire of the
+       selected entry (3d93698), the function held (testbench, coverage,
+       mutants, four-state on RTL and netlist), but sign-off's RTL check
+       failed on the netlist synthesized from it in closure-2-base: 4
+       mailbox registers and 288 SRAM mask inputs not proved, with 114
+       points undecided. The check failed the same way with the old RTL
+       against that netlist, and passes closure-1's netlist against its
+       own RTL when repeated, so the netlist that form gave, not the
+       check's reading of the RTL, is what it could not match.
+     - fixed
+     - Each slice selects from a six-bit column of the partial sums. On a
+       placed database of this form the RTL check passes (all six items),
+       and testbench, coverage and the four-state script pass.
+     - sign-off ``rtl``, ``equiv``, testbench, ``scripts/four_state.sh``

@@ -314,12 +314,18 @@ module lane #(
       end
     end
 
-    logic [35:0] entry;
+    // The slice's column of the partial sums, so that the select indexes a
+    // six-bit array: Icarus can't compile a part-select after a variable
+    // index, and sign-off's RTL check could not match the netlist that a
+    // 36-bit select of each entry gave (see the design review, L2).
+    logic [S-1:0][5:0] column;
 
-    assign entry = psum[walk_slot];
+    for (genvar j = 0; j < S; j++) begin : g_column
+      assign column[j] = psum[j][6*s +: 6];
+    end
 
     always_ff @(posedge clk) begin
-      walk_sum[6*s +: 6] <= entry[6*s +: 6];
+      walk_sum[6*s +: 6] <= column[walk_slot];
     end
   end
 
