@@ -131,6 +131,29 @@ included).
      - 0
      - 0 router violations, DRC and LVS clean, 0 antenna nets
      - 2.95
+   * - closure-2-base
+     - 4e14e18
+     - make signoff from a clean checkout (RTL of 3d93698, trunks not
+       held), sign-off's figures
+     - +0.590
+     - 0
+     - +0.075
+     - 0
+     - 0 router violations, DRC and LVS clean, 0 antenna nets; SIGNOFF
+       FAIL on ``rtl`` (4 registers, 288 SRAM mask inputs); own checks:
+       rules 144 trunk shapes, clock skew 0.664 ns (limit 0.6)
+     - 2.95
+   * - closure-2a
+     - 3fca86f
+     - make signoff from a clean checkout, trunk wires held; stopped in
+       the routing stage's first antenna round (ANT-0016)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 router violations after the full route; 18 trunk shapes, all on
+       the two clock port nets
+     -
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies

@@ -288,3 +288,45 @@ on Metal4 and Metal5 (spacing and shorts), which a repair route would have
 to clear without moving the trunks back down. That repair route, or
 holding the trunk wires through the full route, is the next attempt; it
 was not run.
+
+Third attempt: trunk wires held through the signal route
+--------------------------------------------------------
+
+Cause, from closure-1 and its probe: the detailed router rips up and
+reroutes any net beside a violation, trunk nets included, and once ripped
+up a trunk net is routed like any other net, on Metal2 and Metal3 where
+cheaper. The router never rips up a net whose wire is of type FIXED
+(TritonRoute reads the path type of the first path; with a fixed net in the
+design, its rip-up-all iterations become incremental). The routing stage
+therefore encodes each trunk wire that the global-route stage routed with
+the path type FIXED before the full route, keeps it so through the antenna
+rounds, and sets it back to ROUTED before the database is written; the ECO
+does the same around its route (``hold_trunk_wires`` in
+``flow/common.tcl``). The wire is encoded again with the same opcodes and
+data, and the script stops if the stream read back differs from the old
+one anywhere but in the type bits of its path opcodes. Nets that the trunk
+pass left in a violation and nets that get an antenna diode stay with the
+router.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - run
+     - shapes
+     - notes
+   * - closure-2a (complete run at 3fca86f, new RTL), ``6_3_route.odb``
+       after the full route, before the antenna rounds
+     - 18
+     - 1,896 trunk nets held, 0 left to the router (the trunk pass ended
+       with 0 violations on this RTL); the full route converged as before
+       (21,871 violations after the first iteration, 0 after the fifth,
+       40.5 minutes); the 18 shapes are all on the two clock port nets,
+       which this commit still left to the router; the run then stopped in
+       the first antenna round with ANT-0016, because the held nets also
+       carried the net flag FIXED, for which the antenna checker builds a
+       wire from the guides (fixed in 49cd884: only the paths change)
+   * - the same ``6_3_route.odb``, antenna check and one repair round by a
+       scratch script with the net flags set back
+     - not counted
+     - 45 antenna nets, 72 diodes, none on a held trunk net
