@@ -154,6 +154,18 @@ included).
      - 0 router violations after the full route; 18 trunk shapes, all on
        the two clock port nets
      -
+   * - closure-2
+     - ebcb274
+     - make signoff from a clean checkout, port nets held too; stopped in
+       the routing stage after three antenna rounds (a held net without a
+       wire)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 router violations after the full route, 0 trunk shapes there;
+       0 antenna nets after three rounds
+     -
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies
@@ -189,6 +201,8 @@ Records:
   database.
 - ``closure.rst``: the complete run closure-1, by class of violation, with
   the placement experiment place-5a and place-5b.
+- ``closure3.rst``: the complete runs after closure-1 (closure-2-base to
+  closure-3) and the probes of sign-off's RTL check.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,
   ``trunk_jog_before.png`` and ``trunk_jog_after.png``.

@@ -330,3 +330,16 @@ router.
        scratch script with the net flags set back
      - not counted
      - 45 antenna nets, 72 diodes, none on a held trunk net
+   * - closure-2 (complete run at ebcb274, port nets in the trunk pass
+       and held too), ``6_3_route.odb`` after the full route
+     - 0
+     - 1,898 trunk nets held, the trunk pass ended with 0 violations;
+       the full route converged to 0 violations in five iterations;
+       ``scripts/check_rules.py`` passes every item on this database.
+       The three antenna rounds then ended with 0 antenna nets, but the
+       stage stopped when it set the held wires back to ROUTED, because
+       one held net no longer had a wire (``invalid command name NULL``
+       in ``route.tcl``); which net and which step removed it was not
+       found, since the stage wrote no database after the rounds. From
+       50ecd01 the flow drops such a net from the held set after each
+       repair and before each route, so that the router routes it anew

@@ -37,7 +37,7 @@ pending list (see Status).
 | manufacturability rules | no exception on the routed database | padding and reserved Metal4 bands clean; 406 trunk shapes below Metal4 on 39 of 1,864 trunk nets (pass-2: 12,315) | scripts/check_rules.py, closure-1 |
 | scan shift through every chain | pattern arrives unchanged | 8 chains (7 of 1,487 and 1 of 82 flops), 0 mismatches | scripts/scan_shift.py, closure-1 |
 | no asynchronously cleared register feeding a macro | none | none (964 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, closure-1 |
-| no unknown control output after reset | none | netlist: pass; RTL: failed, Icarus could not compile the walk read mux (fixed after the run, see Status) | scripts/four_state.sh, closure-1 |
+| no unknown control output after reset | none | netlist: pass; RTL: failed, Icarus could not compile the walk read mux (rewritten since, see Status; passes in closure-2-base) | scripts/four_state.sh, closure-1 |
 | testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass; 99.4% lines, 98.6% branches; 30/30 and 20/20 mutants; gate-level runs pass | closure-1 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) at 187695c on closure-1's build; closure-1's own verdict was FAIL, only from two stale pending rows | closure-1 |
 
@@ -76,7 +76,7 @@ SIGNOFF PASS counts as signed off.
     make checks      # the own checks on the final database
     make views       # hand-off views from the final database into build/pewee_wfr/views
     make signoff     # all of the above, every sign-off check, then the own checks
-                     # (about three and a half hours on 8 threads; SIGNOFF_ARGS=--record
+                     # (about three hours on 8 threads; SIGNOFF_ARGS=--record
                      # renews runs/signoff.csv)
 
 Each stage saves a database in `build/pewee_wfr/` and reruns only when the
@@ -106,27 +106,30 @@ deliberately broken input and failed as it should.
 
 The RTL was frozen at commit 406f56f with the outline at 3,075 x 1,875 um.
 Since then it has changed only for reasons found in review or in the routed
-reports, each given in its commit: the COMMIT register for the valid map and
-reciprocal, zero states after a core reset, the edge-asserted reset of every
-register that feeds a macro, SRAM read registers without a load enable, a
-second frame end held in `centroid` (8706c50, c326d42), and six copies of
-each lane's walk slot count after pass-2's setup miss (f011f3c). The outline
-stays.
+reports, each given in its commit and in doc/design_review.rst: the COMMIT
+register for the valid map and reciprocal, zero states after a core reset,
+the edge-asserted reset of every register that feeds a macro, SRAM read
+registers without a load enable, a second frame end held in `centroid`
+(8706c50, c326d42), six copies of each lane's walk slot count after
+pass-2's setup miss (f011f3c, review L1), and the walk slice select from a
+six-bit column of the partial sums (7b529e5, review L2), because Icarus
+could not compile the first form and sign-off's RTL check could not match
+the netlist of the second. The outline stays.
 
-Closure-1, the first complete `make signoff` with the closure ECO inside
-it, passed every check of the sign-off command on the design. Its own
-verdict was FAIL only because its commit still listed the slack and antenna
-misses of pass-2 in `signoff/pending`, and sign-off fails a pending row that
-nothing fails under. With those rows removed (187695c, which changes only
-the pending list), sign-off repeated on the same build gave SIGNOFF PASS,
-with 28 checks passed and lock, frozen, rebuilt, levels, faults and record
-not applicable. The own scripts in closure-1: clock skew, scan flush,
-macro-reset, floorplan and the netlist four-state run pass; the rule check
-fails on 406 trunk shapes, and the RTL four-state run failed because Icarus
-could not compile the walk read mux. That construct was rewritten after the
-run (3d93698), so the RTL at the head of main has not yet been
-through a complete run, and the block is not signed off until one complete
-`make signoff` from a clean checkout passes with every own script.
+The figures in the table above come from closure-1, on the RTL before the
+last two changes. The runs since then (runs/closure3.rst, runs/index.rst):
+
+- closure-2-base (4e14e18): the RTL of 3d93698 through closure-1's flow.
+  Every sign-off check passed but `rtl`, and the rule check (144 trunk
+  shapes) and the clock skew check (0.664 ns over 0.6) failed.
+- closure-2a and closure-2: the trunk wires held through the signal route
+  (the third attempt on the trunk rule, runs/trunk_rule.rst). After the
+  full route of closure-2 the rule check passes every item; both runs
+  stopped in the routing stage on faults of the new step, which are fixed.
+- closure-3 (7b529e5): the column select and the held trunks from a clean
+  checkout, running when this was written. The block is not signed off
+  until one complete `make signoff` from a clean checkout passes with
+  every own script.
 
 The hand-off views in `views/` come from closure-1's build. Sign-off does
 not yet compare them with rebuilt ones (no `[[rebuilt]]` entry), since the
@@ -136,11 +139,13 @@ whose committed views equal that run's.
 Open items stand in `signoff/pending` with their figures and causes:
 
 - `rules` (own check): 406 clock trunk shapes below Metal4 on 39 of 1,864
-  trunk nets in closure-1, against 12,315 in pass-2. The trunks leave the
-  global-route stage with none; the full detailed route and the antenna
-  rounds reroute some trunk nets on Metal2 and Metal3, and the `ring_clk`
-  port needs a Metal2 run from the die edge. Holding the trunk wires while
-  the other nets are routed is the next attempt (runs/trunk_rule.rst).
+  trunk nets in closure-1, against 12,315 in pass-2; 0 after the full
+  route with the trunk wires held (closure-2), not yet through a complete
+  run.
+- `clock_skew` (own check): 0.664 ns in closure-2-base against the 0.6 ns
+  limit, from one gated slice of six registers whose clock gate the tree
+  builder hung on a leaf buffer 1,100 um away (0.21 ns earlier than the
+  next register). Closure-1 had 0.543 ns.
 
 The cell count is within the planned 64,000 and well above the
 requirements' first estimate of about 32,000 (doc/plan.rst, Size).
