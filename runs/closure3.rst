@@ -80,4 +80,29 @@ registers unmatched before scan insertion) and is not counted.
 Closure-3
 ---------
 
-Not yet complete when this record was written.
+``make signoff`` on a clean checkout of 7b529e5 started at 19:56 UTC. The
+trunk pass held 1,856 trunk nets with 0 violations, and the full route
+converged to 0 violations in five iterations. The first antenna round found
+62 nets; ``repair_antennas`` inserted 96 diodes and removed the wires of 8
+held trunk nets (four slice clock nets and four leaf nets of the macro
+tree), without adding a pin to them. The flow dropped them from the held
+set, as 50ecd01 provides, but the routes of the antenna rounds never routed
+them: after the third round the router reported 0 violations and 0 antenna
+nets, and the stage stopped on ``design_is_routed`` (FLW-0040 at 21:18,
+the 8 nets listed unrouted in ``6_3_route_violations.odb``, each with its
+guides). A scratch script then loaded that database in a new session, held
+the other 1,848 trunk nets the same way and ran ``detailed_route``: the 8
+nets were routed (16 violations after the first iteration, 0 after the
+second, design routed). So the router of a new session routes them, and
+the router called again in the session that routed the block does not; why
+was not traced. Routed so, the 8 nets carry 36 trunk shapes below Metal4
+(``scripts/check_rules.py`` on the scratch database), all other items of
+the rule check pass.
+
+On the same stopped database (the block routed, 8 nets open), sign-off's
+``rtl`` and ``equiv`` checks (``--only rtl,equiv``) pass: the column select
+(design review L2) clears closure-2-base's RTL failure on a routed netlist.
+The ECO, GDS, views, the rest of sign-off and the own scripts did not run.
+
+No complete run has therefore passed since closure-1, and none could be
+started again within the session.

@@ -166,6 +166,18 @@ included).
      - 0 router violations after the full route, 0 trunk shapes there;
        0 antenna nets after three rounds
      -
+   * - closure-3
+     - 7b529e5 (flow of 50ecd01)
+     - make signoff from a clean checkout, column select; stopped in the
+       routing stage after three antenna rounds (8 trunk nets left
+       unrouted by the router)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 router violations, 0 antenna nets; sign-off ``rtl`` and
+       ``equiv`` pass on the stopped database
+     -
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies

@@ -343,3 +343,23 @@ router.
        found, since the stage wrote no database after the rounds. From
        50ecd01 the flow drops such a net from the held set after each
        repair and before each route, so that the router routes it anew
+   * - closure-3 (complete run at 7b529e5), antenna rounds
+     - stopped
+     - 1,856 trunk nets held; ``repair_antennas`` removed the wires of 8
+       held trunk nets (62 antenna nets, 96 diodes) and the routes of the
+       antenna rounds left those 8 unrouted, so the stage stopped
+       (``runs/closure3.rst``)
+   * - the stopped database of closure-3, routed again in a new session
+       with the other trunk nets held (scratch script)
+     - 36
+     - the 8 nets routed, 0 violations; every shape on those 8 nets, none
+       on the 1,848 held nets
+
+Status of the third attempt: holding the trunk wires removes every shape
+that the full route made (closure-2: 0), and what is left comes from the
+antenna repair, which takes some trunk wires away and leaves them to the
+ordinary route on Metal2 to Metal5. Routing those nets in a trunk pass of
+their own, or repairing them with diodes only (``repair_antennas
+-diode_only``, which leaves the wires in place), is the next step; neither
+has run in a complete run.
+

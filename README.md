@@ -117,7 +117,8 @@ could not compile the first form and sign-off's RTL check could not match
 the netlist of the second. The outline stays.
 
 The figures in the table above come from closure-1, on the RTL before the
-last two changes. The runs since then (runs/closure3.rst, runs/index.rst):
+last two changes. No complete run has passed since. The runs after it
+(runs/closure3.rst, runs/index.rst):
 
 - closure-2-base (4e14e18): the RTL of 3d93698 through closure-1's flow.
   Every sign-off check passed but `rtl`, and the rule check (144 trunk
@@ -125,11 +126,17 @@ last two changes. The runs since then (runs/closure3.rst, runs/index.rst):
 - closure-2a and closure-2: the trunk wires held through the signal route
   (the third attempt on the trunk rule, runs/trunk_rule.rst). After the
   full route of closure-2 the rule check passes every item; both runs
-  stopped in the routing stage on faults of the new step, which are fixed.
-- closure-3 (7b529e5): the column select and the held trunks from a clean
-  checkout, running when this was written. The block is not signed off
-  until one complete `make signoff` from a clean checkout passes with
-  every own script.
+  stopped in the routing stage on faults of the new step.
+- closure-3 (7b529e5): the column select and the held trunks. It stopped
+  in the routing stage: the antenna repair removed the wires of 8 held
+  trunk nets, which the later routes of the same session left unrouted.
+  A new session routes them (36 trunk shapes then remain, all on those
+  8 nets). Sign-off's `rtl` and `equiv` checks pass on its routed
+  database, so the RTL failure of closure-2-base is cleared there.
+
+The block is therefore not signed off: the RTL at the head of main has not
+been through a complete `make signoff`, and the routing stage as committed
+stops when the antenna repair takes a held trunk wire away.
 
 The hand-off views in `views/` come from closure-1's build. Sign-off does
 not yet compare them with rebuilt ones (no `[[rebuilt]]` entry), since the
@@ -139,13 +146,18 @@ whose committed views equal that run's.
 Open items stand in `signoff/pending` with their figures and causes:
 
 - `rules` (own check): 406 clock trunk shapes below Metal4 on 39 of 1,864
-  trunk nets in closure-1, against 12,315 in pass-2; 0 after the full
-  route with the trunk wires held (closure-2), not yet through a complete
-  run.
+  trunk nets in closure-1, against 12,315 in pass-2. Third attempt,
+  holding the trunk wires through the signal route: 0 shapes after the
+  full route (closure-2), 36 on the 8 nets that the antenna repair
+  re-opened (closure-3, routed again in a new session).
 - `clock_skew` (own check): 0.664 ns in closure-2-base against the 0.6 ns
   limit, from one gated slice of six registers whose clock gate the tree
-  builder hung on a leaf buffer 1,100 um away (0.21 ns earlier than the
-  next register). Closure-1 had 0.543 ns.
+  builder hung on a leaf buffer of its macro tree 1,100 um away (0.21 ns
+  earlier than the next register); closure-1 had 0.543 ns. The tree
+  builder puts the 672 slice clock gates on the tree it builds for the
+  SRAM clocks (683 sinks), not on the register tree.
+- the routing stage's antenna rounds with held trunk wires (above), which
+  stopped closure-3.
 
 The cell count is within the planned 64,000 and well above the
 requirements' first estimate of about 32,000 (doc/plan.rst, Size).
