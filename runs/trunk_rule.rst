@@ -361,5 +361,10 @@ antenna repair, which takes some trunk wires away and leaves them to the
 ordinary route on Metal2 to Metal5. Routing those nets in a trunk pass of
 their own, or repairing them with diodes only (``repair_antennas
 -diode_only``, which leaves the wires in place), is the next step; neither
-has run in a complete run.
+has run in a complete run. A probe on closure-3's ``6_3_route.odb`` (the
+block after the full route, held wires in place) ran one round of
+``repair_antennas -diode_only``: 62 antenna nets, 96 diodes, and no held
+trunk wire removed and no held trunk net given a diode. Whether the
+trunk nets' antenna ratios are then met was not checked, since no route
+followed.
 
