@@ -84,7 +84,7 @@ global_route -end_incremental
 set held [release_changed_trunks [hold_trunk_wires [dict keys $touched]]]
 detailed_route {*}$route_args
 
-# antennas, as after the first routing
+# antennas, as after the first routing, with diodes only
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
   incr antenna_rounds
@@ -92,7 +92,7 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
   foreach inst [$block getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
   }
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
   set held [release_changed_trunks $held]
   foreach inst [$block getInsts] {
     if {[dict exists $status [$inst getName]] && ![[$inst getMaster] isBlock]} {

@@ -25,7 +25,10 @@ write_stage 6_3_route.odb
 # further rounds of diodes and routing mend. The diodes are legalized with
 # the padding rule while every routed cell is locked in place. The repair
 # makes one pass on routed wires, and a single round left seven nets over the
-# ratio, so rounds repeat until none is left, three at most.
+# ratio, so rounds repeat until none is left, three at most. The repair adds
+# diodes only: its default also took up the wires of held trunk nets that lie
+# within the margin of the ratio (8 in closure-3), and the routes of the same
+# session then left those nets open.
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
   incr antenna_rounds
@@ -33,7 +36,7 @@ while {[check_antennas] > 0 && $antenna_rounds < 3} {
   foreach inst [$block getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
   }
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
   set held [release_changed_trunks $held]
   foreach inst [$block getInsts] {
     if {[dict exists $status [$inst getName]] && ![[$inst getMaster] isBlock]} {
