@@ -368,3 +368,18 @@ trunk wire removed and no held trunk net given a diode. Whether the
 trunk nets' antenna ratios are then met was not checked, since no route
 followed.
 
+
+A second probe (same database, scratch script, 8 threads) then repeated the
+routing stage's first antenna round with ``-diode_only``: 62 antenna nets
+before, 96 diodes, the cells locked around the diodes' legalization,
+``detailed_route`` with the 1,856 trunk wires held. No held wire was
+removed, the route ended with 0 violations (1,016 after the first
+iteration), and 3 antenna nets were left, all signal nets (``_02721_``,
+``_05410_``, ``net13969``, Metal4 cumulative ratios up to 237 against 200),
+which the stage's further rounds address. The checker reported no
+violation on two of the 8 nets whose wires the default repair had taken
+(``clknet_leaf_23_core_clk``, ``clknet_leaf_40_core_clk``, checked one by
+one with ``check_antennas -net``); why the default repair took them was
+not traced further (its ratio margin of 20% is one possible reason, not
+confirmed). From b3a6248 the routing and ECO stages repair antennas with
+diodes only. Closure-4 is the first complete run with it.
