@@ -379,10 +379,9 @@ proc wire_operations {wire} {
   return $operations
 }
 
-proc set_wire_type {net type} {
-  set wire [$net getWire]
-  set before [wire_stream $wire]
-  set operations [wire_operations $wire]
+# Writes the operations of wire_operations into a wire, every path with the
+# type given.
+proc encode_wire {wire operations type} {
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   set count [llength $operations]
@@ -417,6 +416,12 @@ proc set_wire_type {net type} {
     }
   }
   $encoder end
+}
+
+proc set_wire_type {net type} {
+  set wire [$net getWire]
+  set before [wire_stream $wire]
+  encode_wire $wire [wire_operations $wire] $type
   set after [wire_stream $wire]
   set same [expr {[llength $after] == [llength $before]}]
   if {$same} {
@@ -434,9 +439,24 @@ proc set_wire_type {net type} {
   }
 }
 
+# The pins of a net with their cells' places, to tell whether a wire that
+# reached them still does.
+proc net_pin_places {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend places [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend places [list [$bterm getName] [$bterm getBBox]]
+  }
+  return [lsort $places]
+}
+
 # Holds the routed trunk nets, the nets of the clock ports among them, but
 # those named in skip (nets left in violation by the trunk pass). Returns a
-# dict of the held nets with their pin counts.
+# dict of the held nets, each with its pin count, its pins' places, and its
+# held wire as operations and as a stream.
 proc hold_trunk_wires {{skip {}}} {
   set held [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -446,22 +466,36 @@ proc hold_trunk_wires {{skip {}}} {
       continue
     }
     set_wire_type $net FIXED
-    dict set held [$net getName] [list $net [llength [$net getITerms]]]
+    set wire [$net getWire]
+    dict set held [$net getName] [list $net [llength [$net getITerms]] [net_pin_places $net] \
+      [wire_operations $wire] [wire_stream $wire]]
   }
   puts "trunk wires held: [dict size $held] nets"
   return $held
 }
 
 # Gives held nets whose pins changed, such as a net that got an antenna
-# diode, back to the router, and drops those whose wire the antenna repair
-# took away (closure-2 stopped on one), which the router then routes anew.
-# Returns the nets still held.
+# diode, back to the router. A held wire that the antenna repair took away
+# while the net's pins and their cells stayed as they were is written back
+# as it was: in closure-3 the repair removed 8 such wires, which the later
+# routes of the same session never routed again, since the router still
+# counted them as routed. A net without its wire whose pins changed is
+# dropped, and the router routes it anew. Returns the nets still held.
 proc release_changed_trunks {held} {
   dict for {name entry} $held {
-    lassign $entry net pins
+    lassign $entry net pins places operations stream
     if {[$net getWire] eq "NULL"} {
-      dict unset held $name
-      puts "trunk wire released: $name, its wire was removed"
+      if {[net_pin_places $net] eq $places} {
+        set wire [odb::dbWire_create $net]
+        encode_wire $wire $operations FIXED
+        if {[wire_stream $wire] ne $stream} {
+          utl::error FLW 62 "the wire written back to $name differs from the held one"
+        }
+        puts "trunk wire restored: $name, its wire was removed and its pins are unchanged"
+      } else {
+        dict unset held $name
+        puts "trunk wire released: $name, its wire was removed and its pins changed"
+      }
     } elseif {[llength [$net getITerms]] != $pins} {
       set_wire_type $net ROUTED
       dict unset held $name

@@ -26,9 +26,11 @@ write_stage 6_3_route.odb
 # the padding rule while every routed cell is locked in place. The repair
 # makes one pass on routed wires, and a single round left seven nets over the
 # ratio, so rounds repeat until none is left, three at most. The repair adds
-# diodes only: its default also took up the wires of held trunk nets that lie
-# within the margin of the ratio (8 in closure-3), and the routes of the same
-# session then left those nets open.
+# diodes only. In this session it still takes the wires of some held trunk
+# nets away without touching their pins (8 in closure-3 with its default
+# repair, the same 8 in closure-4 with diodes only; none when the same round
+# runs in a new session), and the later routes of the session leave them
+# open, so release_changed_trunks writes those wires back.
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
   incr antenna_rounds
