@@ -92,3 +92,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains during layout"
+
+# Hand-off views committed in views/, each written by make views from the
+# ECO's database (flow/lef_outline.py, flow/pin_order.py,
+# flow/view_timing.tcl, flow/view_sdc.tcl); sign-off compares them with the
+# ones the run has just built.
+[[rebuilt]]
+committed = "views/pewee_wfr.lef"
+built = "build/pewee_wfr/views/pewee_wfr.lef"
+
+[[rebuilt]]
+committed = "views/pewee_wfr_pins.txt"
+built = "build/pewee_wfr/views/pewee_wfr_pins.txt"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/pewee_wfr/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/pewee_wfr/views/*.sdc"
