@@ -14,8 +14,11 @@ Views
 abstract, the Liberty models, the constraints and the pin order are also
 committed in ``views/``. Each file names the script that generates it in its
 first line. The committed views and the figures in these notes come from
-run closure-1 (``make signoff`` on a clean checkout of 4e7e2b6, record in
-``runs/closure.rst``).
+run closure-5 (``make signoff`` on a clean checkout of 3cc63c1, record in
+``runs/closure5.rst``), whose sign-off verdict was SIGNOFF PASS. Sign-off
+compares the committed abstract, pin order, Liberty and constraints with
+the ones each complete run rebuilds (``[[rebuilt]]`` in
+``signoff/pewee_wfr.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -137,9 +140,10 @@ coordinates, and to connect them with TopVia2 where they cross the block's
 straps of the same net. Sign-off feeds the block at exactly those crossings
 (``signoff/pewee_wfr.power.toml``, written by ``scripts/power_sources.py``).
 The block's own static drop is held to 3% of the supply on each rail. In
-closure-1 it was 0.36% on VDD (4.3 mV) and 0.46% on VSS (5.5 mV) at 68.8 mW
-on the workload, with the worst points at two of the ``core_clk`` tree's
-root delay buffers, near (2,035, 857) um. The chip's drop down to the TopMetal2 straps comes on
+closure-5 it was 0.26% on VDD (3.2 mV) and 0.25% on VSS (3.0 mV) at 68.5 mW
+on the workload at the typical corner, with the worst points at a
+``core_clk`` leaf buffer near (826, 1,576) um on VDD and a lane register
+near (1,044, 597) um on VSS. The chip's drop down to the TopMetal2 straps comes on
 top of it, so the chip's budget for the rails must leave room for the
 block's share.
 
@@ -175,7 +179,7 @@ In scan shift both clocks run at 40 ns with ``scan_en`` and ``test_mode`` at
      - ``ring_clk``
      - 82
 
-The lengths are those of the scan stitching in closure-1's placement report
+The lengths are those of the scan stitching in closure-5's placement report
 (``5_place_scan_chains.rpt``). In functional operation both test inputs are
 held at 0. The scan ports take 45% of their chain's period, in both modes.
 
@@ -221,17 +225,17 @@ register.
      - clock tree path in the model, rising (ns, min to max)
    * - ``core_clk``
      - slow
-     - 2.107 to 2.384
-     - 1.656 to 2.235
+     - 1.978 to 2.240
+     - 1.641 to 2.144
    * - ``core_clk``
      - fast
-     - 0.938 to 1.077
-     - 0.769 to 1.101
+     - 0.874 to 1.010
+     - 0.766 to 1.014
    * - ``ring_clk``
      - slow
-     - 0.688 to 0.782
-     - 0.570 to 0.599
+     - 0.717 to 0.815
+     - 0.550 to 0.589
    * - ``ring_clk``
      - fast
-     - 0.302 to 0.348
-     - 0.271 to 0.290
+     - 0.313 to 0.361
+     - 0.263 to 0.294

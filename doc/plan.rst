@@ -267,11 +267,15 @@ library has no enable flip-flop, so every held register also costs a mux.
      - 11,094
      -
 
-The table comes from ``scripts/unit_cells.tcl``, which maps the RTL of
-the released RTL, with the walk select copies described under Floorplan, as
-the flow does but keeps the hierarchy. The flow's flat synthesis merges logic
-and equal registers across unit boundaries and gives 59,907 cells with
-10,491 flip-flops for the same RTL.
+The table comes from ``scripts/unit_cells.tcl``, which maps the RTL with
+the walk select copies described under Floorplan as the flow does but keeps
+the hierarchy. It was made before the walk slices were selected from six-bit
+columns (7b529e5, design review L2). On the released RTL the same script
+gives 61,869 cells in all, 177 more, almost all in the lanes (8,033 cells of
+lane logic a lane, outside its clock gates and bank wrappers); the other
+units lie within 2 cells of the table. The flow's flat synthesis merges
+logic and equal registers across unit boundaries and gives 60,119 cells
+with 10,491 flip-flops for the released RTL (closure-5).
 
 Floorplan
 ---------
@@ -311,7 +315,9 @@ the routed block in pass-2 (-0.373 ns, lane walk read mux) led to one more
 change. Each lane's walk slot count is kept in six copies, one for each
 six-bit slice of the read mux, so that no select bit drives all 36 bits of
 the 28 entries. It adds 100 flip-flops and 393 cells (59,907 standard cells,
-0.982 mm2).
+0.982 mm2). Selecting each six-bit slice from a column of the partial sums
+(design review L2) gives 60,119 cells at synthesis (closure-5), and the core
+L reads 52.2% at synthesis (floorplan check), so the outline stands.
 
 The east part is 2,052 um wide, which takes four 416.6 um banks with 40 um
 between them (1,787 um) along each strip. Each strip is 336.5 um deep,
@@ -372,7 +378,10 @@ along its row, by 12 sites at most, until each of its trunk pins lies under
 such a track, and is then fixed in place. Both clock pins stand under one
 too. The trunk nets are detail-routed alone on Metal4 and Metal5 at the end
 of global routing, before the other nets, since the detailed router has no
-layer range of its own for clock nets.
+layer range of its own for clock nets. Their wires are then held as fixed
+while the other nets are routed, through the antenna rounds, whose repair
+adds diodes only, and through the ECO's route, so that the router cannot
+move them down to Metal2 and Metal3 (runs/trunk_rule.rst).
 
 Scan
 ----

@@ -178,6 +178,30 @@ included).
      - 0 router violations, 0 antenna nets; sign-off ``rtl`` and
        ``equiv`` pass on the stopped database
      -
+   * - closure-4
+     - b3a6248
+     - make signoff from a clean checkout, diode-only antenna repair;
+       stopped by hand in the routing stage's first antenna round (the
+       same 8 held trunk wires removed as in closure-3)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 router violations after the full route
+     -
+   * - closure-5
+     - 3cc63c1
+     - make signoff from a clean checkout, held trunk wires written back
+       after the antenna repair, sign-off's figures
+     - +0.761
+     - 0
+     - +0.077
+     - 0
+     - 0 router violations, DRC and LVS clean, 0 antenna nets; SIGNOFF
+       PASS (28 checks); own checks all pass: rules (0 trunk shapes),
+       clock skew 0.454 ns, scan flush, macro resets, four-state,
+       floorplan
+     - 2.96
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies
@@ -203,18 +227,21 @@ Records:
 - ``trial_placement.rst``: the walk read path, from place-1 to place-4.
 - ``first_pass.rst``: scan, clock tree and routing of the frozen RTL.
 - ``second_pass.rst``: the first complete sign-off run, with the own checks.
-- ``signoff.csv``: the sign-off figures of that run, written by
+- ``signoff.csv``: the sign-off figures of closure-5, written by
   ``signoff run --record`` and compared by later runs.
 - ``layout_routed.png``: the routed block of pass-2.
-- ``layout_final.png``, ``trunk_pins_final.png``: closure-1's final
-  database, whole and around a clock gate with its trunk wires and the
-  reserved Metal4 tracks.
+- ``layout_final.png``, ``trunk_pins_final.png``: closure-5's final
+  database (``7_eco``), whole and around one slice clock gate with the
+  clock wires near it and the reserved Metal4 tracks, drawn by
+  ``scripts/layout_pictures.tcl``.
 - ``correlation.rst``: flow and sign-off timing on closure-0's routed
   database.
 - ``closure.rst``: the complete run closure-1, by class of violation, with
   the placement experiment place-5a and place-5b.
 - ``closure3.rst``: the complete runs after closure-1 (closure-2-base to
   closure-3) and the probes of sign-off's RTL check.
+- ``closure5.rst``: closure-4 and the complete run closure-5 (SIGNOFF
+  PASS), by class against pass-2.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,
   ``trunk_jog_before.png`` and ``trunk_jog_after.png``.

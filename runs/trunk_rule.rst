@@ -383,3 +383,37 @@ one with ``check_antennas -net``); why the default repair took them was
 not traced further (its ratio margin of 20% is one possible reason, not
 confirmed). From b3a6248 the routing and ECO stages repair antennas with
 diodes only. Closure-4 is the first complete run with it.
+
+In closure-4 and closure-5
+--------------------------
+
+Closure-4 (b3a6248) ran the diode-only repair inside the routing session
+and lost the same 8 held wires as closure-3, although the probe in a new
+session had lost none; it was stopped. No cell and no pin of those nets
+had changed, so from 3cc63c1 the flow writes such a wire back from the
+held copy (``release_changed_trunks``, ``runs/closure5.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - run
+     - shapes
+     - notes
+   * - closure-5 (complete run at 3cc63c1), ``6_final.odb`` after the
+       antenna rounds
+     - 0
+     - 1,856 trunk nets held; 8 wires written back after the first round;
+       0 router violations and 0 antenna nets after two rounds
+   * - closure-5, ``7_eco.odb``, the final database (the run's own
+       ``scripts/check_rules.py``)
+     - 0
+     - the ECO routed 110 nets again with the trunk wires held; every item
+       of the rule check passes
+
+The third attempt clears the rule: pass-2 left 12,315 trunk shapes below
+Metal4, closure-1 406, closure-5 none. The close-up ``trunk_pins_final.png``
+shows the slice clock gate of lane 0, entry 9, slice 2 (one of the 8 nets
+written back) in closure-5's final database, with only the clock wires
+drawn and the reserved Metal4 tracks as dim vertical bands every 1.92 um;
+the trunk wires (bright Metal4, pink Metal5) run between them.

@@ -36,7 +36,7 @@ set options {}
 foreach control {Blockages/Routing Blockages/Placement Tracks/Pref {Tracks/Non Pref} Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
-save_image -width 900 -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+save_image -width 700 -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
   {*}$options [file normalize $folder/layout_$stem.png]
 
 # one clock gate: the driver of the named gated clock net
@@ -63,6 +63,7 @@ set options {}
 foreach control {Blockages/Placement Tracks/Pref {Tracks/Non Pref} Nets/Power Nets/Ground Nets/Signal} {
   lappend options -display_option [list $control false]
 }
+lappend options -display_option [list Blockages/Routing true]
 # the gated clock net and the net into the gate's clock pin, highlighted
 set clock_in NULL
 foreach iterm [$gate getITerms] {

@@ -9,37 +9,37 @@ and for tip-tilt. It is one flat block on IHP SG13G2 at 103 MHz, with ten SRAM
 macros, loaded and read back over a 16-bit register ring on its own 25 MHz
 clock.
 
-![final layout of closure-1](runs/layout_final.png)
+![final layout of closure-5](runs/layout_final.png)
 
 ## Targets and results
 
-Slow corner (1.08 V, 125 C) unless stated. Unless a row says otherwise, the
-figures come from run closure-1: `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-on a clean checkout of 4e7e2b6 ([runs/closure.rst](runs/closure.rst)), with
-sign-off repeated on the same build at 187695c, whose only change is the
-pending list (see Status).
+Slow corner (1.08 V, 125 C) unless stated. The figures come from run
+closure-5: `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean
+checkout of 3cc63c1, from synthesis to the own checks in 2 hours 40 minutes
+([runs/closure5.rst](runs/closure5.rst)). Its sign-off verdict was
+SIGNOFF PASS and every own script passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup in every mode and corner, sign-off | >= 0 | func slow +0.748 ns; shift slow +1.412 ns (recovery +1.228 ns); typical and fast met | closure-1 |
-| hold in every mode and corner, sign-off | >= 0 | +0.080 ns (func and shift, fast corner) | closure-1 |
-| setup / hold on the final database, flow's scaled extraction | WNS >= 0 | +0.697 ns / +0.050 ns (sign-off reads 0.051 / 0.030 ns more) | closure-1, runs/correlation.rst |
-| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, closure-1 |
-| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 59,907 | closure-1, runs/lanes.rst |
-| utilization of the core L | 52% at RTL freeze | 52.2% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, closure-1 |
-| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, closure-1 |
-| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.543 ns / 2.489 ns over 10,409 register and 11 SRAM clock pins, extracted parasitics | scripts/clock_skew.tcl, closure-1 |
-| static IR drop per rail | 3% | VDD 0.36%, VSS 0.46%, fed at the chip's TopMetal2 crossings | sign-off ir, closure-1 |
-| power on the workload, typical corner | none set | 68.8 mW (clock 33.5 mW) | sign-off power, closure-1 |
-| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules; extra decks and density left out) / clean | closure-1 |
-| antenna | 0 | 0 nets | sign-off antenna, closure-1 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, closure-1 |
-| manufacturability rules | no exception on the routed database | padding and reserved Metal4 bands clean; 406 trunk shapes below Metal4 on 39 of 1,864 trunk nets (pass-2: 12,315) | scripts/check_rules.py, closure-1 |
-| scan shift through every chain | pattern arrives unchanged | 8 chains (7 of 1,487 and 1 of 82 flops), 0 mismatches | scripts/scan_shift.py, closure-1 |
-| no asynchronously cleared register feeding a macro | none | none (964 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, closure-1 |
-| no unknown control output after reset | none | netlist: pass; RTL: failed, Icarus could not compile the walk read mux (rewritten since, see Status; passes in closure-2-base) | scripts/four_state.sh, closure-1 |
-| testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass; 99.4% lines, 98.6% branches; 30/30 and 20/20 mutants; gate-level runs pass | closure-1 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) at 187695c on closure-1's build; closure-1's own verdict was FAIL, only from two stale pending rows | closure-1 |
+| setup in every mode and corner, sign-off | >= 0 | func slow +0.761 ns (SRAM read into its read register); shift slow +1.275 ns (recovery); typical and fast met | closure-5 |
+| hold in every mode and corner, sign-off | >= 0 | +0.077 ns (func and shift, fast corner) | closure-5 |
+| setup / hold on the final database, flow's scaled extraction | WNS >= 0 | +0.708 ns / +0.046 ns (sign-off reads 0.053 / 0.031 ns more) | closure-5 |
+| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, closure-5 |
+| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 60,119 | closure-5, runs/lanes.rst |
+| utilization of the core L | 52% at RTL freeze | 52.2% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, closure-5 |
+| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, closure-5 |
+| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.454 ns / 2.376 ns over 10,409 register and 11 SRAM clock pins, extracted parasitics | scripts/clock_skew.tcl, closure-5 |
+| static IR drop per rail | 3% | VDD 0.26%, VSS 0.25%, fed at the chip's TopMetal2 crossings | sign-off ir, closure-5 |
+| power on the workload, typical corner | none set | 68.5 mW (clock 33.0 mW) | sign-off power, closure-5 |
+| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules; extra decks and density left out) / clean | closure-5 |
+| antenna | 0 | 0 nets | sign-off antenna, closure-5 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, closure-5 |
+| manufacturability rules | no exception on the routed database | trunk wires of all 1,856 trunk nets on Metal4 and Metal5 (pass-2: 12,315 shapes below Metal4); padding and reserved Metal4 bands clean | scripts/check_rules.py, closure-5 |
+| scan shift through every chain | pattern arrives unchanged | 8 chains (7 of 1,487 and 1 of 82 flops), 0 mismatches | scripts/scan_shift.py, closure-5 |
+| no asynchronously cleared register feeding a macro | none | none (964 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, closure-5 |
+| no unknown control output after reset | none | none, RTL and netlist | scripts/four_state.sh, closure-5 |
+| testbench, coverage, mutants | pass, 90% lines and branches | 16 bench items pass; 99.4% lines, 98.6% branches; mutants 30 of 30 and 20 of 20 (control) caught; gate-level runs pass | closure-5 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks; lock, frozen, rebuilt, levels, faults and record not applicable in that run) | closure-5 |
 
 ## Layout of the repository
 
@@ -116,48 +116,37 @@ six-bit column of the partial sums (7b529e5, review L2), because Icarus
 could not compile the first form and sign-off's RTL check could not match
 the netlist of the second. The outline stays.
 
-The figures in the table above come from closure-1, on the RTL before the
-last two changes. No complete run has passed since. The runs after it
-(runs/closure3.rst, runs/index.rst):
+Closure-5 (3cc63c1) is the first complete `make signoff` on the RTL at
+the head of main. It rebuilt everything from a clean checkout, ran the ECO
+and the views inside the run, and read the ECO's database in every
+sign-off check. Its verdict was SIGNOFF PASS, and every own script passed:
+clock skew 0.454 ns, the rule check with every trunk wire on Metal4 and
+Metal5, scan flush, macro resets, four-state on RTL and netlist, and the
+floorplan check. The block is signed off at 3cc63c1 on that run.
+`signoff/pending` is empty. Commits after 3cc63c1 change only the
+documents, the run records, the committed views and their `[[rebuilt]]`
+entries, which no stage of the flow reads.
 
-- closure-2-base (4e14e18): the RTL of 3d93698 through closure-1's flow.
-  Every sign-off check passed but `rtl`, and the rule check (144 trunk
-  shapes) and the clock skew check (0.664 ns over 0.6) failed.
-- closure-2a and closure-2: the trunk wires held through the signal route
-  (the third attempt on the trunk rule, runs/trunk_rule.rst). After the
-  full route of closure-2 the rule check passes every item; both runs
-  stopped in the routing stage on faults of the new step.
-- closure-3 (7b529e5): the column select and the held trunks. It stopped
-  in the routing stage: the antenna repair removed the wires of 8 held
-  trunk nets, which the later routes of the same session left unrouted.
-  A new session routes them (36 trunk shapes then remain, all on those
-  8 nets). Sign-off's `rtl` and `equiv` checks pass on its routed
-  database, so the RTL failure of closure-2-base is cleared there.
+The trunk rule, open since pass-2 (12,315 shapes), closed with the third
+attempt (runs/trunk_rule.rst): the trunk wires routed by the trunk pass
+are held as fixed through the signal route, the antenna rounds and the
+ECO's route. The antenna repair, which adds diodes only, still removes the
+wires of some held nets inside the routing session; the flow writes those
+back when their pins are unchanged (8 nets in closure-5), since the router
+of that session does not route them again (closure-3 and closure-4 stopped
+there, runs/closure3.rst and runs/closure5.rst). The clock skew miss of
+closure-2-base (0.664 ns) came from one gate on the RTL of 3d93698; with
+the released RTL the tree gives 0.454 ns, and the flow was not changed
+for it.
 
-The block is therefore not signed off: the RTL at the head of main has not
-been through a complete `make signoff`, and the routing stage as committed
-stops when the antenna repair takes a held trunk wire away.
-
-The hand-off views in `views/` come from closure-1's build. Sign-off does
-not yet compare them with rebuilt ones (no `[[rebuilt]]` entry), since the
-RTL changed after that run; release 1.0 needs a complete run at a commit
-whose committed views equal that run's.
-
-Open items stand in `signoff/pending` with their figures and causes:
-
-- `rules` (own check): 406 clock trunk shapes below Metal4 on 39 of 1,864
-  trunk nets in closure-1, against 12,315 in pass-2. Third attempt,
-  holding the trunk wires through the signal route: 0 shapes after the
-  full route (closure-2), 36 on the 8 nets that the antenna repair
-  re-opened (closure-3, routed again in a new session).
-- `clock_skew` (own check): 0.664 ns in closure-2-base against the 0.6 ns
-  limit, from one gated slice of six registers whose clock gate the tree
-  builder hung on a leaf buffer of its macro tree 1,100 um away (0.21 ns
-  earlier than the next register); closure-1 had 0.543 ns. The tree
-  builder puts the 672 slice clock gates on the tree it builds for the
-  SRAM clocks (683 sinks), not on the register tree.
-- the routing stage's antenna rounds with held trunk wires (above), which
-  stopped closure-3.
+Open: release 1.0. The hand-off views in `views/` come from closure-5's
+build and are named under `[[rebuilt]]` in `signoff/pewee_wfr.toml`, so
+the next complete run compares them with the views it builds. That run,
+from a clean checkout of the commit that carries them, is the release run;
+it did not run yet, so there is no release 1.0 and no tag `v1.0`.
+Sign-off's extra DRC decks and the density check are left out, as the
+release bar allows above 10,000 cells, since one deck ran 105 minutes
+without finishing.
 
 The cell count is within the planned 64,000 and well above the
 requirements' first estimate of about 32,000 (doc/plan.rst, Size).
