@@ -31,7 +31,9 @@ held stream, when the repair removed it and the net's pins and their cells
 are unchanged; a net whose pins moved is still left to the router. A
 scratch test on closure-3's database destroyed one held wire (written back
 equal to the held stream) and destroyed another after moving one of its
-sink cells (released, as it should be). Why the repair removes those wires
+sink cells (released, as it should be); with the held copy of a removed
+wire altered (its first point moved by 10 database units) the write-back
+stopped with FLW-0062, as it should. Why the repair removes those wires
 inside the routing session and not in a new one was not traced into the
 tools' source.
 

@@ -69,7 +69,8 @@ SIGNOFF PASS counts as signed off.
                      # flow through placement, early sign-off, floorplan and macro-reset checks
     make place       # synthesis to detailed placement, build/pewee_wfr/5_place.odb
     make route       # clock tree, global route with the clock trunks routed first,
-                     # detailed route, antenna rounds and fill, 6_final.odb
+                     # detailed route and antenna rounds with the trunk wires held,
+                     # fill, 6_final.odb
     make eco         # closure ECO on the routed block, timed on its own extraction
                      # scaled as sign-off scales it; 7_eco.odb, the final database
     make gds         # the final database's GDS
@@ -124,8 +125,10 @@ clock skew 0.454 ns, the rule check with every trunk wire on Metal4 and
 Metal5, scan flush, macro resets, four-state on RTL and netlist, and the
 floorplan check. The block is signed off at 3cc63c1 on that run.
 `signoff/pending` is empty. Commits after 3cc63c1 change only the
-documents, the run records, the committed views and their `[[rebuilt]]`
-entries, which no stage of the flow reads.
+documents, the run records, `runs/signoff.csv`, the pending list, and the
+committed views with their `[[rebuilt]]` entries. No stage of the flow
+reads any of them; sign-off reads the last three, and its `rebuilt` check
+has not yet run in a complete run.
 
 The trunk rule, open since pass-2 (12,315 shapes), closed with the third
 attempt (runs/trunk_rule.rst): the trunk wires routed by the trunk pass
