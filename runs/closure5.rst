@@ -154,6 +154,16 @@ What this run did not settle
   shows only that the entries are read and the copies equal; that a new
   complete run rebuilds the same views is left to the release run, which
   did not run in this session.
+- Repeatability, checked in parts after the run. The views stage's
+  commands, run again at 3cc63c1 in a new folder on a copy of closure-5's
+  ``7_eco`` files (4 threads), wrote all ten committed views byte for
+  byte. The routing stage, run again at 3cc63c1 in a new folder on a copy
+  of closure-5's ``6_2_grt.odb`` (8 threads, other jobs beside it), wrote
+  a ``6_3_route.odb`` (after the full route) identical to closure-5's,
+  byte for byte. The ECO and the whole run were not repeated. Earlier,
+  closure-2-base and a second run of the same RTL and flow (5d7525d,
+  stopped in routing) gave identical files from synthesis to global
+  route.
 - The kit's extra DRC decks and the density check stay left out, as before.
 - The written-back trunk wires are consistent with the router's own view
   only by inference (the router of the same session neither routed nor
