@@ -159,8 +159,11 @@ What this run did not settle
   ``7_eco`` files (4 threads), wrote all ten committed views byte for
   byte. The routing stage, run again at 3cc63c1 in a new folder on a copy
   of closure-5's ``6_2_grt.odb`` (8 threads, other jobs beside it), wrote
-  a ``6_3_route.odb`` (after the full route) identical to closure-5's,
-  byte for byte. The ECO and the whole run were not repeated. Earlier,
+  a ``6_3_route.odb`` (after the full route) and, after the two antenna
+  rounds with the same 8 wires written back and the fill, a
+  ``6_final.odb``, ``6_final.def`` and ``6_final.v`` identical to
+  closure-5's, byte for byte. The ECO and the whole run were not
+  repeated. Earlier,
   closure-2-base and a second run of the same RTL and flow (5d7525d,
   stopped in routing) gave identical files from synthesis to global
   route.
