@@ -129,6 +129,19 @@ The abstract obstructs:
 
 The notch is free of obstructions on every layer.
 
+Antenna models. ``write_abstract_lef`` writes no antenna figures, so a chip
+antenna check would not see the gates behind the block's inputs. The
+abstract therefore gives each of the 135 signal pins, from the final
+database: ``ANTENNAGATEAREA``, the gate area of the cells on the pin's net
+(58 input pins, 0.1092 to 2.9016 um2; 2.9016 um2 on ``core_clk``, two
+``sg13g2_buf_16``); ``ANTENNADIFFAREA``, the diffusion of the driver (77
+output pins, each an ``sg13g2_buf_1`` of 0.7086 um2); and
+``ANTENNAPARTIALMETALAREA`` for each layer, the area of the block's own wire
+on that net (wire segments only, vias left out). ``core_clk`` and
+``ring_clk`` are marked ``USE CLOCK``. The figures are those that
+``flow/lef_outline.py`` printed on closure-5's final database; the check in
+the same script compares every pin's lines with the database.
+
 Power
 -----
 

@@ -5,8 +5,11 @@ which would close the notch to the camera receiver, the reserved Metal4 tracks
 to the chip's nets and TopMetal2 to the chip's grid. This script replaces the
 obstructions with the L itself: an OVERLAP outline, every routing layer up to
 TopMetal1 obstructed over the L, Metal4 left open on the reserved tracks except
-over the macros and their halos, and nothing on TopMetal2. It then checks the
-result against the L and the macros.
+over the macros and their halos, and nothing on TopMetal2. It also gives each
+signal pin the antenna model that write_abstract_lef leaves out: the gate and
+diffusion areas on the pin's net inside the block and the area of the block's
+own wire on each layer, so that the chip's antenna check sees the block's
+gates, and marks the clock ports USE CLOCK. It then checks the result against the L, the macros and the database.
 Run with: openroad -python -no_splash -exit flow/lef_outline.py DATABASE IN.lef OUT.lef
 Check an abstract only: openroad -python -no_splash -exit flow/lef_outline.py DATABASE --check LEF
 """
@@ -166,6 +169,99 @@ def check(text, points, macros):
     return problems
 
 
+def antenna_models(block, dbu):
+    """Each signal pin's antenna figures from the routed database, in um2.
+
+    gate: the gate area of the cell inputs on the pin's net; diff: the
+    diffusion area of the drivers and diodes on it; metal: the area of the
+    net's wire inside the block on each routing layer (segments only, vias
+    left out, overlaps at the joins counted twice, which errs high).
+    """
+    models = {}
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        gate = 0.0
+        diff = 0.0
+        for iterm in net.getITerms():
+            mterm = iterm.getMTerm()
+            for area, _ in mterm.getDiffArea():
+                diff += area
+            if mterm.hasDefaultAntennaModel():
+                for area, _ in mterm.getDefaultAntennaModel().getGateArea():
+                    gate += area
+        metal = {}
+        wire = net.getWire()
+        if wire is not None:
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            while paths.getNextPath(path):
+                item = odb.dbWirePathShape()
+                while paths.getNextShape(item):
+                    shape = item.shape
+                    if shape.isVia():
+                        continue
+                    layer = shape.getTechLayer().getName()
+                    area = (shape.xMax() - shape.xMin()) * (shape.yMax() - shape.yMin()) / dbu / dbu
+                    metal[layer] = metal.get(layer, 0.0) + area
+        models[bterm.getName()] = {"gate": gate, "diff": diff, "metal": metal}
+    return models
+
+
+def antenna_lines(model):
+    lines = []
+    for layer in LAYERS:
+        if model["metal"].get(layer, 0.0) > 0:
+            lines.append(f"    ANTENNAPARTIALMETALAREA {model['metal'][layer]:.4f} LAYER {layer} ;")
+    if model["diff"] > 0:
+        lines.append(f"    ANTENNADIFFAREA {model['diff']:.4f} ;")
+    if model["gate"] > 0:
+        lines.append(f"    ANTENNAMODEL OXIDE1 ;")
+        lines.append(f"    ANTENNAGATEAREA {model['gate']:.4f} ;")
+    return lines
+
+
+def clock_pins(block):
+    """The ports whose nets the database marks as clocks."""
+    return sorted(b.getName() for b in block.getBTerms() if b.getNet() and b.getNet().getSigType() == "CLOCK")
+
+
+def add_antennas(text, models, clocks):
+    """Puts each pin's antenna lines after its USE line, and USE CLOCK on the clock ports."""
+    def replace(found):
+        name = found.group(1)
+        head = found.group(0)
+        if name in clocks:
+            head = head.replace("    USE SIGNAL ;\n", "    USE CLOCK ;\n")
+        if name not in models:
+            return head
+        return head + "".join(line + "\n" for line in antenna_lines(models[name]))
+    return re.sub(r"^  PIN (\S+)\n(?:    (?:DIRECTION|USE) [^\n]*\n)+", replace, text, flags=re.M)
+
+
+def check_antennas(text, models, clocks):
+    """Every signal pin carries the antenna lines that the database gives, and the clock ports USE CLOCK."""
+    problems = []
+    pins = dict(re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M))
+    for name in clocks:
+        if "    USE CLOCK ;" not in pins.get(name, ""):
+            problems.append(f"clock port {name} not marked USE CLOCK")
+    for name, model in sorted(models.items()):
+        body = pins.get(name)
+        if body is None:
+            problems.append(f"pin {name} missing")
+            continue
+        written = [line.strip() for line in body.splitlines() if line.strip().startswith("ANTENNA")]
+        wanted = [line.strip() for line in antenna_lines(model)]
+        if not wanted:
+            problems.append(f"pin {name} has no gate, diffusion or wire in the database")
+        elif written != wanted:
+            problems.append(f"pin {name} antenna lines {written} differ from the database's {wanted}")
+    return problems
+
+
 def clear_tracks(rectangles, macros, first, pitch, band):
     """Reserved tracks that cross the L from edge to edge without meeting a macro or its halo."""
     left = min(r[0] for r in rectangles)
@@ -220,13 +316,18 @@ def main():
     pitch /= dbu
     band = metal4.getWidth() / dbu / 2 + metal4.getSpacing() / dbu
 
+    models = antenna_models(block, dbu)
+    clocks = clock_pins(block)
+
     if source == "--check":
-        problems = check(open(target).read(), points, macros)
+        text = open(target).read()
+        problems = check(text, points, macros) + check_antennas(text, models, clocks)
         for problem in problems[:20]:
             print(f"lef_outline: {problem}")
         if problems:
             sys.exit(f"lef_outline: {len(problems)} problems in {target}")
-        print(f"lef_outline: {target} keeps to the L and closes Metal4 over {len({n for n, _ in macros})} macros")
+        print(f"lef_outline: {target} keeps to the L, closes Metal4 over {len({n for n, _ in macros})} macros "
+              f"and gives all {len(models)} signal pins the database's antenna figures")
         return
 
     # obstructions
@@ -248,10 +349,11 @@ def main():
         sys.exit("lef_outline: no OBS section in " + source)
     generated = f"# generated by flow/lef_outline.py from the abstract of flow/views.tcl on {os.path.basename(database)}"
     text = generated + "\n" + obs.sub("\n".join(lines) + "\n", text, count=1)
+    text = add_antennas(text, models, clocks)
     if f"END {design}" not in text:
         sys.exit(f"lef_outline: no END {design} in {source}")
 
-    problems = check(text, points, macros)
+    problems = check(text, points, macros) + check_antennas(text, models, clocks)
     if problems:
         sys.exit("lef_outline: " + "; ".join(problems[:5]))
     with open(target, "w") as file:
@@ -268,6 +370,11 @@ def main():
             runs.append([track, track, 1])
     print(f"lef_outline: {len(rectangles)} outline rectangles, notch left open, "
           f"Metal4 closed over {len({n for n, _ in macros})} macros and their halos, written {target}")
+    gates = [m["gate"] for m in models.values() if m["gate"] > 0]
+    diffs = [m["diff"] for m in models.values() if m["diff"] > 0]
+    print(f"lef_outline: antenna models on {len(models)} signal pins: gate area on {len(gates)} "
+          f"({min(gates):.4f} to {max(gates):.4f} um2), diffusion area on {len(diffs)} "
+          f"({min(diffs):.4f} to {max(diffs):.4f} um2)")
     print(f"lef_outline: {len(tracks)} reserved Metal4 tracks cross the block clear of the macros")
     for start, end, count in runs:
         print(f"lef_outline:   x = {start:.3f} to {end:.3f} um, {count} tracks")

@@ -98,7 +98,7 @@ deliberately broken input and failed as it should.
 | `scripts/clock_skew.tcl` | `core_clk` skew within 0.6 ns and insertion delay within 3.0 ns over every register and SRAM clock pin | a tree of 0.652 ns skew and 3.1 ns insertion |
 | `scripts/scan_shift.py` | a pattern flushed through every chain arrives unchanged after exactly the chain's length | a scan enable tied low, a cut chain |
 | `scripts/check_macro_resets.py` | no `core_clk` flip-flop in the fan-in of a macro input has an asynchronously asserted reset (netlist, `test_mode` and `scan_en` low) | the netlist of the RTL before the edge-asserted core reset (727 flip-flops) |
-| `flow/lef_outline.py --check` (in `make views`) | the abstract's outline is the L, and Metal4 is closed over every macro and its halo | the abstract written before the macro obstruction (11 problems) |
+| `flow/lef_outline.py --check` (in `make views`) | the abstract's outline is the L, Metal4 is closed over every macro and its halo, every signal pin carries the database's antenna figures and the clock ports are USE CLOCK | the abstract written before the macro obstruction (11 problems); the abstract of closure-5 without antenna figures (137 problems: 135 pins, 2 clock ports) |
 | `flow/check_view_sdc.tcl` (in `make views`) | every port's slack with the self-contained view SDC within 2 ps of the sign-off SDC's | a first writer that took the early clock arrival for output `-max` delays (154 ports, 0.307 ns) |
 | `flow/pin_order.py` (in `make views`) | every pin lies on an edge of the outline | `px_valid` moved 5 um inward in a copy of the placed database |
 | `scripts/compare_slack.py` | the worst endpoints of sign-off's timing found in the flow's list, with the difference | an endpoint missing from the flow's list |
