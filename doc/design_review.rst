@@ -48,17 +48,18 @@ covers it. A run named ``test=...`` is a run of the top-level testbench.
      - The map and the tip-tilt reciprocal are taken at ``px_sof``, numbering
        stops at ``k = 72`` with a sticky status bit, and matrix writes with
        ``a >= 112`` or ``k >= 72`` are ignored.
-     - ``test=workload`` (100-valid frame, map written in mid-frame)
+     - ``test=workload`` (100-valid frame, map written in mid-frame),
+       ``test=ring`` (matrix writes with ``a >= 112`` or ``k >= 72``)
    * - R5
      - A core reset 0.3 ns before an SRAM write edge clears enable, address
        and data at different moments, and an undefined word lands.
      - medium
      - Macro address, data and mask registers carry no reset, and the
        enables are cleared by a reset sampled on a clock edge.
-     - ``test=reset_core`` (read-back of words written around the reset).
-       The macro input registers have no asynchronous reset, so they change
-       only at a clock edge by construction; the bench assertion on the macro
-       pins was not written, because the bench may not look inside the design.
+     - ``test=reset_core`` (read-back of words written around the reset),
+       ``scripts/check_macro_resets.py`` (no register in a macro's fan-in on
+       an asynchronously asserted reset). The bench has no assertion on the
+       macro pins, because it may not look inside the design.
    * - R6
      - The reference buffer is refilled for row 3 while row 2 is still
        being divided, so a subaperture subtracts another position's
@@ -84,8 +85,10 @@ covers it. A run named ``test=...`` is a run of the top-level testbench.
      - Grid via stacks and Via4 arrays on SRAM supply pins land on reserved
        Metal4 tracks.
      - medium
-     - One-column Metal4 via levels between reserved tracks, TopMetal1 straps
-       at multiples of 1.92 um, Via4 on SRAM pins clear of the bands.
+     - One-column Metal4 via levels between reserved tracks, TopMetal1 strap
+       centres midway between two reserved tracks at a pitch of 76.8 um and
+       38.4 um from VDD to VSS, single-cut Via4s on SRAM pins on the open
+       tracks only.
      - rule check on the routed database
    * - R10
      - With ``S = 14`` the 20-cycle dividers set the pair rate, and tip-tilt
@@ -132,7 +135,8 @@ already handled the case or was changed.
      - The core takes a request from the mailbox only when it is idle, so the
        second write stays in the mailbox and the node refuses a third. The
        specification now states the rule, and that a ring reset drops a
-       write still in the mailbox.
+       write still in the mailbox unless the core takes it in the two or
+       three core edges before the core half of the mailbox is cleared.
      - ``test=memory_order``
    * - S2
      - With zero blanking the next frame's copy of the valid map and
@@ -208,8 +212,8 @@ The routed block's reports gave two more changes after the second review.
      - fixed
      - Each six-bit slice of the read mux has its own copy of the count,
        which cuts each select's fanout by six and adds 100 flip-flops.
-       After placement the walk read paths have 2.8 ns of slack, and
-       +2.95 ns at sign-off in closure-1.
+       After placement the walk read paths have +2.83 ns of slack
+       (place-5a), and +2.95 ns at sign-off in closure-1.
      - every testbench run (the walk reads each partial sum), mutants,
        equivalence, sign-off setup
    * - L2
@@ -225,7 +229,9 @@ The routed block's reports gave two more changes after the second review.
        own RTL when repeated, so the netlist that form gave, not the
        check's reading of the RTL, is what it could not match.
      - fixed
-     - Each slice selects from a six-bit column of the partial sums. On a
-       placed database of this form the RTL check passes (all six items),
-       and testbench, coverage and the four-state script pass.
+     - Each slice selects from a six-bit column of the partial sums.
+       Sign-off's ``rtl`` check passes on a placed database of this form,
+       ``rtl`` and ``equiv`` pass on closure-3's routed database, and
+       closure-5 gives SIGNOFF PASS, testbench and coverage included, with
+       the four-state script passing on RTL and netlist.
      - sign-off ``rtl``, ``equiv``, testbench, ``scripts/four_state.sh``

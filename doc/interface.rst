@@ -101,11 +101,11 @@ Ports
      - test mode; 0 in functional operation
    * - ``scan_in[7:0]``
      - in
-     - both
+     - core_clk (bits 6:0), ring_clk (bit 7)
      - scan chain inputs
    * - ``scan_out[7:0]``
      - out
-     - both
+     - core_clk (bits 6:0), ring_clk (bit 7)
      - scan chain outputs
 
 All inputs are sampled on the rising edge of their clock, and all outputs
@@ -154,7 +154,8 @@ Each pixel is corrected by its background byte ``b(x, y)`` and the
 
     w = max(p - b - t, 0)
 
-For each subaperture, over its 64 pixels::
+For each subaperture, over those of its 64 pixels that were taken (a pair
+missing from a short line adds nothing)::
 
     I  = sum(w)                 (18 bits, unsigned)
     Sx = sum(w * (2u - 7))      (22 bits, signed)
@@ -173,8 +174,9 @@ subaperture of a completed row, in ascending column order::
 The slopes are in units of 1/256 pixel. ``refx`` and ``refy`` are the
 reference slopes of position ``q`` (state memory, below). The valid
 subapertures of a frame are numbered ``k = 0, 1, ...`` in row order, then
-column order. The first 72 are used. Any further valid subaperture is
-dropped and sets status bit ``OVERFLOW``.
+column order. A row that is dropped takes no numbers. The first 72 are
+used. Any further valid subaperture is dropped and sets status bit
+``OVERFLOW``.
 
 Reconstruction
 --------------
@@ -251,7 +253,7 @@ word, packet or not, to ``ring_out_data`` one ``ring_clk`` cycle later, with
    * - 13
      - acknowledge
    * - 12
-     - core reset flag (set by the node in a packet it acknowledges)
+     - core reset flag (written by the node in a packet it acknowledges)
    * - 11:8
      - reserved, passed unchanged
    * - 7:0
@@ -265,7 +267,8 @@ The node has one mailbox toward the core. It is empty after either reset.
 
 - A write for this node is accepted when the mailbox is empty and the core is
   out of reset as seen from the ring domain. The node sets the acknowledge
-  bit and the core reset flag (below) in the header it passes on. The address
+  bit and writes the core reset flag (below) into bit 12 of the header it
+  passes on, so a clear flag clears that bit. The address
   and data go into the mailbox, and the mailbox is empty again once the core
   has taken them. A write that is not accepted passes unchanged, and the
   controller sends it again.
@@ -285,8 +288,9 @@ packet. A set flag tells the controller that writes acknowledged before that
 core reset may not have been carried out.
 
 A packet must carry all four words. A ``ring_in_start`` inside a packet
-starts a new packet, and a write cut short that way is lost although it was
-acknowledged.
+starts a new packet. A write cut short that way is lost although it was
+acknowledged, and a returned read cut short that way loses the words not yet
+sent, because the mailbox is already empty.
 
 Address map
 -----------
@@ -467,17 +471,19 @@ taken read's, so reads cannot be confused with one another.
 Resets
 ------
 
-Each reset is asserted asynchronously and released in its own domain two
-rising edges after the port rises. Counting the first rising edge at which
-the port is high as edge 1, the logic leaves reset after edge 2, and an input
-sampled at edge 3 is the first one taken.
+Both reset ports are asynchronous. Each reset is released two rising edges
+after its port rises, counted on the clock of the logic it releases. Counting
+the first rising edge at which the port is high as edge 1, the logic leaves
+reset after edge 2, and an input sampled at edge 3 is the first one taken.
 
-In the core, only the mirror and tip-tilt outputs are cleared at once. Every
-register that feeds a macro, directly or through logic, is
-cleared at the second or third ``core_clk`` edge after ``core_rst_n`` falls,
-so that no macro access is made of old and cleared bits. ``core_rst_n`` must
-therefore stay low for at least three ``core_clk`` edges, and ``ring_rst_n``
-for at least three edges of each clock.
+In the ring domain both resets act as soon as their port falls. In the core,
+only the mirror and tip-tilt outputs are cleared at once. The other core
+registers that have a reset are cleared at the second or third ``core_clk``
+edge after ``core_rst_n`` falls, so that no macro access is made of old and
+cleared bits. The core half of the mailbox is cleared the same way after
+``ring_rst_n`` falls. ``core_rst_n`` must therefore stay low for at least
+three ``core_clk`` edges, and ``ring_rst_n`` for at least three edges of each
+clock.
 
 A core reset (``core_rst_n`` low) clears the registers of the address map,
 the status, the frame in progress and the partial results. It does not
@@ -494,8 +500,12 @@ A ring reset (``ring_rst_n`` low) clears the node, the mailbox and the core
 reset flag, and ``ring_out_start`` and ``ring_out_data`` are 0 until words
 come through. The core keeps its registers and goes on with its frames. A
 write already taken by the core is carried out. A write still in the mailbox
-is dropped, although it was acknowledged. A read already taken is abandoned
-and its data is never returned.
+is dropped, although it was acknowledged, unless the core takes it in the two
+or three ``core_clk`` edges before the core half of the mailbox is cleared.
+It is then carried out whole, because the held address and data are not
+cleared. The controller must therefore write such a write again, which is
+harmless either way. A read already taken is abandoned and its data is never
+returned.
 
 Test mode
 ---------
@@ -504,4 +514,5 @@ With ``test_mode`` high the reset synchronizers pass their reset ports
 straight through, and with ``scan_en`` high every clock gate is open and the
 scan chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chain 7 holds the
 ``ring_clk`` flip-flops and chains 0 to 6 the ``core_clk`` flip-flops. The
-chains are stitched during layout.
+chains are stitched during layout, so ``scan_out`` is 0 in the RTL. Shift is
+timed with both clocks at 40 ns.

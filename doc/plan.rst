@@ -26,11 +26,11 @@ Data flow
      - memory
    * - ``front_end``
      - background subtraction, threshold, sums of I, I·x and I·y for the 10
-       subapertures of a row
+       subapertures of a row, the frame's copy of the valid map
      - background map, 1024x64
    * - ``centroid``
-     - two restoring dividers, reference removal, valid map, 11-entry pair
-       queue, mean-slope sums
+     - two restoring dividers, reference removal, 11-entry pair queue,
+       mean-slope sums
      - reference slopes (state memory)
    * - ``pair_broadcast``
      - issues each pair to all lanes, holds a frame's first pair until the
@@ -49,7 +49,7 @@ Data flow
    * - ``state_memory``
      - arbitration of the two-port state memory
      - state memory, 256x32 two-port
-   * - ``ring_node``, ``config``
+   * - ``ring_node``, ``core_config``
      - ring stage, mailbox to ``core_clk``, registers, memory load paths
      -
 
@@ -80,7 +80,8 @@ Latency and throughput
 
 The specification bounds the time from a frame's last pixel pair to its last
 command at 430 cycles. The worst case has ten valid subapertures in the last
-row:
+row. The steps are counted in clock edges from the edge that samples the last
+pixel pair:
 
 .. list-table::
    :header-rows: 1
@@ -89,33 +90,38 @@ row:
    * - step
      - LANES = 4
      - LANES = 8
-   * - front-end pipeline to row buffer
+   * - front-end pipeline to the row buffer
      - 6
      - 6
-   * - first divide and reference removal
-     - 20
-     - 20
-   * - queue and two broadcast registers
-     - 3
-     - 3
+   * - row pulse, first divide and reference removal, into the pair queue
+     - 12
+     - 12
+   * - broadcast register and lane input register
+     - 2
+     - 2
    * - nine pairs before the last, 9·S
      - 252
      - 126
-   * - last pair into the lanes, lane depth, one cycle
+   * - last pair through the lane to the start of the walk
      - 6
      - 6
    * - 112 commands and integrator depth
-     - 118
-     - 118
+     - 119
+     - 119
    * - total, last ``dm_cmd``
-     - 405
-     - 279
+     - 397
+     - 271
 
-The testbench measures the figure on its sustained workload and prints it as
-``latency_cycles``. A camera with zero blanking delivers a subaperture row
-every 320 cycles. The lanes take at most ``10·S = 280`` cycles for a row, and
-the dividers deliver a pair at least every 14 cycles, so the pair queue
-absorbs the wait of about 55 cycles at the start of a frame.
+The testbench measures the figure on its sustained workload, whose first
+frames have all ten subapertures of the last row valid, and prints it as
+``latency_cycles``. In closure-5 it read 397 cycles. A camera with zero
+blanking delivers a subaperture row every 320 cycles. The lanes take at most
+``10·S = 280`` cycles for a row, and the dividers deliver a pair every 10
+cycles, so the pairs of a row wait in the pair queue for the lanes. The first
+pair of a frame also waits until the previous frame's walk has read the last
+partial sum and has freed the state memory's read port for the reference
+slopes, about 58 cycles with zero blanking, which the lanes make up at 40
+cycles a row.
 
 Clocks and resets
 -----------------
@@ -154,6 +160,15 @@ registers have no reset, so a reset never cuts a macro access short either.
 ``scripts/check_macro_resets.py`` checks on the netlist that no register in
 the fan-in of a macro has an asynchronously asserted reset.
 
+The constraints contain no multicycle path. Their only exceptions, the same in
+both modes, bound every path between the two clocks and the wires from the
+two reset ports to one core period (``set_max_delay 9.71`` with clock latency
+ignored) and drop the hold check on those paths. The bound keeps each
+mailbox word settled before its toggle is seen. The ring stage toggles its
+request one ring cycle after it loads the last held word, the core loads its
+read result at the edge that toggles the acknowledge, and each toggle passes
+two synchronizer flip-flops before the other side reads the words.
+
 The partial sums are clock-gated. Each 36-bit entry has its own enable, and
 its clock is gated in six slices of six flip-flops by ``sg13g2_slgcp_1``
 cells on that enable, so that every gate drives its flip-flops directly
@@ -185,19 +200,20 @@ Memories
 
 Every macro sits behind a wrapper with ``A_DLY`` and ``B_DLY`` tied to 1 and
 the BIST inputs tied off. Its inputs come from registers at its pins and its
-read data go straight into a register at its pins, with no logic on either
-side.
+read data go straight into a register at its pins. The only logic between is
+the gate that forms the read enable from the enable and write enable
+registers.
 
 The read path sets the placement of each macro. At the slow corner the
 clock-to-output time of the 1024-word macros is 7.25 to 7.41 ns (7.27 to 7.41
 ns for the 1024x64). Of the 9.41 ns left after the 0.3 ns setup uncertainty,
 the 5% late derate takes 0.37 ns and the capture register's setup about
-0.15 ns, which leaves about 1.4 ns for the wire from the pin to the register
+0.15 ns, which leaves about 1.5 ns for the wire from the pin to the register
 and for clock skew between the macro and that register. The read register is
 therefore placed at the pins and loads every cycle, with no enable in front
 of it, since the macro holds its output between reads. The macro's clock pin
 is balanced with it.
-The state memory's 5.25 to 5.39 ns leaves about 3.4 ns.
+The state memory's 5.25 to 5.39 ns leaves about 3.6 ns.
 
 The macros' inputs need 0.31 to 0.85 ns of hold at the slow corner, more than
 the clock skew can provide, which hold repair supplies with delay cells on the
@@ -267,15 +283,16 @@ library has no enable flip-flop, so every held register also costs a mux.
      - 11,094
      -
 
-The table comes from ``scripts/unit_cells.tcl``, which maps the RTL with
-the walk select copies described under Floorplan as the flow does but keeps
-the hierarchy. It was made before the walk slices were selected from six-bit
-columns (7b529e5, design review L2). On the released RTL the same script
-gives 61,869 cells in all, 177 more, almost all in the lanes (8,033 cells of
-lane logic a lane, outside its clock gates and bank wrappers); the other
-units lie within 2 cells of the table. The flow's flat synthesis merges
-logic and equal registers across unit boundaries and gives 60,119 cells
-with 10,491 flip-flops for the released RTL (closure-5).
+The table comes from ``scripts/unit_cells.tcl``, which maps the RTL with the
+walk select copies described under Floorplan as the flow does but keeps the
+hierarchy. It was made before the walk slices were selected from six-bit
+columns (7b529e5, design review L2). On the released RTL the same script gives
+61,869 cells in all, 177 more. Of these, 160 are in the lanes (8,033 cells of
+lane logic a lane, outside its clock gates and bank wrappers) and 14 in
+``front_end`` (6,094 cells), and the other units lie within 2 cells of the
+table. The flow's flat synthesis merges logic and equal registers across unit
+boundaries and gives 60,119 cells with 10,491 flip-flops for the released RTL
+(closure-5).
 
 Floorplan
 ---------
@@ -298,7 +315,7 @@ and 7.56 um, an outline of 3,075 x 1,875 um gives a core L of 4.723 mm2, or
    :widths: 20 80
 
    * - outline
-     - corners (um), counter-clockwise from the notch's inner corner
+     - corners (um), clockwise from the notch's inner corner
    * - die
      - (1023.36, 937.44), (0, 937.44), (0, 1875), (3075, 1875), (3075, 0),
        (1023.36, 0)
@@ -319,10 +336,41 @@ the 28 entries. It adds 100 flip-flops and 393 cells (59,907 standard cells,
 (design review L2) gives 60,119 cells at synthesis (closure-5), and the core
 L reads 52.2% at synthesis (floorplan check), so the outline stands.
 
-The east part is 2,052 um wide, which takes four 416.6 um banks with 40 um
-between them (1,787 um) along each strip. Each strip is 336.5 um deep,
-which leaves 1,187 um between the strips for the lanes' logic, the state
+The east part is 2,052 um wide, which takes four 416.64 um banks along each
+strip with at least 40 um between them. The banks are laid from the core's
+east edge westward, and snapping each to the site grid leaves 40.32 um
+between neighbours, so a strip spans 1,787.52 um. The banks are 336.46 um
+deep. The north strip is snapped down to the rows and ends 3.74 um short of
+the core's north edge, and the south strip stands on the core's south edge,
+which leaves 1,183.10 um between the strips for the lanes' logic, the state
 memory and the middle units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 38 16
+
+   * - macro
+     - size (um)
+     - lower-left corner (um)
+     - orientation
+   * - background map
+     - 784.48 x 336.46
+     - (9.60, 1,527.12)
+     - R0
+   * - north matrix banks: lane 0 banks 0 and 1, lane 1 banks 0 and 1,
+       west to east
+     - 416.64 x 336.46
+     - x = 1,277.76, 1,734.72, 2,191.68, 2,648.64; y = 1,527.12
+     - R0
+   * - south matrix banks: lane 2 banks 0 and 1, lane 3 banks 0 and 1,
+       west to east
+     - 416.64 x 336.46
+     - x = 1,277.76, 1,734.72, 2,191.68, 2,648.64; y = 7.56
+     - MX
+   * - state memory
+     - 702.83 x 136.97
+     - (1,819.68, 865.62), centred between the strips
+     - MX
 
 .. list-table::
    :header-rows: 1
@@ -339,17 +387,21 @@ memory and the middle units.
    * - south strip of the east part
      - matrix banks of lanes 2 and 3, four abreast along the south edge,
        mirrored so that their pins face north
-   * - channels inside the strips
-     - each lane's logic under its own two banks, read registers at the pins
+   * - pin edges of the strips
+     - each lane's logic beside the pin edge of its own two banks, read
+       registers at the pins
    * - middle of the east part
      - pair broadcast, state memory, ``integrator``, ``tip_tilt``,
-       ``config``; the mirror and tip-tilt pins on the east edge
+       ``core_config``; the mirror and tip-tilt pins on the east edge
    * - north edge between the background map and lane 0
      - ``ring_node``, ring and test pins
 
-Macros keep 40 um from each other, and soft blockages keep the channel mouths
-between banks clear. Pins are placed by script in interface order along their
-edges, and the flow writes that order for the neighbouring blocks.
+Macros keep at least 40 um from each other. Each has a halo of 20 um east
+and west and 4.8 um north and south, in which no rows are kept, so the
+channels between banks hold no rows at all. Soft blockages 30 um deep keep
+the global placer out of the channel mouths at the pin edges. Pins are
+placed by script in interface order along their edges, and the flow writes
+that order for the neighbouring blocks.
 
 Power grid
 ----------
@@ -361,6 +413,35 @@ chip feeds the block where its TopMetal2 straps cross the TopMetal1 straps,
 and those points are the supply sources in sign-off. The static drop is held
 to 3% of the supply on VDD and on VSS.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 58
+
+   * - layer
+     - width
+     - pitch
+     - placement
+   * - Metal1
+     - 0.44 um
+     - 3.78 um
+     - rails along the rows
+   * - Metal5
+     - 2.0 um
+     - 60.48 um
+     - across the L at their height, VSS 30.24 um (eight rows) above VDD,
+       each strap centred between two rails, the first VDD strap 5.5 rows
+       above the core's south edge
+   * - TopMetal1
+     - 2.2 um
+     - 76.8 um
+     - VDD and VSS 38.4 um apart, each centre midway between two reserved
+       Metal4 tracks
+
+The via stacks from TopMetal1 down to the rails have one cut column, each
+Metal5 strap meets the TopMetal1 straps of its net with two TopVia1 cuts, and
+each SRAM supply pin is joined to the Metal5 straps that cross it by
+single-cut Via4s on the open Metal4 tracks only.
+
 Clock tree
 ----------
 
@@ -371,28 +452,33 @@ spacing. Skew is held within 0.6 ns and insertion delay within 3.0 ns at the
 slow corner. The SRAM clock pins are balanced with the registers that
 capture their read data.
 
-With double spacing and every fourth Metal4 track reserved, a trunk wire
-fits only on the middle track of the three between two reserved ones, one
-every 1.92 um. After the tree is built, every cell on a trunk net is moved
-along its row, by 12 sites at most, until each of its trunk pins lies under
-such a track, and is then fixed in place. Both clock pins stand under one
-too. The trunk nets are detail-routed alone on Metal4 and Metal5 at the end
-of global routing, before the other nets, since the detailed router has no
-layer range of its own for clock nets. Their wires are then held as fixed
-while the other nets are routed, through the antenna rounds, whose repair
-adds diodes only, and through the ECO's route, so that the router cannot
-move them down to Metal2 and Metal3 (runs/trunk_rule.rst).
+With double spacing and every fourth Metal4 track reserved, a trunk wire fits
+only on the middle track of the three between two reserved ones, one every
+1.92 um. After the tree is built, every cell on a trunk net is moved along its
+row by up to 12 sites, or into a neighbouring row, until each of its trunk
+pins has a via position under such a track, and is then fixed in place. Both
+clock pins stand under one too. The trunk nets are detail-routed alone on
+Metal4 and Metal5 at the end of global routing, before the other nets, since
+the detailed router has no layer range of its own for clock nets. Their wires
+are then held as fixed while the other nets are routed, through the antenna
+rounds, whose repair adds diodes only, and through the ECO's route, so that
+the router cannot move them down to Metal2 and Metal3 (run record "Clock
+trunk layers"). A trunk net that the trunk pass left in a violation, or that gains a
+pin such as a diode, is given back to the router. A held wire that the antenna
+repair removes while its net's pins stay in place is written back as it was.
 
 Scan
 ----
 
 Scan is full, with muxed scan flip-flops (``sg13g2_sdfrbpq_1``) stitched by
 placement into 8 chains. Chain 7 holds the ``ring_clk`` flip-flops and chains
-0 to 6 the ``core_clk`` flip-flops, so no chain changes clock. In the
-``shift`` mode both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1,
-every clock gate is open through its test enable, and the reset
-synchronizers pass the reset ports straight through. No chain ends on the
-first stage of a synchronizer.
+0 to 6 the ``core_clk`` flip-flops, so no chain changes clock. The
+``core_clk`` flip-flops are split evenly in placement order. In closure-5
+chains 0 to 6 held 1,487 flip-flops each and chain 7 held 82. In the ``shift``
+mode both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, every
+clock gate is open through its test enable, and the reset synchronizers pass
+the reset ports straight through. No chain ends on the first stage of a
+synchronizer.
 
 Manufacturability rules
 -----------------------
@@ -406,7 +492,9 @@ The flow applies three rules from the installed kit, as tightenings only:
 - Every fourth Metal4 track, counted from the first track of the core, is
   reserved for the chip's nets to the host interface and blocked for the
   block's own wires and vias, supply included. Grid via stacks use a Metal4
-  level of one cut column between reserved tracks, and TopMetal1 straps sit
-  at multiples of 1.92 um so that each strap sees the same track phase.
+  level of one cut column between reserved tracks, and each TopMetal1 strap
+  is centred midway between two reserved tracks, at a pitch and a VDD to VSS
+  distance that are multiples of 1.92 um, so that every strap sees the same
+  track phase.
 
 A script of the flow checks each rule on the routed database.
