@@ -170,7 +170,41 @@ the block's registers: pixel inputs 3.4 ns, mirror and tip-tilt outputs
 4.9 ns, ring inputs and outputs 18 ns, with a ``sg13g2_buf_4`` driver and a
 20 fF load. Both resets are asynchronous and may be asserted at any time.
 Each is released inside the block by its own synchronizer, and its wire to
-the synchronizers is bounded to 9.71 ns.
+the synchronizers is bounded to 9.71 ns. Each must stay low for at least
+three edges of every clock that it resets, and the block leaves reset two
+edges after the port rises.
+
+A reset of one domain alone does the following at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - ports
+     - ``core_rst_n`` low, ``ring_rst_n`` high
+     - ``ring_rst_n`` low, ``core_rst_n`` high
+   * - ``dm_*``, ``tt_*``
+     - 0 at once, and until the commands of the first frame that starts
+       with a ``px_sof`` after the release
+     - unchanged; the core goes on with its frames
+   * - ``px_*``
+     - ignored from the reset until the next ``px_sof`` after the release
+     - taken as usual
+   * - ``ring_out_*``
+     - every packet passes unchanged and unacknowledged until the release
+       has reached the ring domain (two ``ring_clk`` edges); the next
+       acknowledged packet carries the core reset flag (header bit 12)
+     - 0 during the reset; after the release every word passes one
+       ``ring_clk`` cycle later, and a read taken before the reset is
+       never returned
+   * - contents kept
+     - matrix, background map and state memory; the address map and
+       status are cleared
+     - everything in the core; a write still in the mailbox is dropped
+       unless the core takes it in the two or three ``core_clk`` edges
+       before the core half of the mailbox is cleared
+
+The rules in full are in the interface specification, section Resets.
 
 Test
 ----
