@@ -15,10 +15,13 @@ abstract, the Liberty models, the constraints and the pin order are also
 committed in ``views/``. Each file names the script that generates it in its
 first line. The committed views and the figures in these notes come from
 run closure-5 (``make signoff`` on a clean checkout of 3cc63c1, record in
-``runs/closure5.rst``), whose sign-off verdict was SIGNOFF PASS. Sign-off
-compares the committed abstract, pin order, Liberty and constraints with
-the ones each complete run rebuilds (``[[rebuilt]]`` in
-``signoff/pewee_wfr.toml``).
+``runs/closure5.rst``), whose sign-off verdict was SIGNOFF PASS; the
+abstract was written again from closure-5's final database when its
+antenna models were added (ebf1db0). Sign-off compares the committed
+abstract, pin order, Liberty and constraints with the ones each complete
+run rebuilds (``[[rebuilt]]`` in ``signoff/pewee_wfr.toml``). The release
+run release-1 at ebf1db0 (``runs/release.rst``) rebuilt all ten equal to
+the committed ones, with SIGNOFF PASS and the same final database.
 
 .. list-table::
    :header-rows: 1

@@ -202,6 +202,18 @@ included).
        clock skew 0.454 ns, scan flush, macro resets, four-state,
        floorplan
      - 2.96
+   * - release-1
+     - ebf1db0
+     - make signoff from a clean checkout with the committed views,
+       sign-off's figures
+     - +0.761
+     - 0
+     - +0.077
+     - 0
+     - 0 router violations, DRC and LVS clean, 0 antenna nets; SIGNOFF
+       PASS (29 checks, ``rebuilt`` 10 of 10); own checks all pass;
+       every figure and database equal to closure-5's
+     - 2.96
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies
@@ -228,7 +240,7 @@ Records:
 - ``first_pass.rst``: scan, clock tree and routing of the frozen RTL.
 - ``second_pass.rst``: the first complete sign-off run, with the own checks.
 - ``signoff.csv``: the sign-off figures of closure-5, written by
-  ``signoff run --record`` and compared by later runs.
+  ``signoff run --record`` and written again unchanged by release-1.
 - ``layout_routed.png``: the routed block of pass-2.
 - ``layout_final.png``, ``trunk_pins_final.png``: closure-5's final
   database (``7_eco``), whole and around one slice clock gate with the
@@ -242,6 +254,8 @@ Records:
   closure-3) and the probes of sign-off's RTL check.
 - ``closure5.rst``: closure-4 and the complete run closure-5 (SIGNOFF
   PASS), by class against pass-2.
+- ``release.rst``: the release run release-1 at ebf1db0 (SIGNOFF PASS,
+  views rebuilt equal to the committed ones, figures equal to closure-5's).
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,
   ``trunk_jog_before.png`` and ``trunk_jog_after.png``.

@@ -9,37 +9,97 @@ and for tip-tilt. It is one flat block on IHP SG13G2 at 103 MHz, with ten SRAM
 macros, loaded and read back over a 16-bit register ring on its own 25 MHz
 clock.
 
-![final layout of closure-5](runs/layout_final.png)
+![final layout, release 1.0](runs/layout_final.png)
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`. Its RTL, constraints, flow, sign-off
+configuration and committed views are those of ebf1db0, where the release
+run release-1 ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a
+clean checkout, from synthesis to the own checks in 3 hours 3 minutes
+([runs/release.rst](runs/release.rst)). Its verdict was SIGNOFF PASS, and
+every own script passed. The commits from ebf1db0 to `v1.0` change only
+`doc/`, `runs/` and this README, which neither the flow nor sign-off reads;
+no complete run was made at them.
 
 ## Targets and results
 
-Slow corner (1.08 V, 125 C) unless stated. The figures come from run
-closure-5: `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean
-checkout of 3cc63c1, from synthesis to the own checks in 2 hours 40 minutes
-([runs/closure5.rst](runs/closure5.rst)). Its sign-off verdict was
-SIGNOFF PASS and every own script passed.
+Slow corner (1.08 V, 125 C) unless stated. The figures come from
+release-1. They equal those of closure-5 at 3cc63c1, and its databases
+before and after the ECO are byte-identical to closure-5's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup in every mode and corner, sign-off | >= 0 | func slow +0.761 ns (SRAM read into its read register); shift slow +1.275 ns (recovery); typical and fast met | closure-5 |
-| hold in every mode and corner, sign-off | >= 0 | +0.077 ns (func and shift, fast corner) | closure-5 |
-| setup / hold on the final database, flow's scaled extraction | WNS >= 0 | +0.708 ns / +0.046 ns (sign-off reads 0.053 / 0.031 ns more) | closure-5 |
-| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, closure-5 |
-| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 60,119 | closure-5, runs/lanes.rst |
-| utilization of the core L | 52% at RTL freeze | 52.2% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, closure-5 |
-| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, closure-5 |
-| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.454 ns / 2.376 ns over 10,409 register and 11 SRAM clock pins, extracted parasitics | scripts/clock_skew.tcl, closure-5 |
-| static IR drop per rail | 3% | VDD 0.26%, VSS 0.25%, fed at the chip's TopMetal2 crossings | sign-off ir, closure-5 |
-| power on the workload, typical corner | none set | 68.5 mW (clock 33.0 mW) | sign-off power, closure-5 |
-| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules; extra decks and density left out) / clean | closure-5 |
-| antenna | 0 | 0 nets | sign-off antenna, closure-5 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, closure-5 |
-| manufacturability rules | no exception on the routed database | trunk wires of all 1,856 trunk nets on Metal4 and Metal5 (pass-2: 12,315 shapes below Metal4); padding and reserved Metal4 bands clean | scripts/check_rules.py, closure-5 |
-| scan shift through every chain | pattern arrives unchanged | 8 chains (7 of 1,487 and 1 of 82 flops), 0 mismatches | scripts/scan_shift.py, closure-5 |
-| no asynchronously cleared register feeding a macro | none | none (964 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, closure-5 |
-| no unknown control output after reset | none | none, RTL and netlist | scripts/four_state.sh, closure-5 |
-| testbench, coverage, mutants | pass, 90% lines and branches | 16 bench items pass; 99.4% lines, 98.6% branches; mutants 30 of 30 and 20 of 20 (control) caught; gate-level runs pass | closure-5 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks; lock, frozen, rebuilt, levels, faults and record not applicable in that run) | closure-5 |
+| setup in every mode and corner, sign-off | >= 0 | func slow +0.761 ns (SRAM read into its read register); shift slow +1.275 ns (recovery); typical and fast met | release-1 |
+| hold in every mode and corner, sign-off | >= 0 | +0.077 ns (func and shift, fast corner) | release-1 |
+| setup / hold on the final database, flow's scaled extraction | WNS >= 0 | +0.708 ns / +0.046 ns (sign-off reads 0.053 / 0.031 ns more) | release-1 |
+| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, release-1 |
+| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 60,119 | release-1, runs/lanes.rst |
+| utilization of the core L | 52% at RTL freeze | 52.2% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, release-1 |
+| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, release-1 |
+| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.454 ns / 2.376 ns over 10,409 register and 11 SRAM clock pins, extracted parasitics | scripts/clock_skew.tcl, release-1 |
+| static IR drop per rail | 3% | VDD 0.26%, VSS 0.25%, fed at the chip's TopMetal2 crossings | sign-off ir, release-1 |
+| power on the workload, typical corner | none set | 68.5 mW (clock 33.0 mW) | sign-off power, release-1 |
+| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules; extra decks and density left out) / clean | release-1 |
+| antenna | 0 | 0 nets | sign-off antenna, release-1 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, release-1 |
+| manufacturability rules | no exception on the routed database | trunk wires of all 1,856 trunk nets on Metal4 and Metal5 (pass-2: 12,315 shapes below Metal4); padding and reserved Metal4 bands clean | scripts/check_rules.py, release-1 |
+| scan shift through every chain | pattern arrives unchanged | 8 chains (7 of 1,487 and 1 of 82 flops), 0 mismatches | scripts/scan_shift.py, release-1 |
+| no asynchronously cleared register feeding a macro | none | none (964 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, release-1 |
+| no unknown control output after reset | none | none, RTL and netlist | scripts/four_state.sh, release-1 |
+| testbench, coverage, mutants | pass, 90% lines and branches | 16 bench items pass; 99.4% lines, 98.6% branches; mutants 30 of 30 and 20 of 20 (control) caught; gate-level runs pass | release-1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, `rebuilt` 10 of 10; lock, frozen, levels, faults and record not applicable) | release-1 |
+
+## Status
+
+Signed off: release-1 gave SIGNOFF PASS with every sign-off check on the
+ECO's database (`7_eco`) and the `rebuilt` check finding the ten committed
+views equal to the ones it built, and every own script passed: clock skew
+0.454 ns, the rule check with every trunk wire on Metal4 and Metal5, scan
+flush, macro resets, four-state on RTL and netlist, and the floorplan
+check. `signoff/pending` is empty, so there is no pending row and no
+'tool:' row.
+
+Open or not checked:
+
+- Sign-off's extra DRC decks and the density check are left out, as the
+  release bar allows above 10,000 cells, since one deck ran 105 minutes
+  without finishing.
+- The cell count (60,119 at synthesis) is within the planned 64,000 and
+  well above the requirements' first estimate of about 32,000
+  (doc/plan.rst, Size).
+- A ring reset drops a write still in the mailbox, unless the core takes it
+  in the two or three `core_clk` edges before the core half of the mailbox
+  is cleared; it is then carried out whole. The interface specification
+  (Resets) states this, and the controller must write such a write again.
+  This was found by reading the RTL for the release; whether a testbench
+  run places a ring reset inside that window was not checked.
+- A run at the documents' commits after ebf1db0 was not made (see above).
+
+History. The RTL was frozen at commit 406f56f with the outline at 3,075 x
+1,875 um. Since then it has changed only for reasons found in review or in
+the routed reports, each given in its commit and in doc/design_review.rst:
+the COMMIT register for the valid map and reciprocal, zero states after a
+core reset, the edge-asserted reset of every register that feeds a macro,
+SRAM read registers without a load enable, a second frame end held in
+`centroid` (8706c50, c326d42), six copies of each lane's walk slot count
+after pass-2's setup miss (f011f3c, review L1), and the walk slice select
+from a six-bit column of the partial sums (7b529e5, review L2), because
+Icarus could not compile the first form and sign-off's RTL check could not
+match the netlist of the second. The outline stays. Closure-5 (3cc63c1)
+was the first complete `make signoff` on the released RTL to pass.
+
+The trunk rule, open since pass-2 (12,315 shapes), closed with the third
+attempt (runs/trunk_rule.rst): the trunk wires routed by the trunk pass
+are held as fixed through the signal route, the antenna rounds and the
+ECO's route. The antenna repair, which adds diodes only, still removes the
+wires of some held nets inside the routing session; the flow writes those
+back when their pins are unchanged (8 nets in closure-5 and release-1),
+since the router of that session does not route them again (closure-3 and
+closure-4 stopped there, runs/closure3.rst and runs/closure5.rst). The
+clock skew miss of closure-2-base (0.664 ns) came from one gate on the RTL
+of 3d93698; with the released RTL the tree gives 0.454 ns, and the flow
+was not changed for it.
 
 ## Layout of the repository
 
@@ -103,53 +163,3 @@ deliberately broken input and failed as it should.
 | `flow/pin_order.py` (in `make views`) | every pin lies on an edge of the outline | `px_valid` moved 5 um inward in a copy of the placed database |
 | `scripts/compare_slack.py` | the worst endpoints of sign-off's timing found in the flow's list, with the difference | an endpoint missing from the flow's list |
 
-## Status
-
-The RTL was frozen at commit 406f56f with the outline at 3,075 x 1,875 um.
-Since then it has changed only for reasons found in review or in the routed
-reports, each given in its commit and in doc/design_review.rst: the COMMIT
-register for the valid map and reciprocal, zero states after a core reset,
-the edge-asserted reset of every register that feeds a macro, SRAM read
-registers without a load enable, a second frame end held in `centroid`
-(8706c50, c326d42), six copies of each lane's walk slot count after
-pass-2's setup miss (f011f3c, review L1), and the walk slice select from a
-six-bit column of the partial sums (7b529e5, review L2), because Icarus
-could not compile the first form and sign-off's RTL check could not match
-the netlist of the second. The outline stays.
-
-Closure-5 (3cc63c1) is the first complete `make signoff` on the RTL at
-the head of main. It rebuilt everything from a clean checkout, ran the ECO
-and the views inside the run, and read the ECO's database in every
-sign-off check. Its verdict was SIGNOFF PASS, and every own script passed:
-clock skew 0.454 ns, the rule check with every trunk wire on Metal4 and
-Metal5, scan flush, macro resets, four-state on RTL and netlist, and the
-floorplan check. The block is signed off at 3cc63c1 on that run.
-`signoff/pending` is empty. Commits after 3cc63c1 change only the
-documents, the run records, `runs/signoff.csv`, the pending list, and the
-committed views with their `[[rebuilt]]` entries. No stage of the flow
-reads any of them; sign-off reads the last three, and its `rebuilt` check
-has not yet run in a complete run.
-
-The trunk rule, open since pass-2 (12,315 shapes), closed with the third
-attempt (runs/trunk_rule.rst): the trunk wires routed by the trunk pass
-are held as fixed through the signal route, the antenna rounds and the
-ECO's route. The antenna repair, which adds diodes only, still removes the
-wires of some held nets inside the routing session; the flow writes those
-back when their pins are unchanged (8 nets in closure-5), since the router
-of that session does not route them again (closure-3 and closure-4 stopped
-there, runs/closure3.rst and runs/closure5.rst). The clock skew miss of
-closure-2-base (0.664 ns) came from one gate on the RTL of 3d93698; with
-the released RTL the tree gives 0.454 ns, and the flow was not changed
-for it.
-
-Open: release 1.0. The hand-off views in `views/` come from closure-5's
-build and are named under `[[rebuilt]]` in `signoff/pewee_wfr.toml`, so
-the next complete run compares them with the views it builds. That run,
-from a clean checkout of the commit that carries them, is the release run;
-it did not run yet, so there is no release 1.0 and no tag `v1.0`.
-Sign-off's extra DRC decks and the density check are left out, as the
-release bar allows above 10,000 cells, since one deck ran 105 minutes
-without finishing.
-
-The cell count is within the planned 64,000 and well above the
-requirements' first estimate of about 32,000 (doc/plan.rst, Size).
