@@ -72,8 +72,12 @@ Open or not checked:
   in the two or three `core_clk` edges before the core half of the mailbox
   is cleared; it is then carried out whole. The interface specification
   (Resets) states this, and the controller must write such a write again.
-  This was found by reading the RTL for the release; whether a testbench
-  run places a ring reset inside that window was not checked.
+  The testbench runs `test=reset_ring` and `test=reset_traffic` fire ring
+  resets while writes stream and accept either value on read-back, so they
+  pass with either outcome; no run was made to place a reset inside that
+  window on purpose. The earlier text of the specification said such a
+  write is always dropped; the RTL was read for the release and the text
+  corrected.
 - A run at the documents' commits after ebf1db0 was not made (see above).
 
 History. The RTL was frozen at commit 406f56f with the outline at 3,075 x
