@@ -116,7 +116,7 @@ was not changed for it.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification (`plan.rst`, `interface.rst`) and review table |
+| `doc/` | specification (`plan.rst`, `interface.rst`), review table (`design_review.rst`) and integration notes (`integration.rst`) |
 | `runs/` | run table, run records and layout pictures |
 | `views/` | hand-off views of the final database: abstract, pin order, Liberty and SDC for each mode and corner (doc/integration.rst) |
 
