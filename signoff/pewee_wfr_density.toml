@@ -1,0 +1,33 @@
+# The kit's density rules on the final database, for information: the block
+# carries no metal fill, which the chip adds over it.
+#   signoff run signoff/pewee_wfr_density.toml --only drc --out build/signoff/density
+include = ["signoff/pewee_wfr.limits.toml"]
+name = "pewee_wfr-density"
+design = "design.json"
+patience = 20
+
+[vars]
+stage = "7_eco"
+gds_stage = "7_eco"
+
+[files]
+synth = "build/pewee_wfr/1_synth.v"
+odb = "build/pewee_wfr/$stage.odb"
+gds = "build/pewee_wfr/$gds_stage.gds"
+
+[decks]
+extra_rules = false
+density = true
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pewee_wfr.func.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
