@@ -13,14 +13,23 @@ clock.
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`. Its RTL, constraints, flow, sign-off
-configuration and committed views are those of ebf1db0, where the release
-run release-1 ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a
-clean checkout, from synthesis to the own checks in 3 hours 3 minutes
+Release 1.0 is commit ebf1db0, the commit at which the release run
+release-1 ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
+checkout, from synthesis to the own checks, in 3 hours 3 minutes
 ([runs/release.rst](runs/release.rst)). Its verdict was SIGNOFF PASS, and
-every own script passed. The commits from ebf1db0 to `v1.0` change only
-`doc/`, `runs/` and this README, which neither the flow nor sign-off reads;
-no complete run was made at them.
+every own script passed. The documents that describe it are those of
+0f92329; the commits between the two change only `doc/`, `runs/` and this
+README, which neither the flow nor sign-off reads. The repository keeps no
+tags, so a release is always named by its commit.
+
+Later releases change the flow, so release 1.0 is built from its own
+commit, in a clean checkout with an empty build folder:
+
+    git checkout ebf1db0
+    make signoff THREADS=8
+
+The thread count is part of the recipe: the router and the placer give the
+same database again only at the same count.
 
 ## Targets and results
 
