@@ -2,6 +2,7 @@
   "top": "pewee_wfr",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/gated_register.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_sync.sv",
     "rtl/reset_edge.sv",
