@@ -1,6 +1,7 @@
 module centroid (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               sum_valid,
   input  logic [3:0]         sum_col,
   input  logic [17:0]        sum_i,
@@ -73,29 +74,28 @@ module centroid (
   assign defer_end = frame_end & end_pending & ~end_next;
 
   // row buffer in sign and magnitude, an entry stays locked until its divide has taken it
-  logic [17:0] row_i [10];
-  logic [20:0] row_x [10];
-  logic [20:0] row_y [10];
-  logic [9:0]  row_neg_x;
-  logic [9:0]  row_neg_y;
-  logic [20:0] sum_mag_x;
-  logic [20:0] sum_mag_y;
-  logic        sum_blocked;
+  logic [9:0][17:0] row_i;
+  logic [9:0][20:0] row_x;
+  logic [9:0][20:0] row_y;
+  logic [9:0]       row_neg_x;
+  logic [9:0]       row_neg_y;
+  logic [20:0]      sum_mag_x;
+  logic [20:0]      sum_mag_y;
+  logic             sum_blocked;
 
   assign sum_blocked = sum_valid & todo[sum_col];
   assign sum_mag_x = sum_x[21] ? 21'(-sum_x) : sum_x[20:0];
   assign sum_mag_y = sum_y[21] ? 21'(-sum_y) : sum_y[20:0];
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 10; c++) begin
-      if (sum_valid && !todo[c] && sum_col == 4'(c)) begin
-        row_i[c] <= sum_i;
-        row_x[c] <= sum_mag_x;
-        row_y[c] <= sum_mag_y;
-        row_neg_x[c] <= sum_x[21];
-        row_neg_y[c] <= sum_y[21];
-      end
-    end
+  for (genvar c = 0; c < 10; c++) begin : g_row
+    gated_register #(.WIDTH(62)) u_entry (
+      .clk         (clk),
+      .reset_n     (1'b1),
+      .enable      (sum_valid & ~todo[c] & (sum_col == 4'(c))),
+      .test_enable (scan_en),
+      .d           ({sum_y[21], sum_x[21], sum_mag_y, sum_mag_x, sum_i}),
+      .q           ({row_neg_y[c], row_neg_x[c], row_y[c], row_x[c], row_i[c]})
+    );
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -117,9 +117,9 @@ module centroid (
   end
 
   // reference buffer
-  logic signed [11:0] ref_x [10];
-  logic signed [11:0] ref_y [10];
-  logic [3:0]         ref_tag [10];
+  logic [9:0][11:0]   ref_x;
+  logic [9:0][11:0]   ref_y;
+  logic [9:0][3:0]    ref_tag;
   logic [9:0]         ref_valid;
   logic [3:0]         next_row;
   logic               ref_hold;
@@ -193,14 +193,15 @@ module centroid (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 10; i++) begin
-      if (fetch[3] && fetch_entry == 4'(i)) begin
-        ref_x[i] <= ref_rdata[11:0];
-        ref_y[i] <= ref_rdata[27:16];
-        ref_tag[i] <= fetch_tag;
-      end
-    end
+  for (genvar i = 0; i < 10; i++) begin : g_reference
+    gated_register #(.WIDTH(28)) u_entry (
+      .clk         (clk),
+      .reset_n     (1'b1),
+      .enable      (fetch[3] & (fetch_entry == 4'(i))),
+      .test_enable (scan_en),
+      .d           ({fetch_tag, ref_rdata[27:16], ref_rdata[11:0]}),
+      .q           ({ref_tag[i], ref_y[i], ref_x[i]})
+    );
   end
 
   // a frame end drops the buffer, so references written between frames are read again
@@ -317,57 +318,89 @@ module centroid (
   assign diff_x = 13'(slope_x) - 13'($signed(pick_ref_x));
   assign diff_y = 13'(slope_y) - 13'($signed(pick_ref_y));
 
-  always_ff @(posedge clk) begin
-    case (state)
-      LOAD: begin
-        divisor <= pick_i;
-        divisor3 <= {2'b00, pick_i} + {1'b0, pick_i, 1'b0};
-        divisor_zero <= pick_i == 18'd0;
-        rem_x <= mag_x[20:3];
-        rem_y <= mag_y[20:3];
-        quo_x <= {mag_x[2:0], 7'd0};
-        quo_y <= {mag_y[2:0], 7'd0};
-        neg_x <= |(row_neg_x & col_hot);
-        neg_y <= |(row_neg_y & col_hot);
-      end
-      DIVIDE: begin
-        rem_x <= step_x[19:2];
-        rem_y <= step_y[19:2];
-        quo_x <= {quo_x[7:0], step_x[1:0]};
-        quo_y <= {quo_y[7:0], step_y[1:0]};
-      end
-      SIGN: begin
-        if (divisor_zero) begin
-          slope_x <= 12'sd0;
-          slope_y <= 12'sd0;
-        end else begin
-          slope_x <= neg_x ? -$signed({2'b00, quo_x}) : $signed({2'b00, quo_x});
-          slope_y <= neg_y ? -$signed({2'b00, quo_y}) : $signed({2'b00, quo_y});
-        end
-      end
-      REFERENCE: begin
-        if (ref_ready) begin
-          slope_x <= sat12(diff_x);
-          slope_y <= sat12(diff_y);
-        end
-      end
-      default: ;
-    endcase
+  // divider registers
+  logic               load_divisor;
+  logic               load_quotient;
+  logic               load_slope;
+  logic [17:0]        rem_x_next;
+  logic [17:0]        rem_y_next;
+  logic [9:0]         quo_x_next;
+  logic [9:0]         quo_y_next;
+  logic signed [11:0] slope_x_next;
+  logic signed [11:0] slope_y_next;
+
+  assign load_divisor = state == LOAD;
+  assign load_quotient = (state == LOAD) | (state == DIVIDE);
+  assign load_slope = (state == SIGN) | ((state == REFERENCE) & ref_ready);
+
+  always_comb begin
+    if (state == LOAD) begin
+      rem_x_next = mag_x[20:3];
+      rem_y_next = mag_y[20:3];
+      quo_x_next = {mag_x[2:0], 7'd0};
+      quo_y_next = {mag_y[2:0], 7'd0};
+    end else begin
+      rem_x_next = step_x[19:2];
+      rem_y_next = step_y[19:2];
+      quo_x_next = {quo_x[7:0], step_x[1:0]};
+      quo_y_next = {quo_y[7:0], step_y[1:0]};
+    end
   end
+
+  always_comb begin
+    if (state == REFERENCE) begin
+      slope_x_next = sat12(diff_x);
+      slope_y_next = sat12(diff_y);
+    end else if (divisor_zero) begin
+      slope_x_next = 12'sd0;
+      slope_y_next = 12'sd0;
+    end else begin
+      slope_x_next = neg_x ? -$signed({2'b00, quo_x}) : $signed({2'b00, quo_x});
+      slope_y_next = neg_y ? -$signed({2'b00, quo_y}) : $signed({2'b00, quo_y});
+    end
+  end
+
+  gated_register #(.WIDTH(41)) u_divisor (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (load_divisor),
+    .test_enable (scan_en),
+    .d           ({|(row_neg_y & col_hot), |(row_neg_x & col_hot), pick_i == 18'd0,
+                   {2'b00, pick_i} + {1'b0, pick_i, 1'b0}, pick_i}),
+    .q           ({neg_y, neg_x, divisor_zero, divisor3, divisor})
+  );
+
+  gated_register #(.WIDTH(56)) u_quotient (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (load_quotient),
+    .test_enable (scan_en),
+    .d           ({quo_y_next, quo_x_next, rem_y_next, rem_x_next}),
+    .q           ({quo_y, quo_x, rem_y, rem_x})
+  );
+
+  gated_register #(.WIDTH(24)) u_slope (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (load_slope),
+    .test_enable (scan_en),
+    .d           ({slope_y_next, slope_x_next}),
+    .q           ({slope_y, slope_x})
+  );
 
   // pair queue
   localparam int DEPTH = 11;
 
-  logic [33:0] queue [DEPTH];
-  logic [3:0]  head;
-  logic [3:0]  tail;
-  logic [3:0]  count;
-  logic        push;
-  logic [33:0] push_entry;
-  logic        pop;
-  logic        room;
-  logic        eof_here;
-  logic        eof_free;
+  logic [DEPTH-1:0][33:0] queue;
+  logic [3:0]             head;
+  logic [3:0]             tail;
+  logic [3:0]             count;
+  logic                   push;
+  logic [33:0]            push_entry;
+  logic                   pop;
+  logic                   room;
+  logic                   eof_here;
+  logic                   eof_free;
 
   assign room = count != 4'(DEPTH);
   assign pop = pair_pop & pair_valid;
@@ -389,10 +422,15 @@ module centroid (
   assign pair_valid = count != 4'd0;
   assign {pair_sx, pair_sy, pair_k, pair_slope, pair_first, pair_eof} = queue[head];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[tail] <= push_entry;
-    end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    gated_register #(.WIDTH(34)) u_entry (
+      .clk         (clk),
+      .reset_n     (1'b1),
+      .enable      (push & (tail == 4'(i))),
+      .test_enable (scan_en),
+      .d           (push_entry),
+      .q           (queue[i])
+    );
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -421,7 +459,6 @@ module centroid (
       state <= IDLE;
       end_pending <= 1'b0;
       end_next <= 1'b0;
-      next_recip <= 16'd0;
       job_row <= 4'd0;
       todo <= 10'd0;
       ref_need <= 10'd0;
@@ -431,9 +468,6 @@ module centroid (
       eof_sent <= 1'b0;
       frame_first <= 1'b1;
       tt_start <= 1'b0;
-      tt_sum_x <= 20'sd0;
-      tt_sum_y <= 20'sd0;
-      tt_recip <= 16'd0;
       stat_overflow <= 1'b0;
       stat_cut <= 1'b0;
       stat_overrun <= 1'b0;
@@ -445,13 +479,9 @@ module centroid (
 
       if (defer_end) begin
         end_next <= 1'b1;
-        next_recip <= frame_recip;
       end
       if (accept_end) begin
         end_pending <= 1'b1;
-      end
-      if (accept_row || accept_end) begin
-        tt_recip <= frame_recip;
       end
 
       if (push) begin
@@ -511,8 +541,6 @@ module centroid (
         PUSH: begin
           if (push) begin
             k <= k + 7'd1;
-            tt_sum_x <= tt_sum_x + 20'(slope_x);
-            tt_sum_y <= tt_sum_y + 20'(slope_y);
             state <= SCAN;
           end
         end
@@ -524,16 +552,9 @@ module centroid (
         END_CLEAR: begin
           end_pending <= end_next | defer_end;
           end_next <= 1'b0;
-          if (end_next) begin
-            tt_recip <= next_recip;
-          end else if (defer_end) begin
-            tt_recip <= frame_recip;
-          end
           k <= 7'd0;
           eof_sent <= 1'b0;
           frame_first <= 1'b1;
-          tt_sum_x <= 20'sd0;
-          tt_sum_y <= 20'sd0;
           state <= IDLE;
         end
         default: begin
@@ -542,5 +563,42 @@ module centroid (
       endcase
     end
   end
+
+  // tip-tilt operands
+  logic load_sums;
+  logic load_recip;
+  logic end_clear;
+
+  assign end_clear = state == END_CLEAR;
+  assign load_sums = ((state == PUSH) & push) | end_clear;
+  assign load_recip = accept_row | accept_end | (end_clear & (end_next | defer_end));
+
+  gated_register #(.WIDTH(40), .RESET(1'b1)) u_tt_sum (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (load_sums),
+    .test_enable (scan_en),
+    .d           (end_clear ? 40'd0 : {tt_sum_y + 20'(slope_y), tt_sum_x + 20'(slope_x)}),
+    .q           ({tt_sum_y, tt_sum_x})
+  );
+
+  // a second frame end keeps its reciprocal until the first one is queued
+  gated_register #(.WIDTH(16), .RESET(1'b1)) u_next_recip (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (defer_end),
+    .test_enable (scan_en),
+    .d           (frame_recip),
+    .q           (next_recip)
+  );
+
+  gated_register #(.WIDTH(16), .RESET(1'b1)) u_tt_recip (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (load_recip),
+    .test_enable (scan_en),
+    .d           ((end_clear & end_next) ? next_recip : frame_recip),
+    .q           (tt_recip)
+  );
 
 endmodule

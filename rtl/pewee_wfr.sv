@@ -231,6 +231,7 @@ module pewee_wfr #(
   centroid u_centroid (
     .clk           (core_clk),
     .rst_n         (core_rst_edge_n),
+    .scan_en       (scan_en),
     .sum_valid     (sum_valid),
     .sum_col       (sum_col),
     .sum_i         (sum_i),
