@@ -1,6 +1,7 @@
 module front_end (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               px_valid,
   input  logic               px_sof,
   input  logic               px_sol,
@@ -130,12 +131,23 @@ module front_end (
   logic [15:0] recip;
   logic [9:0]  map_row;
 
-  always_ff @(posedge clk) begin
-    if (start_frame) begin
-      valid_map <= valid_set;
-      recip <= recip_set;
-    end
-  end
+  gated_register #(.WIDTH(100)) u_valid_map (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (start_frame),
+    .test_enable (scan_en),
+    .d           (valid_set),
+    .q           (valid_map)
+  );
+
+  gated_register #(.WIDTH(16)) u_recip (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (start_frame),
+    .test_enable (scan_en),
+    .d           (recip_set),
+    .q           (recip)
+  );
 
   always_comb begin
     map_row = valid_map[9:0];
@@ -151,15 +163,23 @@ module front_end (
 
   // a frame that ends within eight cycles of the previous end has no slope pair,
   // so it leaves frame_recip to the earlier frame, whose end is still on its way
-  always_ff @(posedge clk) begin
-    if (row_end) begin
-      row_index <= pair_line[6:3];
-      row_mask <= map_row;
-    end
-    if (row_end || (cut && frame_event == 7'd0)) begin
-      frame_recip <= recip;
-    end
-  end
+  gated_register #(.WIDTH(14)) u_row (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (row_end),
+    .test_enable (scan_en),
+    .d           ({pair_line[6:3], map_row}),
+    .q           ({row_index, row_mask})
+  );
+
+  gated_register #(.WIDTH(16)) u_frame_recip (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (row_end | (cut & (frame_event == 7'd0))),
+    .test_enable (scan_en),
+    .d           (recip),
+    .q           (frame_recip)
+  );
 
   // background map access
   logic        ram_req;
@@ -200,10 +220,16 @@ module front_end (
 
   always_ff @(posedge clk) begin
     cfg_half <= {cfg_half[2:1], bg_addr[0]};
-    if (cfg_read[3]) begin
-      cfg_hold <= bg_rdata;
-    end
   end
+
+  gated_register #(.WIDTH(32)) u_cfg_hold (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (cfg_read[3]),
+    .test_enable (scan_en),
+    .d           (bg_rdata),
+    .q           (cfg_hold)
+  );
 
   // the word is caught in the one cycle it is sure to be there, then held
   always_comb begin
@@ -276,13 +302,19 @@ module front_end (
   logic [11:0]        s4_w_even;
   logic [11:0]        s4_w_odd;
 
-  assign word = (s3_take && s3_pair[1:0] == 2'd0) ? ram_rdata : {word_held, 16'd0};
+  logic               word_fresh;
 
-  always_ff @(posedge clk) begin
-    if (s3_take && s3_pair[1:0] == 2'd0) begin
-      word_held <= ram_rdata[63:16];
-    end
-  end
+  assign word_fresh = s3_take & (s3_pair[1:0] == 2'd0);
+  assign word = word_fresh ? ram_rdata : {word_held, 16'd0};
+
+  gated_register #(.WIDTH(48)) u_word_held (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (word_fresh),
+    .test_enable (scan_en),
+    .d           (ram_rdata[63:16]),
+    .q           (word_held)
+  );
 
   always_comb begin
     back_even = word[7:0];
@@ -358,9 +390,9 @@ module front_end (
   end
 
   // column sums, stage 5
-  logic [17:0]        col_i [10];
-  logic signed [21:0] col_x [10];
-  logic signed [21:0] col_y [10];
+  logic [9:0][17:0]   col_i;
+  logic [9:0][21:0]   col_x;
+  logic [9:0][21:0]   col_y;
   logic [9:0]         col_live;
   logic [3:0]         s5_col;
   logic               s5_row_start;
@@ -408,25 +440,26 @@ module front_end (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 10; c++) begin
-      if (s5_take && s5_hot[c]) begin
-        col_i[c] <= new_i;
-        col_x[c] <= new_x;
-        col_y[c] <= new_y;
-      end
-    end
+  for (genvar c = 0; c < 10; c++) begin : g_column
+    gated_register #(.WIDTH(62)) u_sums (
+      .clk         (clk),
+      .reset_n     (1'b1),
+      .enable      (s5_take & s5_hot[c]),
+      .test_enable (scan_en),
+      .d           ({new_y, new_x, new_i}),
+      .q           ({col_y[c], col_x[c], col_i[c]})
+    );
   end
 
   // hand-off to the row buffer
-  always_ff @(posedge clk) begin
-    if (s5_take && s5_last) begin
-      sum_col <= s5_col;
-      sum_i <= new_i;
-      sum_x <= new_x;
-      sum_y <= new_y;
-    end
-  end
+  gated_register #(.WIDTH(66)) u_hand_off (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (s5_take & s5_last),
+    .test_enable (scan_en),
+    .d           ({s5_col, new_y, new_x, new_i}),
+    .q           ({sum_col, sum_y, sum_x, sum_i})
+  );
 
   // row and frame pulses trail the last hand-off by one and two cycles
   logic [6:1] row_event;

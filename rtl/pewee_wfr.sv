@@ -202,6 +202,7 @@ module pewee_wfr #(
   front_end u_front_end (
     .clk         (core_clk),
     .rst_n       (core_rst_edge_n),
+    .scan_en     (scan_en),
     .px_valid    (px_valid),
     .px_sof      (px_sof),
     .px_sol      (px_sol),
