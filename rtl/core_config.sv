@@ -3,6 +3,7 @@ module core_config #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   ring_rst_core_n,
   input  logic                   mb_req_toggle,
   input  logic [1:0]             mb_cmd,
@@ -142,13 +143,14 @@ module core_config #(
   end
 
   // copy of the held words
-  always_ff @(posedge clk) begin
-    if (take) begin
-      op_write <= (mb_cmd == CMD_WRITE);
-      op_addr <= mb_addr;
-      op_wdata <= mb_wdata;
-    end
-  end
+  gated_register #(.WIDTH(49)) u_operation (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (take),
+    .test_enable (scan_en),
+    .d           ({mb_cmd == CMD_WRITE, mb_addr, mb_wdata}),
+    .q           ({op_write, op_addr, op_wdata})
+  );
 
   // sequencer
   assign grant_any = (|(mx_req & mx_grant)) | (bg_req & bg_grant) | (sm_req & sm_grant);
@@ -209,18 +211,16 @@ module core_config #(
   assign state_hit = (op_addr[15:8] == 8'h50);
   assign register_hit = (op_addr[15:5] == 11'h300);
 
-  always_ff @(posedge clk) begin
-    if (state == DECODE) begin
-      is_matrix <= matrix_hit;
-      is_background <= background_hit;
-      is_state <= state_hit;
-      is_register <= register_hit;
-      lane_sel <= LANE_BITS'(actuator / 7'(S));
-      slot <= 5'(actuator % 7'(S));
-      bank <= (pair >= 7'(BANK_PAIRS));
-      bank_pair <= (pair >= 7'(BANK_PAIRS)) ? pair - 7'(BANK_PAIRS) : pair;
-    end
-  end
+  gated_register #(.WIDTH(17 + LANE_BITS)) u_decode (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (state == DECODE),
+    .test_enable (scan_en),
+    .d           ({matrix_hit, background_hit, state_hit, register_hit,
+                   LANE_BITS'(actuator / 7'(S)), 5'(actuator % 7'(S)), pair >= 7'(BANK_PAIRS),
+                   (pair >= 7'(BANK_PAIRS)) ? pair - 7'(BANK_PAIRS) : pair}),
+    .q           ({is_matrix, is_background, is_state, is_register, lane_sel, slot, bank, bank_pair})
+  );
 
   assign word_addr = 10'(bank_pair * 10'(S)) + 10'(slot);
 
@@ -244,12 +244,14 @@ module core_config #(
   end
 
   // the copied request stays put until the access is granted
-  always_ff @(posedge clk) begin
-    if (state == ISSUE) begin
-      mx_bank <= bank;
-      mx_addr <= word_addr;
-    end
-  end
+  gated_register #(.WIDTH(11)) u_matrix_request (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (state == ISSUE),
+    .test_enable (scan_en),
+    .d           ({bank, word_addr}),
+    .q           ({mx_bank, mx_addr})
+  );
 
   assign mx_write = op_write;
   assign mx_wdata = op_wdata;
@@ -297,63 +299,191 @@ module core_config #(
   end
 
   // the result register keeps its word through a core reset for a return in flight
-  always_ff @(posedge clk) begin
-    if (read_live & (state == ISSUE) & ~is_matrix & ~is_background & ~is_state) begin
-      mb_rdata <= register_rdata;
-    end else if (read_live & (state == DATA) & data_delay[2]) begin
-      mb_rdata <= memory_rdata;
+  logic register_result;
+  logic memory_result;
+
+  assign register_result = read_live & (state == ISSUE) & ~is_matrix & ~is_background & ~is_state;
+  assign memory_result = read_live & (state == DATA) & data_delay[2];
+
+  // gated here rather than through gated_register, so that the flops keep the
+  // mailbox name that the crossing rules match
+  for (genvar s = 0; s < 6; s++) begin : g_mb_rdata
+    localparam int LOW = 6 * s;
+    localparam int SIZE = (s == 5) ? 2 : 6;
+
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (register_result | memory_result),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      mb_rdata[LOW +: SIZE] <= register_result ? register_rdata[LOW +: SIZE] : memory_rdata[LOW +: SIZE];
     end
   end
 
   // register file
-  assign register_write = (state == ISSUE) & op_write & is_register;
+  logic [31:0] write_select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      threshold <= 12'h000;
-      shift <= 5'd0;
-      leak <= 16'h0000;
-      gain <= 16'h0000;
-      clamp_hi <= 24'h7FFFFF;
-      clamp_lo <= 24'h800000;
-      tt_leak <= 16'h0000;
-      tt_gain <= 16'h0000;
-      tt_clamp_hi <= 24'h7FFFFF;
-      tt_clamp_lo <= 24'h800000;
-      tt_recip_stage <= 16'h0000;
-      valid_stage <= '0;
-    end else if (register_write) begin
-      case (op_addr[4:0])
-        5'h02: threshold <= op_wdata[11:0];
-        5'h03: shift <= op_wdata[4:0];
-        5'h04: leak <= op_wdata[15:0];
-        5'h05: gain <= op_wdata[15:0];
-        5'h06: clamp_hi <= op_wdata[23:0];
-        5'h07: clamp_lo <= op_wdata[23:0];
-        5'h08: tt_leak <= op_wdata[15:0];
-        5'h09: tt_gain <= op_wdata[15:0];
-        5'h0A: tt_clamp_hi <= op_wdata[23:0];
-        5'h0B: tt_clamp_lo <= op_wdata[23:0];
-        5'h0C: tt_recip_stage <= op_wdata[15:0];
-        5'h10: valid_stage[31:0] <= op_wdata;
-        5'h11: valid_stage[63:32] <= op_wdata;
-        5'h12: valid_stage[95:64] <= op_wdata;
-        5'h13: valid_stage[99:96] <= op_wdata[3:0];
-        default: ;
-      endcase
-    end
-  end
+  assign register_write = (state == ISSUE) & op_write & is_register;
+  assign write_select = {32{register_write}} & (32'd1 << op_addr[4:0]);
+
+  gated_register #(.WIDTH(12), .RESET(1'b1)) u_threshold (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h02]),
+    .test_enable (scan_en),
+    .d           (op_wdata[11:0]),
+    .q           (threshold)
+  );
+
+  gated_register #(.WIDTH(5), .RESET(1'b1)) u_shift (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h03]),
+    .test_enable (scan_en),
+    .d           (op_wdata[4:0]),
+    .q           (shift)
+  );
+
+  gated_register #(.WIDTH(16), .RESET(1'b1)) u_leak (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h04]),
+    .test_enable (scan_en),
+    .d           (op_wdata[15:0]),
+    .q           (leak)
+  );
+
+  gated_register #(.WIDTH(16), .RESET(1'b1)) u_gain (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h05]),
+    .test_enable (scan_en),
+    .d           (op_wdata[15:0]),
+    .q           (gain)
+  );
+
+  gated_register #(.WIDTH(24), .RESET(1'b1), .RESET_VALUE(24'h7FFFFF)) u_clamp_hi (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h06]),
+    .test_enable (scan_en),
+    .d           (op_wdata[23:0]),
+    .q           (clamp_hi)
+  );
+
+  gated_register #(.WIDTH(24), .RESET(1'b1), .RESET_VALUE(24'h800000)) u_clamp_lo (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h07]),
+    .test_enable (scan_en),
+    .d           (op_wdata[23:0]),
+    .q           (clamp_lo)
+  );
+
+  gated_register #(.WIDTH(16), .RESET(1'b1)) u_tt_leak (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h08]),
+    .test_enable (scan_en),
+    .d           (op_wdata[15:0]),
+    .q           (tt_leak)
+  );
+
+  gated_register #(.WIDTH(16), .RESET(1'b1)) u_tt_gain (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h09]),
+    .test_enable (scan_en),
+    .d           (op_wdata[15:0]),
+    .q           (tt_gain)
+  );
+
+  gated_register #(.WIDTH(24), .RESET(1'b1), .RESET_VALUE(24'h7FFFFF)) u_tt_clamp_hi (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h0A]),
+    .test_enable (scan_en),
+    .d           (op_wdata[23:0]),
+    .q           (tt_clamp_hi)
+  );
+
+  gated_register #(.WIDTH(24), .RESET(1'b1), .RESET_VALUE(24'h800000)) u_tt_clamp_lo (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h0B]),
+    .test_enable (scan_en),
+    .d           (op_wdata[23:0]),
+    .q           (tt_clamp_lo)
+  );
+
+  gated_register #(.WIDTH(16), .RESET(1'b1)) u_tt_recip_stage (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h0C]),
+    .test_enable (scan_en),
+    .d           (op_wdata[15:0]),
+    .q           (tt_recip_stage)
+  );
+
+  gated_register #(.WIDTH(32), .RESET(1'b1)) u_valid_stage0 (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h10]),
+    .test_enable (scan_en),
+    .d           (op_wdata),
+    .q           (valid_stage[31:0])
+  );
+
+  gated_register #(.WIDTH(32), .RESET(1'b1)) u_valid_stage1 (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h11]),
+    .test_enable (scan_en),
+    .d           (op_wdata),
+    .q           (valid_stage[63:32])
+  );
+
+  gated_register #(.WIDTH(32), .RESET(1'b1)) u_valid_stage2 (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h12]),
+    .test_enable (scan_en),
+    .d           (op_wdata),
+    .q           (valid_stage[95:64])
+  );
+
+  gated_register #(.WIDTH(4), .RESET(1'b1)) u_valid_stage3 (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h13]),
+    .test_enable (scan_en),
+    .d           (op_wdata[3:0]),
+    .q           (valid_stage[99:96])
+  );
 
   // committed map and reciprocal, taken by each frame at its start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tt_recip_set <= 16'h0000;
-      valid_set <= '0;
-    end else if (register_write && op_addr[4:0] == 5'h0D) begin
-      tt_recip_set <= tt_recip_stage;
-      valid_set <= valid_stage;
-    end
-  end
+  gated_register #(.WIDTH(16), .RESET(1'b1)) u_tt_recip_set (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h0D]),
+    .test_enable (scan_en),
+    .d           (tt_recip_stage),
+    .q           (tt_recip_set)
+  );
+
+  gated_register #(.WIDTH(100), .RESET(1'b1)) u_valid_set (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_select[5'h0D]),
+    .test_enable (scan_en),
+    .d           (valid_stage),
+    .q           (valid_set)
+  );
 
   // status
   assign status_read = read_live & (state == ISSUE) & is_register & (op_addr[4:0] == 5'h01);
@@ -364,15 +494,20 @@ module core_config #(
       sticky_overflow <= 1'b0;
       sticky_cut <= 1'b0;
       sticky_overrun <= 1'b0;
-      frames <= 8'h00;
     end else begin
       sticky_overflow <= stat_overflow | (sticky_overflow & ~status_read);
       sticky_cut <= stat_cut | (sticky_cut & ~status_read);
       sticky_overrun <= stat_overrun | (sticky_overrun & ~status_read);
-      if (walk_done) begin
-        frames <= frames + 8'h01;
-      end
     end
   end
+
+  gated_register #(.WIDTH(8), .RESET(1'b1)) u_frames (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (walk_done),
+    .test_enable (scan_en),
+    .d           (frames + 8'h01),
+    .q           (frames)
+  );
 
 endmodule

@@ -413,6 +413,7 @@ module pewee_wfr #(
   ) u_config (
     .clk             (core_clk),
     .rst_n           (core_rst_edge_n),
+    .scan_en         (scan_en),
     .ring_rst_core_n (ring_rst_core_n),
     .mb_req_toggle   (mb_req_toggle),
     .mb_cmd          (mb_cmd),
@@ -461,6 +462,7 @@ module pewee_wfr #(
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_sync_n),
     .core_rst_ring_n (core_rst_ring_n),
+    .scan_en         (scan_en),
     .ring_in_start   (ring_in_start),
     .ring_in_data    (ring_in_data),
     .ring_out_start  (ring_out_start),

@@ -2,6 +2,7 @@ module ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        core_rst_ring_n,
+  input  logic        scan_en,
   input  logic        ring_in_start,
   input  logic [15:0] ring_in_data,
   output logic        ring_out_start,
@@ -111,23 +112,69 @@ module ring_node (
   end
 
   // held words
-  always_ff @(posedge ring_clk) begin
-    if (accept_write) begin
-      mb_cmd <= CMD_WRITE;
-    end else if (take_read) begin
-      mb_cmd <= CMD_READ;
+  // They are gated here rather than through gated_register, so that their
+  // flops keep the mailbox names that the crossing rules match.
+  logic load_cmd;
+  logic load_addr;
+  logic load_high;
+  logic load_low;
+  logic cmd_clk;
+
+  assign load_cmd = accept_write | take_read;
+  assign load_addr = (write_capture | read_capture) & ~ring_in_start & (word == 2'd1);
+  assign load_high = write_capture & ~ring_in_start & (word == 2'd2);
+  assign load_low = write_capture & ~ring_in_start & (word == 2'd3);
+
+  clock_gate u_cmd_gate (
+    .clk         (ring_clk),
+    .enable      (load_cmd),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
+    mb_cmd <= accept_write ? CMD_WRITE : CMD_READ;
+  end
+
+  for (genvar s = 0; s < 3; s++) begin : g_word_slice
+    localparam int LOW = 6 * s;
+    localparam int SIZE = (s == 2) ? 4 : 6;
+
+    logic addr_clk;
+    logic high_clk;
+    logic low_clk;
+
+    clock_gate u_addr_gate (
+      .clk         (ring_clk),
+      .enable      (load_addr),
+      .test_enable (scan_en),
+      .gated_clk   (addr_clk)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (ring_clk),
+      .enable      (load_high),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    clock_gate u_low_gate (
+      .clk         (ring_clk),
+      .enable      (load_low),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
+      mb_addr[LOW +: SIZE] <= ring_in_data[LOW +: SIZE];
     end
 
-    if ((write_capture | read_capture) & ~ring_in_start & (word == 2'd1)) begin
-      mb_addr <= ring_in_data;
+    always_ff @(posedge high_clk) begin
+      mb_wdata[16 + LOW +: SIZE] <= ring_in_data[LOW +: SIZE];
     end
 
-    if (write_capture & ~ring_in_start & (word == 2'd2)) begin
-      mb_wdata[31:16] <= ring_in_data;
-    end
-
-    if (write_capture & ~ring_in_start & (word == 2'd3)) begin
-      mb_wdata[15:0] <= ring_in_data;
+    always_ff @(posedge low_clk) begin
+      mb_wdata[LOW +: SIZE] <= ring_in_data[LOW +: SIZE];
     end
   end
 
