@@ -42,6 +42,8 @@ module lane #(
     end
   end
 
+  // Synthesis shares this register between the lanes, which a clock gate in
+  // each lane would prevent, so it keeps its hold mux.
   always_ff @(posedge clk) begin
     if (bc_valid) begin
       in_sx    <= bc_sx;
@@ -216,12 +218,14 @@ module lane #(
   logic signed [11:0] op_sx;
   logic signed [11:0] op_sy;
 
-  always_ff @(posedge clk) begin
-    if (tag3_valid && tag3_slot == 5'd0) begin
-      op_sx <= in_sx;
-      op_sy <= in_sy;
-    end
-  end
+  gated_register #(.WIDTH(24)) u_operand (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (tag3_valid & (tag3_slot == 5'd0)),
+    .test_enable (scan_en),
+    .d           ({in_sx, in_sy}),
+    .q           ({op_sx, op_sy})
+  );
 
   // products in two halves of the slope
   logic [31:0]        word;

@@ -3,6 +3,7 @@ module pair_broadcast #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               pair_valid,
   input  logic signed [11:0] pair_sx,
   input  logic signed [11:0] pair_sy,
@@ -65,14 +66,13 @@ module pair_broadcast #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_pop) begin
-      bc_sx    <= pair_sx;
-      bc_sy    <= pair_sy;
-      bc_k     <= pair_k;
-      bc_slope <= pair_slope;
-      bc_first <= pair_first;
-    end
-  end
+  gated_register #(.WIDTH(33)) u_pair (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (pair_pop),
+    .test_enable (scan_en),
+    .d           ({pair_sx, pair_sy, pair_k, pair_slope, pair_first}),
+    .q           ({bc_sx, bc_sy, bc_k, bc_slope, bc_first})
+  );
 
 endmodule

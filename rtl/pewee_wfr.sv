@@ -269,6 +269,7 @@ module pewee_wfr #(
   pair_broadcast #(.LANES(LANES)) u_broadcast (
     .clk        (core_clk),
     .rst_n      (core_rst_edge_n),
+    .scan_en    (scan_en),
     .pair_valid (pair_valid),
     .pair_sx    (pair_sx),
     .pair_sy    (pair_sy),
@@ -353,6 +354,7 @@ module pewee_wfr #(
   tip_tilt u_tip_tilt (
     .clk         (core_clk),
     .rst_n       (core_rst_edge_n),
+    .scan_en     (scan_en),
     .out_rst_n   (core_rst_sync_n),
     .tt_start    (tt_start),
     .tt_sum_x    (tt_sum_x),

@@ -1,6 +1,7 @@
 module tip_tilt (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               out_rst_n,
   input  logic               tt_start,
   input  logic signed [19:0] tt_sum_x,
@@ -54,6 +55,7 @@ module tip_tilt (
   logic               acc_first;
   logic signed [16:0] mul_a;
   logic signed [6:0]  mul_b;
+  logic signed [6:0]  mul_b_next;
   logic signed [23:0] product;
   logic signed [41:0] acc;
   logic signed [41:0] acc_round;
@@ -64,6 +66,7 @@ module tip_tilt (
   logic signed [23:0] clamp_hi;
   logic signed [23:0] clamp_lo;
   logic signed [23:0] new_state;
+  logic signed [23:0] new_state_next;
   logic signed [24:0] cmd_round;
   logic signed [14:0] cmd_wide;
   logic [13:0]        cmd;
@@ -157,17 +160,23 @@ module tip_tilt (
   assign tt_wr_addr = axis ? STATE_Y : STATE_X;
 
   // frame operands
-  always_ff @(posedge clk) begin
-    if (!busy & tt_start) begin
-      sum_x <= tt_sum_x;
-      sum_y <= tt_sum_y;
-      recip <= tt_recip;
-    end
+  gated_register #(.WIDTH(56)) u_frame_operands (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (~busy & tt_start),
+    .test_enable (scan_en),
+    .d           ({tt_sum_y, tt_sum_x, tt_recip}),
+    .q           ({sum_y, sum_x, recip})
+  );
 
-    if (read_delay[2]) begin
-      state_value <= states_live ? tt_rd_data[23:0] : 24'sd0;
-    end
-  end
+  gated_register #(.WIDTH(24)) u_state_value (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (read_delay[2]),
+    .test_enable (scan_en),
+    .d           (states_live ? tt_rd_data[23:0] : 24'd0),
+    .q           (state_value)
+  );
 
   // three products per axis (recip * sum, leak * state, gain * mean), each in four 6-bit passes from the top
   assign load_phase = step[3:2];
@@ -190,17 +199,25 @@ module tip_tilt (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (busy & (step <= LAST_LOAD)) begin
-      mul_a <= coefficient;
-      case (load_chunk)
-        2'd0: mul_b <= {operand[23], operand[23:18]};
-        2'd1: mul_b <= {1'b0, operand[17:12]};
-        2'd2: mul_b <= {1'b0, operand[11:6]};
-        default: mul_b <= {1'b0, operand[5:0]};
-      endcase
-    end
+  always_comb begin
+    case (load_chunk)
+      2'd0: mul_b_next = {operand[23], operand[23:18]};
+      2'd1: mul_b_next = {1'b0, operand[17:12]};
+      2'd2: mul_b_next = {1'b0, operand[11:6]};
+      default: mul_b_next = {1'b0, operand[5:0]};
+    endcase
+  end
 
+  gated_register #(.WIDTH(24)) u_multiplier (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (busy & (step <= LAST_LOAD)),
+    .test_enable (scan_en),
+    .d           ({coefficient, mul_b_next}),
+    .q           ({mul_a, mul_b})
+  );
+
+  always_ff @(posedge clk) begin
     product <= mul_a * mul_b;
   end
 
@@ -218,41 +235,89 @@ module tip_tilt (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (busy & (step >= 5'd2) & (step <= 5'd13)) begin
-      if (acc_first) begin
-        acc <= 42'(product);
-      end else begin
-        acc <= (acc <<< 6) + 42'(product);
-      end
-    end
+  // accumulator
+  gated_register #(.WIDTH(42)) u_acc (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (busy & (step >= 5'd2) & (step <= 5'd13)),
+    .test_enable (scan_en),
+    .d           (acc_first ? 42'(product) : (acc <<< 6) + 42'(product)),
+    .q           (acc)
+  );
 
-    if (busy) begin
-      case (step)
-        MEAN_DONE: mean <= acc_round[36:16];
-        LEAK_DONE: leak_term <= acc_round[39:15];
-        GAIN_DONE: gain_term <= acc_round[35:15];
-        TOTAL: total <= 26'(leak_term) + 26'(gain_term);
-        CLAMP: begin
-          if (total > 26'(clamp_hi)) begin
-            new_state <= clamp_hi;
-          end else if (total < 26'(clamp_lo)) begin
-            new_state <= clamp_lo;
-          end else begin
-            new_state <= total[23:0];
-          end
-        end
-        COMMAND: begin
-          if (axis) begin
-            cmd_y <= cmd;
-          end else begin
-            cmd_x <= cmd;
-          end
-        end
-        default: ;
-      endcase
+  // results of the passes
+  always_comb begin
+    if (total > 26'(clamp_hi)) begin
+      new_state_next = clamp_hi;
+    end else if (total < 26'(clamp_lo)) begin
+      new_state_next = clamp_lo;
+    end else begin
+      new_state_next = total[23:0];
     end
   end
+
+  gated_register #(.WIDTH(21)) u_mean (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (busy & (step == MEAN_DONE)),
+    .test_enable (scan_en),
+    .d           (acc_round[36:16]),
+    .q           (mean)
+  );
+
+  gated_register #(.WIDTH(25)) u_leak_term (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (busy & (step == LEAK_DONE)),
+    .test_enable (scan_en),
+    .d           (acc_round[39:15]),
+    .q           (leak_term)
+  );
+
+  gated_register #(.WIDTH(21)) u_gain_term (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (busy & (step == GAIN_DONE)),
+    .test_enable (scan_en),
+    .d           (acc_round[35:15]),
+    .q           (gain_term)
+  );
+
+  gated_register #(.WIDTH(26)) u_total (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (busy & (step == TOTAL)),
+    .test_enable (scan_en),
+    .d           (26'(leak_term) + 26'(gain_term)),
+    .q           (total)
+  );
+
+  gated_register #(.WIDTH(24)) u_new_state (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (busy & (step == CLAMP)),
+    .test_enable (scan_en),
+    .d           (new_state_next),
+    .q           (new_state)
+  );
+
+  gated_register #(.WIDTH(14)) u_cmd_x (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (busy & (step == COMMAND) & ~axis),
+    .test_enable (scan_en),
+    .d           (cmd),
+    .q           (cmd_x)
+  );
+
+  gated_register #(.WIDTH(14)) u_cmd_y (
+    .clk         (clk),
+    .reset_n     (1'b1),
+    .enable      (busy & (step == COMMAND) & axis),
+    .test_enable (scan_en),
+    .d           (cmd),
+    .q           (cmd_y)
+  );
 
   assign tt_wr_data = {{8{new_state[23]}}, new_state};
 
