@@ -235,3 +235,46 @@ The routed block's reports gave two more changes after the second review.
        closure-5 gives SIGNOFF PASS, testbench and coverage included, with
        the four-state script passing on RTL and netlist.
      - sign-off ``rtl``, ``equiv``, testbench, ``scripts/four_state.sh``
+
+Changes for power
+-----------------
+
+The power figure of the released block gave one more change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - On the workload at the typical corner the block draws 68.5 mW, of
+       which 28.6 mW is in the 10,471 scan flip-flops. Of the ``core_clk``
+       flip-flops 6,377 hang on the ungated clock tree, and those that hold
+       their value loop through a mux instead of a gate, so their clock pins
+       switch every cycle.
+     - medium
+     - Registers that hold their value for many cycles are clock-gated on
+       their load enables through ``gated_register``, in slices of at most
+       six flip-flops on one enable, with the test enable on ``scan_en``:
+       the centroid's row and reference buffers, pair queue, divider
+       registers and tip-tilt sums, the front end's column sums, row
+       hand-off, frame copies and held background words, the configuration
+       registers, staged and committed valid map, operation copy and decode,
+       the mailbox words in both domains, the lanes' multiplier slopes, the
+       broadcast pair and the tip-tilt operands, passes, accumulator and
+       commands. Synchronous loads and clears are folded into the enables,
+       and asynchronous resets are kept. In the synthesized netlist 3,053
+       ``core_clk`` flip-flops stay on the ungated tree, behind 1,274 clock
+       gates in all (672 before), and the standard cells fall from 60,119
+       to 54,077. The power was not measured again, because that needs a
+       routed database.
+     - All twelve testbench runs (``test=workload`` latency 397 cycles, as
+       before), coverage (99.5% of lines, 98.6% of branches), mutants (29
+       of 30, and 19 of 20 in control logic), ``scripts/four_state.sh`` on
+       RTL and netlist, ``scripts/check_macro_resets.py``. Sign-off's
+       ``equiv``, ``rtl``, ``crossings`` and ``gatesim`` read the final
+       netlist of a placed database and were not run.

@@ -174,6 +174,44 @@ its clock is gated in six slices of six flip-flops by ``sg13g2_slgcp_1``
 cells on that enable, so that every gate drives its flip-flops directly
 within the kit's fanout limit of 8.
 
+Every other register that holds its value for many cycles is gated the same
+way instead of looping through a hold mux, through ``gated_register``, which
+cuts a register into slices of at most six flip-flops, each behind its own
+gate on the register's one enable. A synchronous load or clear is folded into
+that enable, and an asynchronous reset stays on the flip-flops. The test
+enable of every gate is ``scan_en``. The mailbox words are gated in place
+rather than through ``gated_register``, so that their flip-flops keep the
+``mb_*`` names that the crossing rules match. Pipeline stages,
+synchronizers, the mailbox toggles, the macro wrappers' registers and the
+lane input register stay on the ungated tree. Synthesis shares the lane input
+register between the four lanes, which a gate in each lane would prevent.
+
+.. list-table:: Flip-flops by clock in the synthesized netlist
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - clock
+     - release 1.0
+     - gated registers
+   * - ``core_clk``, ungated
+     - 6,377
+     - 3,053
+   * - ``core_clk``, behind a gate
+     - 4,032
+     - 7,357
+   * - ``ring_clk``, ungated
+     - 82
+     - 32
+   * - ``ring_clk``, behind a gate
+     - 0
+     - 50
+   * - clock gates
+     - 672
+     - 1,274
+   * - standard cells
+     - 60,119
+     - 54,077
+
 Memories
 --------
 
@@ -238,8 +276,9 @@ now hold. The requirements' first estimate of about 32,000 was made before
 the microarchitecture, and the design exceeds it at the smallest lane count
 (``LANES = 4``, 57,020 cells at the first synthesis, see the lane count
 record in runs). Most of the cells hold partial sums. Each lane keeps 28
-entries of 36 bits in flip-flops with six clock gates an entry, and the
-library has no enable flip-flop, so every held register also costs a mux.
+entries of 36 bits in flip-flops with six clock gates an entry. The library
+has no enable flip-flop, so a held register that is not clock-gated also
+costs a mux.
 
 .. list-table:: Standard cells by unit (``LANES = 4``)
    :header-rows: 1
@@ -292,7 +331,8 @@ lane logic a lane, outside its clock gates and bank wrappers) and 14 in
 ``front_end`` (6,094 cells), and the other units lie within 2 cells of the
 table. The flow's flat synthesis merges logic and equal registers across unit
 boundaries and gives 60,119 cells with 10,491 flip-flops for the released RTL
-(closure-5).
+(closure-5), and 54,077 cells with 10,492 flip-flops once the held registers
+are clock-gated. The table was not made again for the gated RTL.
 
 Floorplan
 ---------
