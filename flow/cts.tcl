@@ -7,19 +7,66 @@ read_constraints
 set_parasitics
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
+# gated slices
+# The tree builder builds nothing below a clock gate. A tree of its own below
+# each gate took three buffers and, to balance them, delay buffers on the
+# ungated tree. Each gate gets one buffer below it after the tree is built.
+set gated_nets {}
+foreach pin [get_pins -hierarchical */GCLK] {
+  set net [get_nets -of_objects $pin]
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] <= 8} {
+    lappend gated_nets $net
+  }
+}
+set_cts_config -skip_nets $gated_nets
+puts "clock tree: [llength $gated_nets] gated nets left without a tree"
+
 # clock tree
-# The kit's fanout limit of 8 binds clock nets too, so a leaf cluster holds
-# eight sinks at most. The gated partial sums get small trees of their own
-# below their gates, which keeps them within the skew of the free registers.
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+# The kit's fanout limit of 8 binds clock nets too, so a cluster holds eight
+# sinks at most, clock gates included. Leaf buffers that drive registers only
+# are x4, sized for eight clock pins and a short wire. Every buffer with its
+# output on the trunk stays x16, because the trunk pins must sit under an
+# open Metal4 track and x16 is the only buffer whose input and output pins
+# share a track phase. Clock gates are clustered by eight within 200 um,
+# which keeps the x16 leaves above them few.
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
   -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
-puts "clock tree: [split_mixed_clock_nets sg13g2_buf_8] register groups moved off trunk nets"
+puts "clock tree: [split_mixed_clock_nets sg13g2_buf_4] register groups moved off trunk nets"
+
+# long trunk wires
+# The tree builder left branches of over a millimetre between two levels,
+# with 0.48 ns of slew at the far end, which made their registers 0.4 ns late.
+repair_clock_nets -max_wire_length 400
+
+# SRAM clock pins
+# The SRAM clock pins hang on the tree of the clock gates and so arrive about
+# a gate delay before the registers. A second buffer in front of each pin
+# brings it back among the registers that capture its read data.
+set sram_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+      set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name sram_clock_$sram_buffers -net_name sram_clock_$sram_buffers
+      incr sram_buffers
+    }
+  }
+}
+puts "clock tree: $sram_buffers SRAM clock pins behind a second buffer"
 
 # clock fanout
 # The tree builder can leave more loads on a clock net than the kit's fanout
 # limit of 8, at the ring_clk root for one. Such loads are split, in order
-# along x, into groups behind new buffers.
+# along x, into groups of eight at most behind new buffers.
 set max_fanout 8
 set trunk [clock_trunk_nets]
 set clock_nets $trunk
@@ -62,17 +109,176 @@ foreach net [lsort -unique $clock_nets] {
     }
     set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
     set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
       -buffer_name clock_fanout_$groups -net_name clock_fanout_$groups
     incr groups
   }
 }
 puts "clock tree: $groups buffers added for fanout"
+
+# trunk drivers
+set resized 0
+foreach net [clock_trunk_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+    incr resized
+  }
+}
+puts "clock tree: $resized buffers driving the trunk resized to x16"
+
+# gated slices, buffered
+# The registers of one slice sit beside their own logic, up to 500 um apart,
+# and a gate driving them alone reached 0.75 ns of slew. Each gate therefore
+# drives one x4 buffer at the centre of its slice. The buffer switches only
+# while the gate is open.
+set gate_buffers 0
+foreach gate [[ord::get_db_block] getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set pins {}
+  set x 0
+  set y 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
+  set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+    -buffer_name gated_clock_$gate_buffers -net_name gated_clock_$gate_buffers
+  incr gate_buffers
+}
+puts "clock tree: $gate_buffers gates drive their slice through a buffer"
+
 detailed_placement
 
 # propagated clocks, and port budgets from the mean arrival
 set ::clock_tree_built 1
 read_constraints
+
+# latency balance
+# The register tree's far north-east branch ends 0.7 ns after the SRAM clock
+# pins and the earliest gates. Each round finds the largest subtrees whose
+# latest sink is at least 0.14 ns ahead of the block's latest sink and puts
+# one x16 buffer, about 0.12 ns, in front of each, until every sink lies
+# within 0.5 ns of the latest.
+proc clock_node_latest {inst} {
+  global node_latest sink_arrival
+  if {[dict exists $node_latest $inst]} {
+    return [dict get $node_latest $inst]
+  }
+  set latest -1.0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set key "[$load getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $sink_arrival $key]} {
+        set latest [expr {max($latest, [dict get $sink_arrival $key])}]
+      } elseif {[dict exists $::clock_tree_cells $load]} {
+        set latest [expr {max($latest, [clock_node_latest $load])}]
+      }
+    }
+  }
+  dict set node_latest $inst $latest
+  return $latest
+}
+
+proc early_subtrees {inst limit} {
+  set found {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists $::clock_tree_cells $load]} {
+        continue
+      }
+      set latest [clock_node_latest $load]
+      if {$latest >= 0 && $latest <= $limit} {
+        lappend found $iterm
+      } else {
+        lappend found {*}[early_subtrees $load $limit]
+      }
+    }
+  }
+  return $found
+}
+
+set sinks [get_pins [all_registers -clock_pins -clock core_clk]]
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[regexp {/[AB]_CLK$} [get_full_name $pin]]} {
+      lappend sinks $pin
+    }
+  }
+}
+
+set balance_step 0.14
+set balance_window 0.5
+set balance_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set sink_arrival [dict create]
+  set latest_sink 0.0
+  set earliest_sink 1e9
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    dict set sink_arrival [string map {[ \\[ ] \\]} [get_full_name $pin]] $arrival
+    set latest_sink [expr {max($latest_sink, $arrival)}]
+    set earliest_sink [expr {min($earliest_sink, $arrival)}]
+  }
+  set ::clock_tree_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
+      dict set ::clock_tree_cells $inst 1
+    }
+  }
+  set node_latest [dict create]
+  set root [[ord::get_db_block] findNet core_clk]
+  set early {}
+  foreach iterm [$root getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![dict exists $::clock_tree_cells $load]} {
+      continue
+    }
+    set latest [clock_node_latest $load]
+    if {$latest >= 0 && $latest <= $latest_sink - $balance_step} {
+      lappend early $iterm
+    } else {
+      lappend early {*}[early_subtrees $load [expr {$latest_sink - $balance_step}]]
+    }
+  }
+  puts [format "latency balance: round %d, sinks %.3f to %.3f ns, %d early subtrees" $round $earliest_sink $latest_sink [llength $early]]
+  if {$earliest_sink >= $latest_sink - $balance_window || [llength $early] == 0} {
+    break
+  }
+  foreach iterm $early {
+    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin \
+      -buffer_name clock_delay_$balance_buffers -net_name clock_delay_$balance_buffers
+    incr balance_buffers
+  }
+}
+puts "latency balance: $balance_buffers buffers"
 puts "clock trunk: [apply_clock_trunk_rule] nets with the clock_trunk rule"
 
 # timing repair at both corners
