@@ -145,6 +145,68 @@ on that net (wire segments only, vias left out). ``core_clk`` and
 ``flow/lef_outline.py`` printed on closure-5's final database; the check in
 the same script compares every pin's lines with the database.
 
+Density and fill
+----------------
+
+The block carries no metal or active fill. The kit's density deck was run
+once over release 1.0's final GDS, for information (sign-off with
+``signoff/pewee_wfr_density.toml``, run density-1 in ``runs/extra_decks.rst``).
+The figures are the deck's own, over the block's bounding box. Whether the
+SRAM macros' inner shapes were counted was not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 25 30
+
+   * - layer
+     - density
+     - kit's global range
+     - fill the chip must add
+   * - Activ
+     - 27.8%
+     - 35 to 55%
+     - active fill
+   * - GatPoly
+     - 18.8%
+     - at least 15%
+     - none needed globally
+   * - Metal1
+     - 23.6%
+     - 35 to 60%
+     - Metal1 fill
+   * - Metal2
+     - 14.1%
+     - 35 to 60%
+     - Metal2 fill
+   * - Metal3
+     - 17.0%
+     - 35 to 60%
+     - Metal3 fill
+   * - Metal4
+     - 14.9%
+     - 35 to 60%
+     - Metal4 fill, kept off the reserved tracks
+   * - Metal5
+     - 9.0%
+     - 35 to 60%
+     - Metal5 fill
+   * - TopMetal1
+     - 4.8%
+     - 25 to 70%
+     - TopMetal1 fill between the supply straps
+   * - TopMetal2
+     - 0%
+     - 25 to 70%
+     - the chip's own straps and fill
+
+No maximum density is exceeded. Every minimum fails as expected for an
+unfilled block: the global minimum on each layer, and the 800 x 800 um
+window minimum of 25% on Activ (5 windows), Metal1 (9) and Metal2 to Metal5
+(28 each). The chip's fill must therefore cover the block's core on Activ,
+Metal1 to Metal5 and TopMetal1. Fill on Metal4 must stay off every fourth
+track, which the specification reserves for the chip's nets to the host
+interface.
+
 Power
 -----
 

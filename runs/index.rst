@@ -256,6 +256,8 @@ Records:
   PASS), by class against pass-2.
 - ``release.rst``: the release run release-1 at ebf1db0 (SIGNOFF PASS,
   views rebuilt equal to the committed ones, figures equal to closure-5's).
+- ``extra_decks.rst``: the kit's extra DRC decks (extra-1, clean) and
+  density rules (density-1) on release 1.0's final GDS.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,
   ``trunk_jog_before.png`` and ``trunk_jog_after.png``.

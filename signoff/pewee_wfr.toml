@@ -13,9 +13,10 @@ synth = "build/pewee_wfr/1_synth.v"
 odb = "build/pewee_wfr/$stage.odb"
 gds = "build/pewee_wfr/$gds_stage.gds"
 
-# The kit's extra rule decks ran for over 105 minutes on one tile of the
-# routed block without finishing. The release bar leaves them out above 10,000
-# cells, and every run does so here too, which sign-off prints.
+# The kit's extra rule decks take two hours on this block, one part alone
+# 105 minutes. The release bar leaves them out above 10,000 cells, and every
+# complete run does so here too, which sign-off prints. They run on their own
+# in signoff/pewee_wfr_extra.toml.
 [decks]
 extra_rules = false
 

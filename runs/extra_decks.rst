@@ -1,0 +1,119 @@
+Extra rule decks and density on release 1.0
+===========================================
+
+Every complete run leaves out the kit's extra DRC decks and its density
+rules (``decks.extra_rules = false`` in ``signoff/pewee_wfr.toml``), since
+one extra deck once ran 105 minutes on one tile without finishing. The chip's
+sign-off will run them over the block, so both were run once on release
+1.0's final GDS, each through sign-off's ``drc`` check with a configuration
+of its own and its own output folder.
+
+The runs
+--------
+
+Both ran on 21 December 2026 from a clean clone of ebf1db0 whose ``build``
+was release-1's build folder, so they read release-1's ``7_eco.odb`` and
+``7_eco.gds`` unchanged. Each had 3 threads beside other work on the
+machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 18 28
+
+   * - run
+     - command
+     - time
+     - verdict
+   * - extra-1
+     - ``signoff run signoff/pewee_wfr_extra.toml --only drc -j 3``
+     - 10:37 to 12:42 UTC, 7,462 s
+     - PASS, 0 markers
+   * - density-1
+     - ``signoff run signoff/pewee_wfr_density.toml --only drc -j 3``
+     - 10:37 to 11:37 UTC, 3,546 s
+     - FAIL, 134 markers, all minimum density
+
+extra-1 ran 862 KLayout rules: the 590 main rules, in three tiled parts
+(front end 898 s, back end 736 s, wells 494 s), and the extra rules in six
+parts of the kit's deck, each on one core in flat mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - part
+     - rules
+     - time (s)
+     - markers
+   * - extra0
+     - 179 rules of wells, buried layers, Activ, thick gate oxide, GatPoly,
+       implants and contacts (NW.*, PWB.*, NBL.*, Act.*, AFil.*, TGO.*,
+       Gat.*, GFil.*, pSD.*, nSDB.*, ...)
+     - 6,329
+     - 0
+   * - extra1
+     - LU.a
+     - 1,003
+     - 0
+   * - extra2
+     - LU.d
+     - 1,761
+     - 0
+   * - extra3
+     - LU.d1
+     - 1,572
+     - 0
+   * - extra4
+     - LU.c, LU.c1
+     - 4,230
+     - 0
+   * - extra5
+     - 88 rules of metal and via spacing and fill (M1.c to M5.d, MnFil.*,
+       V1.b1 to V4.c1, TM1Fil.*, TM2Fil.*, Slt.*)
+     - 1,127
+     - 0
+
+The part that had not finished in 105 minutes before is extra0, which
+needed 105.5 minutes here. The sign-off lines:
+
+::
+
+    PASS  drc          3 of 3 items passed, 7462 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 862 KLayout rules; markers in /var/cache/pewee_decks/extra/drc
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist,
+                  RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    figures: drc_violations=0
+
+Release 1.0 is therefore clean under the kit's extra rules, with the SRAM
+macros as the kit's black boxes. Nothing had to be fixed, and no change
+goes into the next release for it.
+
+Density
+-------
+
+density-1 ran the main rules again and the kit's density deck (2,628 s on
+one core). The block carries no fill, so every minimum density fails and no
+maximum does:
+
+::
+
+    fail rule/AFil.g: 1 (global Activ density, minimum 35%)
+    fail rule/AFil.g2: 5 (Activ in an 800 x 800 um window, minimum 25%)
+    fail rule/M1.j: 1, rule/M1Fil.h: 9
+    fail rule/M2.j to rule/M5.j: 1 each, rule/M2Fil.h to rule/M5Fil.h: 28 each
+    fail rule/TM1.c: 1, rule/TM2.c: 1
+    figures: drc_violations=134
+
+The densities by layer, and the fill the chip must add over the block, are
+in the integration notes (Density and fill). GatPoly, at 18.8%, is the only
+minimum that the block meets alone.
+
+Not checked
+-----------
+
+The runs used the kit's decks as sign-off calls them. The stricter antenna
+deck that the kit's notes give for chip tops was not run. Whether the
+density deck counted the SRAM macros' inner shapes was not checked.

@@ -49,7 +49,7 @@ before and after the ECO are byte-identical to closure-5's.
 | clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.454 ns / 2.376 ns over 10,409 register and 11 SRAM clock pins, extracted parasitics | scripts/clock_skew.tcl, release-1 |
 | static IR drop per rail | 3% | VDD 0.26%, VSS 0.25%, fed at the chip's TopMetal2 crossings | sign-off ir, release-1 |
 | power on the workload, typical corner | none set | 68.5 mW (clock 33.0 mW) | sign-off power, release-1 |
-| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules; extra decks and density left out) / clean | release-1 |
+| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules) / clean; the kit's extra decks (862 rules with the main ones) clean on the same GDS | release-1; extra-1 (runs/extra_decks.rst) |
 | antenna | 0 | 0 nets | sign-off antenna, release-1 |
 | slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, release-1 |
 | manufacturability rules | no exception on the routed database | trunk wires of all 1,856 trunk nets on Metal4 and Metal5 (pass-2: 12,315 shapes below Metal4); padding and reserved Metal4 bands clean | scripts/check_rules.py, release-1 |
@@ -71,9 +71,13 @@ check. `signoff/pending` is empty, so there is no pending row and no
 
 Open or not checked:
 
-- Sign-off's extra DRC decks and the density check are left out, as the
-  release bar allows above 10,000 cells, since one deck ran 105 minutes
-  without finishing.
+- The kit's extra DRC decks are left out of every complete run, since
+  they take two hours. They were run once on release 1.0's final GDS
+  (extra-1, 2 hours 4 minutes on 3 threads) and found no marker in 862
+  rules ([runs/extra_decks.rst](runs/extra_decks.rst)). The density rules,
+  run once for information (density-1), fail every minimum, as expected of
+  a block without fill; the fill the chip must add is in
+  doc/integration.rst (Density and fill).
 - The cell count (60,119 at synthesis) is within the planned 64,000 and
   well above the requirements' first estimate of about 32,000
   (doc/plan.rst, Size).
