@@ -135,8 +135,12 @@ puts "clock tree: $resized buffers driving the trunk resized to x16"
 # The registers of one slice sit beside their own logic, up to 500 um apart,
 # and a gate driving them alone reached 0.75 ns of slew. Each gate therefore
 # drives one x4 buffer at the centre of its slice. The buffer switches only
-# while the gate is open.
+# while the gate is open. A slice whose clock pins span more than 200 um
+# (half the perimeter of their box) gets an x8 buffer instead: an x4 buffer
+# at the centre of a slice of 530 um gave 153 ps of slew at the typical
+# corner, against the 150 ps that sign-off allows.
 set gate_buffers 0
+set wide_slices 0
 foreach gate [[ord::get_db_block] getInsts] {
   if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
@@ -144,6 +148,8 @@ foreach gate [[ord::get_db_block] getInsts] {
   set pins {}
   set x 0
   set y 0
+  set xs {}
+  set ys {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -152,14 +158,23 @@ foreach gate [[ord::get_db_block] getInsts] {
     lassign [$iterm getAvgXY] found pin_x pin_y
     incr x $pin_x
     incr y $pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set buffer_cell sg13g2_buf_4
+  if {$span > 200} {
+    set buffer_cell sg13g2_buf_8
+    incr wide_slices
   }
   set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
   set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
     -buffer_name gated_clock_$gate_buffers -net_name gated_clock_$gate_buffers
   incr gate_buffers
 }
-puts "clock tree: $gate_buffers gates drive their slice through a buffer"
+puts "clock tree: $gate_buffers gates drive their slice through a buffer, x8 for $wide_slices slices over 200 um"
 
 detailed_placement
 
@@ -297,7 +312,15 @@ detailed_placement
 # straight via stack. Every cell on a trunk net is therefore moved along its
 # row by up to 12 sites, or into a neighbouring row, until each of its trunk
 # pins holds a via position on such a track, and is fixed there so that later
-# legalization and the ECO keep it in place.
+# legalization and the ECO keep it in place. Of the free moves, a cell takes
+# the first whose trunk pins keep 80 um from any pin of another trunk net on
+# the same tracks, or else the one that keeps the most. A trunk wire runs
+# along an open track to a pin on it, and another net's via stack on that
+# track stops it: with stacks of two nets 3.5 um apart on one track, and
+# with a gate's stack 60 um above another net's pin that could be reached
+# only along its track, the trunk pass found no clean route on Metal4 and
+# Metal5 and left the nets to the signal router, which gave them Metal2 and
+# Metal3 jogs. A reach of 23 um still left the second case; 80 um left none.
 set block [ord::get_db_block]
 set reserved_first [[odb::dbIntProperty_find $block reserved_metal4_first] getValue]
 set reserved_pitch [[odb::dbIntProperty_find $block reserved_metal4_pitch] getValue]
@@ -341,8 +364,11 @@ foreach row_step {0 -1 1} {
   }
 }
 set flipped {R0 MX MX R0 MY R180 R180 MY}
+set track_reach [ord::microns_to_dbu 80]
+set track_use [dict create]
 set moved 0
 set aligned 0
+set shared 0
 set stuck {}
 dict for {inst iterms} $trunk_pins {
   set box [$inst getBBox]
@@ -377,23 +403,27 @@ dict for {inst iterms} $trunk_pins {
     lappend pin_positions [lsort -unique -integer $positions]
   }
 
-  set placed 0
+  # every free move, with the nearest pin of another trunk net on the tracks
+  # that its pins would take
+  set best {}
+  set best_distance -1
   foreach move $moves {
     lassign $move row_step shift
     set offset [expr {$shift * $site}]
     set fits 1
+    set pin_tracks {}
     foreach positions $pin_positions {
-      set found 0
+      set tracks {}
       foreach x $positions {
         if {($x + $offset - $open_track) % $reserved_pitch == 0} {
-          set found 1
-          break
+          lappend tracks [expr {$x + $offset}]
         }
       }
-      if {!$found} {
+      if {$tracks eq {}} {
         set fits 0
         break
       }
+      lappend pin_tracks $tracks
     }
     if {!$fits} {
       continue
@@ -432,6 +462,34 @@ dict for {inst iterms} $trunk_pins {
       continue
     }
 
+    # apart from other trunk nets' pins on the same tracks
+    set centre_y [expr {$y1 + $height / 2}]
+    set distance $track_reach
+    foreach tracks $pin_tracks iterm $iterms {
+      foreach track $tracks {
+        if {![dict exists $track_use $track]} {
+          continue
+        }
+        foreach use [dict get $track_use $track] {
+          lassign $use other_y other_net
+          if {$other_net ne [[$iterm getNet] getName]} {
+            set distance [expr {min($distance, abs($other_y - $centre_y))}]
+          }
+        }
+      }
+    }
+    if {$distance > $best_distance} {
+      set best [list $row_step $shift $x1 $y1 $centre_y $pin_tracks]
+      set best_distance $distance
+      if {$distance >= $track_reach} {
+        break
+      }
+    }
+  }
+
+  set placed [expr {$best ne {}}]
+  if {$placed} {
+    lassign $best row_step shift x1 y1 centre_y pin_tracks
     if {$row_step != 0} {
       $inst setOrient [dict get $flipped [$inst getOrient]]
     }
@@ -440,16 +498,22 @@ dict for {inst iterms} $trunk_pins {
       incr moved
     }
     $inst setPlacementStatus FIRM
-    dict lappend taken $y1 [list $x1 $x2 $gap]
+    dict lappend taken $y1 [list $x1 [expr {$x1 + $width}] $gap]
+    foreach tracks $pin_tracks iterm $iterms {
+      foreach track $tracks {
+        dict lappend track_use $track [list $centre_y [[$iterm getNet] getName]]
+      }
+    }
     incr aligned
-    set placed 1
-    break
+    if {$best_distance < $track_reach} {
+      incr shared
+    }
   }
   if {!$placed} {
     lappend stuck [$inst getName]
   }
 }
-puts "trunk cells: $aligned fixed under open tracks, $moved of them moved"
+puts "trunk cells: $aligned fixed under open tracks, $moved of them moved, $shared within [ord::dbu_to_microns $track_reach] um of another trunk net on a track"
 if {[llength $stuck] > 0} {
   utl::warn FLW 23 "[llength $stuck] trunk cells have no open track within 12 sites in their own or a neighbouring row: [lrange $stuck 0 9]"
 }
