@@ -3,6 +3,38 @@ source [file dirname [info script]]/common.tcl
 set setup_margin 0.1
 set hold_margin 0.05
 
+# The pins over a slew or capacitance limit, by OpenSTA's report at every
+# loaded corner, as a list of names.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The instance that drives the net of a pin given by name, or "" for a port
+# or a net driven by a port.
+proc net_driver {pin} {
+  if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+    return ""
+  }
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 63 "no instance $inst_name"
+  }
+  set net [[$inst findITerm $term_name] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  return [[$net getFirstOutput] getInst]
+}
+
 load_stage 6_final.odb
 set ::clock_tree_built 1
 read_constraints
@@ -20,8 +52,11 @@ report_stage_timing 7_eco_before
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set antennas_before [check_antennas]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d antenna nets" $setup_before $hold_before $antennas_before]
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $antennas_before == 0} {
+set electrical_before [electrical_violators]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d antenna nets, %d slew or capacitance violators" \
+        $setup_before $hold_before $antennas_before [llength $electrical_before]]
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $antennas_before == 0
+    && [llength $electrical_before] == 0} {
   puts "eco: no edit needed"
   write_stage 7_eco.odb
   write_def $build_dir/7_eco.def
@@ -44,6 +79,40 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 5
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# slew and capacitance
+# The detailed route can lengthen a net past its driver's limits that global
+# route left just inside them (675 um behind an a21oi_1 gave 2.52 ns of slew
+# against 2.51). The driver of each violating net takes the next drive
+# strength of its cell. repair_design is not used here, since it also counts
+# antenna diodes as fanout and buffered 33 nets that sign-off finds within
+# the fanout limit.
+set resized_drivers 0
+foreach driver [lsort -unique [lmap pin $electrical_before {net_driver $pin}]] {
+  if {$driver eq ""} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> family strength]} {
+    utl::warn FLW 60 "eco: $master of [$driver getName] has no drive strength in its name"
+    continue
+  }
+  set stronger {}
+  foreach cell [get_lib_cells -quiet ${family}*] {
+    set name [get_property $cell name]
+    set other [string range $name [string length $family] end]
+    if {[string is integer -strict $other] && $other > $strength && ![get_property $cell dont_use]} {
+      lappend stronger [list $other $name]
+    }
+  }
+  if {$stronger eq {}} {
+    utl::warn FLW 61 "eco: no stronger cell than $master for [$driver getName]"
+    continue
+  }
+  replace_cell [get_cells [$driver getName]] [lindex [lsort -integer -index 0 $stronger] 0 1]
+  incr resized_drivers
+}
+puts "eco: $resized_drivers drivers of slew or capacitance violators resized"
 
 # only new and resized cells move
 foreach inst [$block getInsts] {
