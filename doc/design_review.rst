@@ -270,11 +270,16 @@ The power figure of the released block gave one more change.
        and asynchronous resets are kept. In the synthesized netlist 3,053
        ``core_clk`` flip-flops stay on the ungated tree, behind 1,274 clock
        gates in all (672 before), and the standard cells fall from 60,119
-       to 54,077. The power was not measured again, because that needs a
-       routed database.
-     - All twelve testbench runs (``test=workload`` latency 397 cycles, as
-       before), coverage (99.5% of lines, 98.6% of branches), mutants (29
-       of 30, and 19 of 20 in control logic), ``scripts/four_state.sh`` on
-       RTL and netlist, ``scripts/check_macro_resets.py``. Sign-off's
-       ``equiv``, ``rtl``, ``crossings`` and ``gatesim`` read the final
-       netlist of a placed database and were not run.
+       to 54,077. With the clock tree sized for its loads, sign-off's
+       ``power`` gave 43.6 mW in power-1 (clock 21.2, sequential 15.7,
+       combinational 6.6, macros 0.1; runs/power.rst).
+     - power-1, sign-off on the routed block: ``bench`` (16 items;
+       ``test=workload`` latency 397 cycles, as before), ``coverage``
+       (99.5% of lines, 98.6% of branches), ``mutants`` (29 of 30, and 19
+       of 20 in control logic), ``gatesim`` (24 items), ``equiv``,
+       ``rtl``, ``crossings`` (the same schemes as release 1.0), and
+       ``scripts/four_state.sh`` on RTL and netlist and
+       ``scripts/check_macro_resets.py``, all passing. The two surviving
+       mutants remove a reset from ``u_centroid.stat_overflow`` and
+       ``u_front_end.sum_valid``; the testbench is locked for this job, so
+       no test was added for them (README, open items).

@@ -13,15 +13,14 @@ Views
 ``build/pewee_wfr/7_eco.odb``, into ``build/pewee_wfr/views/``. The
 abstract, the Liberty models, the constraints and the pin order are also
 committed in ``views/``. Each file names the script that generates it in its
-first line. The committed views and the figures in these notes come from
-run closure-5 (``make signoff`` on a clean checkout of 3cc63c1, record in
-``runs/closure5.rst``), whose sign-off verdict was SIGNOFF PASS; the
-abstract was written again from closure-5's final database when its
-antenna models were added (ebf1db0). Sign-off compares the committed
-abstract, pin order, Liberty and constraints with the ones each complete
-run rebuilds (``[[rebuilt]]`` in ``signoff/pewee_wfr.toml``). The release
-run release-1 at ebf1db0 (``runs/release.rst``) rebuilt all ten equal to
-the committed ones, with SIGNOFF PASS and the same final database.
+first line. The committed views and the figures in these notes are those of
+release 1.1: they come from run power-3 (the flow of 582f56e on a build
+folder of its own, record in ``runs/power.rst``) and were committed at
+a133641, and the release run from a clean checkout of that commit rebuilt
+them (``runs/power.rst``). Sign-off compares the committed abstract, pin
+order, Liberty and constraints with the ones each complete run rebuilds
+(``[[rebuilt]]`` in ``signoff/pewee_wfr.toml``). Release 1.0's views are
+those of its commit, ebf1db0.
 
 .. list-table::
    :header-rows: 1
@@ -136,13 +135,13 @@ Antenna models. ``write_abstract_lef`` writes no antenna figures, so a chip
 antenna check would not see the gates behind the block's inputs. The
 abstract therefore gives each of the 135 signal pins, from the final
 database: ``ANTENNAGATEAREA``, the gate area of the cells on the pin's net
-(58 input pins, 0.1092 to 2.9016 um2; 2.9016 um2 on ``core_clk``, two
-``sg13g2_buf_16``); ``ANTENNADIFFAREA``, the diffusion of the driver (77
+(58 input pins, 0.1807 to 1.4508 um2; 1.4508 um2 on ``core_clk`` and on
+``ring_clk``, one ``sg13g2_buf_16`` each); ``ANTENNADIFFAREA``, the diffusion of the driver (77
 output pins, each an ``sg13g2_buf_1`` of 0.7086 um2); and
 ``ANTENNAPARTIALMETALAREA`` for each layer, the area of the block's own wire
 on that net (wire segments only, vias left out). ``core_clk`` and
 ``ring_clk`` are marked ``USE CLOCK``. The figures are those that
-``flow/lef_outline.py`` printed on closure-5's final database; the check in
+``flow/lef_outline.py`` printed on power-3's final database; the check in
 the same script compares every pin's lines with the database.
 
 Density and fill
@@ -337,17 +336,17 @@ register.
      - clock tree path in the model, rising (ns, min to max)
    * - ``core_clk``
      - slow
-     - 1.978 to 2.240
-     - 1.641 to 2.144
+     - 2.049 to 2.322
+     - 1.811 to 2.369
    * - ``core_clk``
      - fast
-     - 0.874 to 1.010
-     - 0.766 to 1.014
+     - 0.920 to 1.056
+     - 0.832 to 1.108
    * - ``ring_clk``
      - slow
-     - 0.717 to 0.815
-     - 0.550 to 0.589
+     - 1.135 to 1.281
+     - 0.976 to 1.198
    * - ``ring_clk``
      - fast
-     - 0.313 to 0.361
-     - 0.263 to 0.294
+     - 0.505 to 0.577
+     - 0.449 to 0.546

@@ -492,12 +492,43 @@ spacing. Skew is held within 0.6 ns and insertion delay within 3.0 ns at the
 slow corner. The SRAM clock pins are balanced with the registers that
 capture their read data.
 
+Each level of the tree is sized for its load. A leaf buffer that drives
+registers only is an ``sg13g2_buf_4``, which drives a cluster of at most
+eight clock pins (about 25 fF with its wire). Every buffer whose output is
+on the trunk is an
+``sg13g2_buf_16``. That size is forced by the trunk rule, not by the load:
+a trunk pin must take a straight via stack under an open Metal4 track, and
+of the kit's buffers only the x16 cell has its input and output pins on a
+common phase of the 1.92 um track pattern (the x4 and x8 cells have their
+two pins on different phases, so one of them always misses). The clock gates
+are clustered by eight within 200 um under x16 leaves.
+
+The tree builder builds no tree below a clock gate. Each gate drives one
+``sg13g2_buf_4`` at the centre of its slice, since the registers of a slice
+sit beside their own logic, up to 500 um apart, which gave a gate alone
+0.75 ns of slew. A slice whose clock pins span more than 200 um (half the
+perimeter of their box; 29 of the 1,274) gets an ``sg13g2_buf_8`` instead,
+since an x4 buffer gave 153 ps of slew on a slice of 530 um, over the
+150 ps that the clock check allows at the typical corner. That buffer
+switches only while its gate is open. Each SRAM clock pin has a second
+``sg13g2_buf_4`` in front of it, and clock wires over 400 um are repeated.
+
+The builder's tree reaches its sinks over 0.8 ns, the far north-east
+branch of the register tree last and the SRAM clock pins and the earliest
+gates first. A latency balance then puts one ``sg13g2_buf_16`` (about
+0.12 ns) in front of each largest subtree whose latest sink is at least
+0.14 ns ahead of the block's latest sink, in rounds, until every sink lies
+within 0.5 ns of the latest (with the 5% derate of the constraints).
+
 With double spacing and every fourth Metal4 track reserved, a trunk wire fits
 only on the middle track of the three between two reserved ones, one every
 1.92 um. After the tree is built, every cell on a trunk net is moved along its
 row by up to 12 sites, or into a neighbouring row, until each of its trunk
-pins has a via position under such a track, and is then fixed in place. Both
-clock pins stand under one too. The trunk nets are detail-routed alone on
+pins has a via position under such a track, and is then fixed in place. Of
+those moves a cell takes the first that keeps its trunk pins 80 um from the
+pins of other trunk nets on the same track, or else the one that keeps them
+furthest, since a trunk wire reaches a pin along its track and another net's
+via stack on the way stops it. Both clock pins stand under one too. The trunk nets are detail-routed alone on
 Metal4 and Metal5 at the end of global routing, before the other nets, since
 the detailed router has no layer range of its own for clock nets. Their wires
 are then held as fixed while the other nets are routed, through the antenna
@@ -506,6 +537,29 @@ the router cannot move them down to Metal2 and Metal3 (run record "Clock
 trunk layers"). A trunk net that the trunk pass left in a violation, or that gains a
 pin such as a diode, is given back to the router. A held wire that the antenna
 repair removes while its net's pins stay in place is written back as it was.
+
+Power
+-----
+
+Release 1.1 has a power goal of at most 45.0 mW on the workload
+(``test=workload``) at the typical corner, as sign-off's ``power`` check
+measures it with the final layout's parasitics; release 1.0 drew 68.5 mW.
+The goal belongs to the release, not to the specification's limits. Three
+measures bring the block under it, each described above: the held registers
+are clock-gated (Clocks and resets, with the flip-flops by clock), the
+tree is sized for its loads (Clock tree), and each clock gate
+drives its slice through one small buffer that switches only while the gate
+is open.
+
+On the final layout of power-3 (runs/power.rst) sign-off measured 43.5 mW:
+21.1 mW in the clock network, 15.7 mW in the flip-flops, 6.6 mW in the
+logic and 0.08 mW in the SRAMs, against 68.5 mW for release 1.0 (33.0 mW
+of clock, 28.6 mW of flip-flops). The goal is met. What limits the figure
+now is the trunk: every trunk driver is an x16 buffer because of the trunk
+rule (Clock tree), about 15 mW of the clock network, and the latency
+balance adds about 140 more of them to hold the skew within 0.6 ns. The
+3,085 flip-flops that stay on the ungated tree are pipeline stages,
+synchronizers, macro wrapper registers and the shared lane input register.
 
 Scan
 ----

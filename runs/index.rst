@@ -214,6 +214,19 @@ included).
        PASS (29 checks, ``rebuilt`` 10 of 10); own checks all pass;
        every figure and database equal to closure-5's
      - 2.96
+   * - power-1
+     - b1ab6a4
+     - complete flow and sign-off on a dev build, gated RTL and sized
+       tree, sign-off's figures
+     - +0.788
+     - 0
+     - +0.076
+     - 0
+     - 0 router violations, DRC and LVS clean, 0 antenna nets; 43.6 mW;
+       SIGNOFF FAIL on ``clocks`` (6 pins at 153 ps of slew) and
+       ``electrical`` (one net at 2.519 ns); rules FAIL (37 trunk shapes
+       on Metal2 and Metal3); other own checks pass
+     - 2.81
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies
@@ -258,6 +271,9 @@ Records:
   views rebuilt equal to the committed ones, figures equal to closure-5's).
 - ``extra_decks.rst``: the kit's extra DRC decks (extra-1, clean) and
   density rules (density-1) on release 1.0's final GDS.
+- ``power.rst``: the power recovery of release 1.1, its attempts judged at
+  the clock tree stage, and the routed runs power-1 to power-3, with
+  ``layout_power.png`` and ``trunk_pins_power.png`` of the final database.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,
   ``trunk_jog_before.png`` and ``trunk_jog_after.png``.

@@ -1,0 +1,321 @@
+Power recovery for release 1.1
+==============================
+
+Release 1.0 draws 68.5 mW on the workload at the typical corner (sign-off
+``power``, release-1). Release 1.1 has a goal of at most 45.0 mW on the same
+workload and corner, with every other requirement held and the function
+unchanged (latency 397 cycles). This record gives where 1.0's power went,
+the three attempts, how each was judged at the clock tree stage, and the
+figures of the routed block.
+
+Where release 1.0's power went
+------------------------------
+
+From sign-off's ``power/instances.tsv`` of release-1 (typical corner,
+extracted parasitics, the workload's activity), summed by cell class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 15
+
+   * - cells
+     - count
+     - mW
+   * - ``sg13g2_buf_16`` in the clock trees
+     - 3,421
+     - 31.7
+   * - \- leaf buffers of the ungated register tree
+     - 869
+     - 17.8
+   * - \- buffers above them
+     - 206
+     - 7.0
+   * - \- leaf and upper buffers of the macro and clock-gate tree
+     - 229
+     - 5.1
+   * - \- delay buffers on ``core_clk``
+     - 75
+     - 1.6
+   * - ``sg13g2_sdfrbpq_1`` scan flip-flops
+     - 10,471
+     - 28.6
+   * - everything else (logic, hold cells, clock gates, macros)
+     -
+     - about 8
+
+Two causes stand out. Every buffer of the tree was an x16 cell, though a
+leaf drives at most eight clock pins (some 25 fF with its wire): the flow
+offered ``buf_4``, ``buf_8`` and ``buf_16`` with ``buf_16`` as root and
+characterization buffer, and its fanout fixer inserted ``buf_16``. And
+6,377 ``core_clk`` flip-flops hung on the ungated tree, those that hold
+their value through a mux in front of D, so their clock pins switched every
+cycle.
+
+How the attempts were judged
+----------------------------
+
+Each idea was judged on the database of the clock tree stage
+(``6_1_cts.odb``), before routing, by an estimate script that was not
+committed: OpenSTA at the typical corner, wire parasitics estimated from
+placement, and the workload's switching activity. The activity came from
+sign-off's ``power`` check run on the tree stage's database
+(``signoff run signoff/pewee_wfr.toml --only power -D stage=6_1_cts``),
+which simulates the workload on that netlist and writes the activity before
+it stops for want of extracted parasitics. The same script on release 1.0's
+tree stage gave 70.3 mW against the 68.5 mW that sign-off measured on the
+routed block, 2.6% high; the clock column is the power of the clock nets'
+buffers, gates and wires and of the clock pins of the sinks. Skew and
+insertion delay are OpenSTA's over the register and SRAM clock pins of
+``core_clk``, at the slow corner with the 5% derate, on placement wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 11 11 11 11
+
+   * - run
+     - change
+     - clock (mW)
+     - total (mW)
+     - skew (ns)
+     - insertion (ns)
+   * - rel
+     - release 1.0's tree stage, same script
+     - 34.3
+     - 70.3
+     - 0.440
+     - 2.684
+   * - A
+     - attempt 1: x4 leaves, x16 only on trunk drivers, x4 fanout fixer
+     - 18.9
+     - 54.9
+     - 0.580
+     - 3.107
+   * - C
+     - attempt 1, a later setting of the tree
+     - 16.6
+     - 52.1
+     - 0.530
+     - 2.641
+   * - F
+     - attempt 1, a later setting of the tree
+     - 18.9
+     - 54.5
+     - 0.582
+     - 2.548
+   * - H
+     - attempt 1, the setting carried forward
+     - 20.1
+     - 55.7
+     - 0.708
+     - 2.472
+   * - J
+     - attempt 2: H's tree on the gated RTL, no tree below the gates
+     - 21.3
+     - 44.2
+     - 0.771
+     - 2.683
+   * - N
+     - attempt 3: J with one x4 buffer below each gate and the latency
+       balance (154 x16 buffers)
+     - 22.3
+     - 45.2
+     - 0.442
+     - 2.605
+
+The rows B to H were settings of the same tree on release 1.0's RTL and
+placement (root and characterization buffer, clustering of the gates,
+resizing of the trunk drivers, repeaters on long wires, the second buffer
+at the SRAM clock pins, in some order); which row changed which setting
+was written only in working files of the machine that was replaced, and is
+not restated here. The committed flow ``b1ab6a4`` holds the settings that
+were kept. The estimates' other columns (sequential, combinational, macro)
+were lost the same way; only the clock and total columns above were
+written down, and that the flip-flops drew 15.8 mW in N.
+
+Attempt 1, the tree sized for its loads
+  Leaves of register clusters became ``buf_4``; the fanout fixer inserts
+  ``buf_4``. A buffer that drives a trunk net stays ``buf_16``, since the
+  trunk rule needs a straight via stack under an open Metal4 track and only
+  the x16 cell has its input and output pins on a common phase of the
+  1.92 um track pattern; a routing run of an early setting, with smaller
+  drivers on the trunk, left 436 trunk cells that could not be aligned and
+  was stopped. Alone this brought the
+  estimate from 70.3 to about 55 mW, with skew and insertion near their
+  limits.
+
+Attempt 2, register gating
+  The registers that hold their value for many cycles were put behind clock
+  gates on their load enables (``gated_register``, design review P1): the
+  ungated ``core_clk`` flip-flops fell from 6,377 to 3,053, the gates rose
+  from 672 to 1,274, and the standard cells at synthesis fell from 60,119
+  to 54,077. The estimate fell to 44.2 mW, but the tree builder builds no
+  tree below a gate, and a gate's slice can spread over 500 um: one gated
+  net was 531 um long with 0.75 ns of slew, and the skew rose to 0.771 ns.
+
+Attempt 3, one buffer per gate and a latency balance
+  One ``buf_4`` at the centre of each gate's slice, which switches only
+  while its gate is open, and after the tree a balance that puts an x16
+  buffer ahead of each subtree more than 0.14 ns early, in rounds, until
+  every sink lies within 0.5 ns of the latest. The estimate rose by 1 mW,
+  mostly the 154 balance buffers, and the skew came back to 0.442 ns. This
+  is the flow of ``b1ab6a4`` and the one that was routed.
+
+The routed block, power-1
+-------------------------
+
+power-1 ran the flow of ``b1ab6a4`` (the gated RTL and attempt 3's tree)
+from synthesis to the views on a build folder of its own, 8 threads, on 21
+December 2026 from 14:10 to 15:37 UTC, then every sign-off check with
+``--record`` and the own scripts. From the flow's time files: synthesis to
+placement 4.0 min, the tree 6.7, global route with the trunk pass 8.7,
+detailed route and antenna rounds 44.8, the ECO 11.9 (one hold buffer), the
+GDS and views 9.2.
+
+Sign-off measured 43.6 mW on the workload at the typical corner, against
+68.5 mW for release 1.0. Sign-off's power check gives the groups in its
+``report.json``; for release-1 only its clock figure and the instance
+report's cell classes above were kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - group (sign-off's figures)
+     - release-1 (mW)
+     - power-1 (mW)
+   * - clock
+     - 33.0
+     - 21.2
+   * - sequential
+     - 28.6 (the scan flip-flops, from the instance report)
+     - 15.7
+   * - combinational
+     - together about 8
+     - 6.6
+   * - macro
+     -
+     - 0.1
+   * - total
+     - 68.5
+     - 43.6
+
+Summed by cell from power-1's ``power/instances.tsv`` over the clock
+networks traced from the two clock ports in the final netlist (a one-off
+reading, not a committed script): the 668 x16 buffers (trunk drivers,
+balance buffers and repeaters on long clock wires) draw 14.9 mW, the 1,774
+x4 buffers (leaves, gate buffers and SRAM clock buffers) 4.3 mW and the
+1,274 clock gates 2.0 mW, 21.2 mW in all, as sign-off's clock figure. The
+flip-flops fell from 28.6 to 15.7 mW because 7,407 of their 10,492 clock
+pins now switch only while their gate is open. Internal power is 31.1 mW,
+switching 12.6 mW and leakage 0.02 mW.
+
+power-1 failed three items, each fixed at its cause in the flow:
+
+- ``clocks``: 6 clock pins at 153.2 ps of slew at the typical corner (limit
+  150 ps), all in one slice of the tip-tilt frame operands whose six
+  flip-flops lie in two groups 480 um apart, behind the x4 buffer at their
+  centre (531 um of span). Fix (``018f828``): slices spanning over 200 um
+  get an x8 buffer (29 slices).
+- ``electrical``: one net of 675 um behind an ``sg13g2_a21oi_1`` at
+  2.519 ns of slew against 2.507 ns at the slow corner. Global route's
+  repair had left it inside the limit; the detailed route lengthened it.
+  Fix (``582f56e``): the ECO now also edits a block with a slew or
+  capacitance violator and gives the driver the next drive strength.
+- ``scripts/check_rules.py``, trunk layers: 37 shapes on Metal2 and Metal3
+  on 4 trunk nets. The trunk pass had left them in violation (two nets'
+  via stacks 3.5 um apart on one open track; a gate's stack on the track
+  along which another net must reach a pin 60 um below it), so the routing
+  stage handed them to the signal router. Fix (``018f828``): trunk cells
+  are aligned so that their pins keep 80 um from other trunk nets' pins on
+  the same track where any free move allows. Judged on the trunk pass
+  alone: a reach of 23 um left 2 violations (power-2, stopped before the
+  detailed route), 80 and 120 um left none; 80 was kept.
+
+Every other check passed: setup +0.788 ns, hold +0.076 ns, ``equiv``,
+``rtl``, ``crossings``, ``gatesim`` (24 items), ``drc``, ``lvs``, ``ir``,
+``rebuilt`` (with the views copied from this run), and the own scripts:
+clock skew 0.515 ns and insertion 2.479 ns (limits 0.6 and 3.0), scan flush,
+macro resets, four-state on RTL and netlist, and the floorplan.
+
+The runs after power-1
+----------------------
+
+power-2 took the flow with the x8 gate buffers, the ECO's resize and the
+first form of the trunk pin spacing (23 um) from the tree stage on, on the
+same placement (the placement stage's inputs were unchanged, so its
+database was reused). Its trunk pass ended with 12 violations on two pairs
+of nets, and it was stopped in the detailed route. The pair that stayed in
+violation was a clock gate's via stack at (2,353, 569) um on the track along
+which another trunk net has to reach a pin 60 um below it; that net has no
+pin within 23 um of the gate. Both reaches of 80 and 120 um were then tried
+on the tree and global-route stages alone, side by side; each trunk pass
+ended with 0 violations, and 80 um, which moves fewer cells (770 of 3,706
+trunk cells kept less than 80 um from another net's pin on a track, 1,194
+at 120 um), was committed (018f828).
+
+power-3 is the flow of 582f56e: its tree and global-route databases are
+the 80 um trial's, byte-identical to what the committed flow builds (the
+tree stage was run again by make and compared), then detailed route from
+16:49 to 17:33 UTC with no trunk net left to the signal router, the ECO
+(before it: setup +0.716 ns, hold +0.036 ns, no slew or capacitance
+violator; 6 nets routed again) and the views. Sign-off ran every check with
+``--record`` (-j 6), and the own scripts ran beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - power-1
+     - power-3
+   * - sign-off verdict
+     - FAIL (clocks, electrical)
+     - PASS, 30 checks
+   * - power, typical corner (mW): total / clock / sequential /
+       combinational / macro
+     - 43.6 / 21.2 / 15.7 / 6.6 / 0.08
+     - 43.5 / 21.1 / 15.7 / 6.6 / 0.08
+   * - setup, func slow (ns)
+     - +0.788
+     - +0.831
+   * - hold, fast corner (ns)
+     - +0.076
+     - +0.074
+   * - clock skew / insertion, own script (ns)
+     - 0.515 / 2.479
+     - 0.520 / 2.485
+   * - trunk shapes below Metal4 (own rule check)
+     - 37
+     - 0
+   * - IR drop VDD / VSS (%)
+     - 0.28 / 0.36
+     - 0.28 / 0.36
+   * - cell area (mm2) / wire length (m)
+     - 1.333 / 4.36
+     - 1.333 / 4.37
+
+What limits the power now
+-------------------------
+
+Of power-3's 43.5 mW, the clock network draws 21.1 mW and the flip-flops
+15.7 mW. The largest share of the clock is the x16 buffers on the trunk
+(about 15 mW in power-1's instance report). They are x16 because of the
+trunk rule, not their load: a trunk pin needs a straight via stack under
+an open Metal4 track, and of the kit's buffers only the x16 cell has its
+input and output pins on a common phase of the 1.92 um pattern. A smaller
+trunk driver would need a jog below Metal4 or a different track rule. The
+latency balance's x16 buffers (154 in power-1, 144 in power-3) are there to
+keep the skew under 0.6 ns; in power-1's instance report the x16 cells
+named ``clock_*`` drew 2.7 mW. The flip-flops' share is the internal clock
+power of the 3,085 that stay on the ungated tree (pipeline stages,
+synchronizers, the macro wrappers' registers and the lane input register)
+and of the gated ones while their gates are open.
+
+Release run release-2
+---------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+a133641, with ``build`` linked to an empty folder and the locked limits
+beside the checkout, started at 17:59:37 UTC. Its databases through global
+route were compared with power-3's and are byte-identical. It had not ended
+when this record was written.

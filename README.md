@@ -9,7 +9,39 @@ and for tip-tilt. It is one flat block on IHP SG13G2 at 103 MHz, with ten SRAM
 macros, loaded and read back over a 16-bit register ring on its own 25 MHz
 clock.
 
-![final layout, release 1.0](runs/layout_final.png)
+![final layout, release 1.1](runs/layout_power.png)
+
+## Release 1.1
+
+Release 1.1 is to be commit a133641, once the release run release-2,
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of it
+with the locked limits beside it, gives SIGNOFF PASS and every own script
+passes. When this README was written, release-2 was still running; until
+runs/power.rst records its verdict, release 1.1 is not signed off by a run
+from a clean checkout, and the figures below are those of power-3, which
+built the same databases from the same flow on a dev build and gave
+SIGNOFF PASS. The documents that describe it are those of the commit that records release-2;
+the commits after a133641 change only `doc/`, `runs/` and this README,
+which neither the flow nor sign-off reads.
+
+Release 1.1 is release 1.0 with its power cut by a third, for the same
+function: the registers that hold their value are clock-gated in place of
+their hold muxes, and the clock tree is sized for its loads
+(doc/design_review.rst, P1; doc/plan.rst, Clock tree and Power). The
+release's goal was at most 45.0 mW on the workload at the typical corner;
+sign-off measured 43.5 mW, against 68.5 mW for release 1.0.
+
+| power on the workload, typical corner (sign-off) | release 1.0 (release-1) | release 1.1 (power-3) |
+|---|---|---|
+| total | 68.5 mW | 43.5 mW |
+| clock network | 33.0 mW | 21.1 mW |
+| sequential | 28.6 mW (scan flip-flops, instance report) | 15.7 mW |
+| combinational and macros | about 8 mW | 6.6 mW and 0.08 mW |
+
+To build it, in a clean checkout with an empty build folder:
+
+    git checkout a133641
+    make signoff THREADS=8
 
 ## Release 1.0
 
@@ -18,67 +50,71 @@ release-1 ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
 checkout, from synthesis to the own checks, in 3 hours 3 minutes
 ([runs/release.rst](runs/release.rst)). Its verdict was SIGNOFF PASS, and
 every own script passed. The documents that describe it are those of
-0f92329; the commits between the two change only `doc/`, `runs/` and this
-README, which neither the flow nor sign-off reads. The repository keeps no
-tags, so a release is always named by its commit.
-
-Later releases change the flow, so release 1.0 is built from its own
-commit, in a clean checkout with an empty build folder:
+0f92329. It stays buildable from its own commit, since later releases
+change the RTL and the flow:
 
     git checkout ebf1db0
     make signoff THREADS=8
 
-The thread count is part of the recipe: the router and the placer give the
-same database again only at the same count.
+The thread count is part of each recipe: the router and the placer give
+the same database again only at the same count. The repository keeps no
+tags, so a release is always named by its commit.
 
 ## Targets and results
 
-Slow corner (1.08 V, 125 C) unless stated. The figures come from
-release-1. They equal those of closure-5 at 3cc63c1, and its databases
-before and after the ECO are byte-identical to closure-5's.
+Release 1.1. Slow corner (1.08 V, 125 C) unless stated. The figures come
+from power-3, the complete flow and sign-off of a133641's flow on a build
+folder of its own. Release 1.0's figures are in
+runs/release.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup in every mode and corner, sign-off | >= 0 | func slow +0.761 ns (SRAM read into its read register); shift slow +1.275 ns (recovery); typical and fast met | release-1 |
-| hold in every mode and corner, sign-off | >= 0 | +0.077 ns (func and shift, fast corner) | release-1 |
-| setup / hold on the final database, flow's scaled extraction | WNS >= 0 | +0.708 ns / +0.046 ns (sign-off reads 0.053 / 0.031 ns more) | release-1 |
-| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, release-1 |
-| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 60,119 | release-1, runs/lanes.rst |
-| utilization of the core L | 52% at RTL freeze | 52.2% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, release-1 |
-| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, release-1 |
-| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.454 ns / 2.376 ns over 10,409 register and 11 SRAM clock pins, extracted parasitics | scripts/clock_skew.tcl, release-1 |
-| static IR drop per rail | 3% | VDD 0.26%, VSS 0.25%, fed at the chip's TopMetal2 crossings | sign-off ir, release-1 |
-| power on the workload, typical corner | none set | 68.5 mW (clock 33.0 mW) | sign-off power, release-1 |
-| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules) / clean; the kit's extra decks (862 rules with the main ones) clean on the same GDS | release-1; extra-1 (runs/extra_decks.rst) |
-| antenna | 0 | 0 nets | sign-off antenna, release-1 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, release-1 |
-| manufacturability rules | no exception on the routed database | trunk wires of all 1,856 trunk nets on Metal4 and Metal5 (pass-2: 12,315 shapes below Metal4); padding and reserved Metal4 bands clean | scripts/check_rules.py, release-1 |
-| scan shift through every chain | pattern arrives unchanged | 8 chains (7 of 1,487 and 1 of 82 flops), 0 mismatches | scripts/scan_shift.py, release-1 |
-| no asynchronously cleared register feeding a macro | none | none (964 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, release-1 |
-| no unknown control output after reset | none | none, RTL and netlist | scripts/four_state.sh, release-1 |
-| testbench, coverage, mutants | pass, 90% lines and branches | 16 bench items pass; 99.4% lines, 98.6% branches; mutants 30 of 30 and 20 of 20 (control) caught; gate-level runs pass | release-1 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, `rebuilt` 10 of 10; lock, frozen, levels, faults and record not applicable) | release-1 |
+| setup in every mode and corner, sign-off | >= 0 | func slow +0.831 ns (SRAM read into its read register); shift slow +2.114 ns; typical and fast met | power-3 |
+| hold in every mode and corner, sign-off | >= 0 | +0.074 ns (func and shift, fast corner) | power-3 |
+| setup on the final database, flow's scaled extraction | WNS >= 0 | +0.716 ns (hold +0.036 ns before the ECO, which repairs it to a 0.05 ns margin) | power-3 |
+| power on the workload, typical corner | goal of release 1.1: 45.0 mW | 43.5 mW (release 1.0: 68.5 mW) | sign-off power, power-3 |
+| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, power-3 |
+| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 54,077 (release 1.0: 60,119) | power-3 |
+| utilization of the core L | 52% at RTL freeze | 51.4% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, power-3 |
+| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, power-3 |
+| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.520 ns / 2.485 ns over 10,410 register and 11 SRAM clock pins, extracted parasitics | scripts/clock_skew.tcl, power-3 |
+| static IR drop per rail | 3% | VDD 0.28%, VSS 0.36%, fed at the chip's TopMetal2 crossings | sign-off ir, power-3 |
+| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules) / clean | power-3 |
+| antenna | 0 | 0 nets | sign-off antenna, power-3 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, power-3 |
+| manufacturability rules | no exception on the routed database | trunk wires of all trunk nets on Metal4 and Metal5; padding and reserved Metal4 bands clean | scripts/check_rules.py, power-3 |
+| scan shift through every chain | pattern arrives unchanged | 8 chains (chains 0 to 6 of 1,487 or 1,488 flops, chain 7 of 82), 0 mismatches | scripts/scan_shift.py, power-3 |
+| no asynchronously cleared register feeding a macro | none | none (957 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, power-3 |
+| no unknown control output after reset | none | none, RTL and netlist | scripts/four_state.sh, power-3 |
+| testbench, coverage, mutants | pass, 90% lines and branches | 16 bench items pass; 99.5% lines, 98.6% branches; mutants 29 of 30 and 19 of 20 (control) caught; gate-level runs pass (24 items) | power-3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, `rebuilt` 10 of 10, `lock` 3 of 3; frozen, levels, faults and record not applicable) | power-3 |
 
 ## Status
 
-Signed off: release-1 gave SIGNOFF PASS with every sign-off check on the
-ECO's database (`7_eco`) and the `rebuilt` check finding the ten committed
-views equal to the ones it built, and every own script passed: clock skew
-0.454 ns, the rule check with every trunk wire on Metal4 and Metal5, scan
-flush, macro resets, four-state on RTL and netlist, and the floorplan
-check. `signoff/pending` is empty, so there is no pending row and no
-'tool:' row.
+Signed off on a dev build, not yet from a clean checkout: power-3 gave SIGNOFF PASS with every sign-off
+check on the ECO's database (`7_eco`), the `rebuilt` check finding the ten
+committed views equal to the ones it built, and every own script passed.
+`signoff/pending` is empty and there is no `tb/pending`, so there is no
+pending row and no 'tool:' row.
 
 Open or not checked:
 
+- Two mutants of sign-off's draw on the gated RTL survive: removing the
+  reset of `u_centroid.stat_overflow` (`rtl/centroid.sv`:457) and of
+  `u_front_end.sum_valid` (`rtl/front_end.sv`:468). The testbench and its
+  cases are locked for the power job, so no test was added; the `mutants`
+  check passes at 29 of 30 and 19 of 20. A test that checks both
+  registers straight after a reset in the middle of a frame is the next
+  bench change.
 - The kit's extra DRC decks are left out of every complete run, since
   they take two hours. They were run once on release 1.0's final GDS
   (extra-1, 2 hours 4 minutes on 3 threads) and found no marker in 862
-  rules ([runs/extra_decks.rst](runs/extra_decks.rst)). The density rules,
-  run once for information (density-1), fail every minimum, as expected of
-  a block without fill; the fill the chip must add is in
-  doc/integration.rst (Density and fill).
-- The cell count (60,119 at synthesis) is within the planned 64,000 and
+  rules ([runs/extra_decks.rst](runs/extra_decks.rst)); they were not run
+  on release 1.1's GDS. The density rules, run once for information on
+  release 1.0 (density-1), fail every minimum, as expected of a block
+  without fill; the fill the chip must add is in doc/integration.rst
+  (Density and fill).
+- The cell count (54,077 at synthesis) is within the planned 64,000 and
   well above the requirements' first estimate of about 32,000
   (doc/plan.rst, Size).
 - A ring reset drops a write still in the mailbox, unless the core takes it
@@ -88,35 +124,33 @@ Open or not checked:
   The testbench runs `test=reset_ring` and `test=reset_traffic` fire ring
   resets while writes stream and accept either value on read-back, so they
   pass with either outcome; no run was made to place a reset inside that
-  window on purpose. The earlier text of the specification said such a
-  write is always dropped; the RTL was read for the release and the text
-  corrected.
-- A run at the documents' commits after ebf1db0 was not made (see above).
+  window on purpose.
+- The power figure leaves out glitch power, since sign-off's activity
+  comes from a run without cell delays (its note).
 
 History. The RTL was frozen at commit 406f56f with the outline at 3,075 x
-1,875 um. Since then it has changed only for reasons found in review or in
-the routed reports, each given in its commit and in doc/design_review.rst:
-the COMMIT register for the valid map and reciprocal, zero states after a
-core reset, the edge-asserted reset of every register that feeds a macro,
-SRAM read registers without a load enable, a second frame end held in
-`centroid` (8706c50, c326d42), six copies of each lane's walk slot count
-after pass-2's setup miss (f011f3c, review L1), and the walk slice select
-from a six-bit column of the partial sums (7b529e5, review L2), because
-Icarus could not compile the first form and sign-off's RTL check could not
-match the netlist of the second. The outline stays. Closure-5 (3cc63c1)
-was the first complete `make signoff` on the released RTL to pass.
+1,875 um. Since then it has changed only for reasons found in review, in
+the routed reports or, for release 1.1, in the power report, each given in
+its commit and in doc/design_review.rst: the COMMIT register for the valid
+map and reciprocal, zero states after a core reset, the edge-asserted reset
+of every register that feeds a macro, SRAM read registers without a load
+enable, a second frame end held in `centroid` (8706c50, c326d42), six
+copies of each lane's walk slot count after pass-2's setup miss (f011f3c,
+review L1), the walk slice select from a six-bit column of the partial sums
+(7b529e5, review L2), and the clock gating of the held registers (229f95a
+to d0cade3, review P1). The outline stays. Closure-5 (3cc63c1) was the
+first complete `make signoff` on the released RTL of 1.0 to pass.
 
 The trunk rule, open since pass-2 (12,315 shapes), closed with the third
 attempt (runs/trunk_rule.rst): the trunk wires routed by the trunk pass
 are held as fixed through the signal route, the antenna rounds and the
 ECO's route. The antenna repair, which adds diodes only, still removes the
 wires of some held nets inside the routing session; the flow writes those
-back when their pins are unchanged (8 nets in closure-5 and release-1),
-since the router of that session does not route them again (closure-3 and
-closure-4 stopped there, runs/closure3.rst and runs/closure5.rst). The
-clock skew miss of closure-2-base (0.664 ns) came from one gate on the RTL
-of 3d93698; with the released RTL the tree gives 0.454 ns, and the flow
-was not changed for it.
+back when their pins are unchanged. In power-1 the trunk pass left four
+trunk nets in violation, which the signal router then gave 37 shapes on
+Metal2 and Metal3; trunk pins now keep 80 um from other trunk nets' pins on
+the same track where a move allows it, and power-3's trunk pass ended
+clean (runs/power.rst).
 
 ## Layout of the repository
 
@@ -154,8 +188,8 @@ SIGNOFF PASS counts as signed off.
     make checks      # the own checks on the final database
     make views       # hand-off views from the final database into build/pewee_wfr/views
     make signoff     # all of the above, every sign-off check, then the own checks
-                     # (about three hours on 8 threads; SIGNOFF_ARGS=--record
-                     # renews runs/signoff.csv)
+                     # (about two hours on 8 threads for release 1.1;
+                     # SIGNOFF_ARGS=--record renews runs/signoff.csv)
 
 Each stage saves a database in `build/pewee_wfr/` and reruns only when the
 content of its inputs changes. The power-grid stage fails if a Metal5 strap of one
