@@ -227,6 +227,29 @@ included).
        ``electrical`` (one net at 2.519 ns); rules FAIL (37 trunk shapes
        on Metal2 and Metal3); other own checks pass
      - 2.81
+   * - power-2
+     - 018f828 (trunk reach 23 um) with 582f56e
+     - tree and global route on power-1's placement, stopped in the
+       detailed route
+     - not run
+     - not run
+     - not run
+     - 0
+     - trunk pass left 12 violations on two pairs of trunk nets
+     -
+   * - power-3
+     - 582f56e
+     - complete flow and sign-off on a dev build, views committed at
+       a133641, sign-off's figures
+     - +0.831
+     - 0
+     - +0.074
+     - 0
+     - 0 router violations, DRC and LVS clean, 0 antenna nets; 43.5 mW;
+       SIGNOFF PASS (30 checks, ``rebuilt`` 10 of 10); own checks all
+       pass: rules (0 trunk shapes), clock skew 0.520 ns, scan flush,
+       macro resets, four-state, floorplan
+     - 2.81
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies
@@ -252,8 +275,9 @@ Records:
 - ``trial_placement.rst``: the walk read path, from place-1 to place-4.
 - ``first_pass.rst``: scan, clock tree and routing of the frozen RTL.
 - ``second_pass.rst``: the first complete sign-off run, with the own checks.
-- ``signoff.csv``: the sign-off figures of closure-5, written by
-  ``signoff run --record`` and written again unchanged by release-1.
+- ``signoff.csv``: the sign-off figures of power-3 (release 1.1), written
+  by ``signoff run --record``; release 1.0's, from closure-5 and release-1,
+  are in the file at ebf1db0.
 - ``layout_routed.png``: the routed block of pass-2.
 - ``layout_final.png``, ``trunk_pins_final.png``: closure-5's final
   database (``7_eco``), whole and around one slice clock gate with the
