@@ -272,8 +272,10 @@ The power figure of the released block gave one more change.
        gates in all (672 before), and the standard cells fall from 60,119
        to 54,077. With the clock tree sized for its loads, sign-off's
        ``power`` gave 43.6 mW in power-1 (clock 21.2, sequential 15.7,
-       combinational 6.6, macros 0.1; runs/power.rst).
-     - power-1, sign-off on the routed block: ``bench`` (16 items;
+       combinational 6.6, macros 0.1), and 43.5 mW in power-3
+       (runs/power.rst).
+     - power-1 and power-3 (and release-2, equal to power-3), sign-off
+       on the routed block: ``bench`` (16 items;
        ``test=workload`` latency 397 cycles, as before), ``coverage``
        (99.5% of lines, 98.6% of branches), ``mutants`` (29 of 30, and 19
        of 20 in control logic), ``gatesim`` (24 items), ``equiv``,

@@ -250,6 +250,18 @@ included).
        pass: rules (0 trunk shapes), clock skew 0.520 ns, scan flush,
        macro resets, four-state, floorplan
      - 2.81
+   * - release-2
+     - a133641
+     - make signoff from a clean checkout with the committed views,
+       sign-off's figures
+     - +0.831
+     - 0
+     - +0.074
+     - 0
+     - databases equal to power-3's; 43.5 mW; SIGNOFF FAIL on ``rebuilt``
+       only (4 Liberty models with the reset ports' timing groups in
+       another order); own checks all pass
+     - 2.81
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies
@@ -296,7 +308,8 @@ Records:
 - ``extra_decks.rst``: the kit's extra DRC decks (extra-1, clean) and
   density rules (density-1) on release 1.0's final GDS.
 - ``power.rst``: the power recovery of release 1.1, its attempts judged at
-  the clock tree stage, and the routed runs power-1 to power-3, with
+  the clock tree stage, the routed runs power-1 to power-3 and the release
+  run release-2, with
   ``layout_power.png`` and ``trunk_pins_power.png`` of the final database.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,

@@ -314,8 +314,53 @@ and of the gated ones while their gates are open.
 Release run release-2
 ---------------------
 
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran on a clean clone of
 a133641, with ``build`` linked to an empty folder and the locked limits
-beside the checkout, started at 17:59:37 UTC. Its databases through global
-route were compared with power-3's and are byte-identical. It had not ended
-when this record was written.
+beside the checkout, from 17:59:37 UTC on 21 December 2026. Beside it ran
+power-3's sign-off (6 threads) until 18:34, one CI run, and later the views
+step of 377e308 on power-3's build. Stage times from its time files:
+synthesis to placement 3.9 min, the tree 5.3, global route with the trunk
+pass 7.2, detailed route and antenna rounds 49.6, the ECO 10.8, the GDS and
+views 11.7 (to 19:26), then sign-off and the own scripts to 19:56 (1 hour
+57 minutes in all).
+
+Its databases are byte-identical to power-3's at every stage compared
+(``5_place``, ``6_1_cts``, ``6_2_grt``, ``6_final`` and ``7_eco``), and its
+GDS equals power-3's by KLayout's ``strmcmp`` (the files differ only in
+their time stamps). Every sign-off figure equals power-3's, and the
+``--record`` wrote the same ``runs/signoff.csv`` as power-3's (committed at
+da0ca2a; the clone's copy at a133641 still held power-1's).
+
+Verdict::
+
+    FAIL  rebuilt      6 of 10 items passed, 0 s
+            fail views/pewee_wfr_func_fast.lib: 4 entries differ from build/pewee_wfr/views/pewee_wfr_func_fast.lib: pewee_wfr/core_rst_n/timing/(its groups), ...
+            fail views/pewee_wfr_shift_slow.lib: 8 entries differ ...: pewee_wfr/core_rst_n/timing/related_pin (ring_clk against core_clk), ...
+    ...
+    SIGNOFF FAIL pewee_wfr (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+    CHECK clock_skew PASS
+    CHECK rules PASS
+    CHECK scan_shift PASS
+    CHECK macro_resets PASS
+    CHECK four_state PASS
+    CHECK four_state PASS
+    FLOORPLAN PASS: build/pewee_wfr/7_eco.odb
+
+``make`` ended with status 2, for the sign-off verdict. Every check but ``rebuilt`` passed, ``lock`` (3 of 3) included. The four
+Liberty models differ from power-3's committed ones only in the order of
+the timing groups of ``core_rst_n`` and ``ring_rst_n``, each timed against
+both clocks: ``write_timing_model`` wrote the ``ring_clk`` group first in
+power-3 and the ``core_clk`` group first in release-2, from byte-identical
+databases at the same thread count. The abstract, the pin order and the
+four constraint files were equal.
+
+The fix is in the flow, not in the check: ``flow/view_timing.tcl`` now
+sorts each run of adjacent timing groups by its text (509c688), which
+leaves a Liberty model's meaning unchanged; it stops on a group that does
+not close, as it did on a cut test file. The views step was run again on
+power-3's build and its models committed (377e308); the abstract, pin order
+and constraints came out unchanged. Release-2's four models, sorted by the
+same procedure, are byte-identical to the new committed ones, and
+``signoff run --only rebuilt,lock`` on power-3's build gave ``rebuilt`` 10
+of 10. A complete run from a clean checkout of 377e308 was not made in this
+session, so release 1.1 is not signed off yet.

@@ -11,25 +11,30 @@ clock.
 
 ![final layout, release 1.1](runs/layout_power.png)
 
-## Release 1.1
+## Release 1.1 (not yet signed off from a clean checkout)
 
-Release 1.1 is to be commit a133641, once the release run release-2,
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of it
-with the locked limits beside it, gives SIGNOFF PASS and every own script
-passes. When this README was written, release-2 was still running; until
-runs/power.rst records its verdict, release 1.1 is not signed off by a run
-from a clean checkout, and the figures below are those of power-3, which
-built the same databases from the same flow on a dev build and gave
-SIGNOFF PASS. The documents that describe it are those of the commit that records release-2;
-the commits after a133641 change only `doc/`, `runs/` and this README,
-which neither the flow nor sign-off reads.
+Release 1.1 is not yet released. Its release run release-2, `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of a133641 with the
+locked limits beside it, built databases byte-identical to those of the dev
+run power-3 and passed every sign-off check but one: `rebuilt` found 4 of
+the 10 committed views different, the four Liberty models, in the order of
+the timing groups of the two reset ports alone (OpenSTA's
+`write_timing_model` wrote them in another order on the same database).
+Its verdict was therefore SIGNOFF FAIL (runs/power.rst, "Release run
+release-2"). The flow now sorts those groups (509c688), the models were
+written again from power-3's database (377e308), and sign-off's `rebuilt`
+finds all ten committed views equal to power-3's; release-2's models,
+sorted the same way, are equal to them too. A complete run from a clean
+checkout of 377e308 has not been made, so release 1.1 stays open and
+release 1.0 is the signed-off release.
 
 Release 1.1 is release 1.0 with its power cut by a third, for the same
 function: the registers that hold their value are clock-gated in place of
 their hold muxes, and the clock tree is sized for its loads
 (doc/design_review.rst, P1; doc/plan.rst, Clock tree and Power). The
 release's goal was at most 45.0 mW on the workload at the typical corner;
-sign-off measured 43.5 mW, against 68.5 mW for release 1.0.
+sign-off measured 43.5 mW in power-3 and in release-2, against 68.5 mW
+for release 1.0.
 
 | power on the workload, typical corner (sign-off) | release 1.0 (release-1) | release 1.1 (power-3) |
 |---|---|---|
@@ -38,9 +43,9 @@ sign-off measured 43.5 mW, against 68.5 mW for release 1.0.
 | sequential | 28.6 mW (scan flip-flops, instance report) | 15.7 mW |
 | combinational and macros | about 8 mW | 6.6 mW and 0.08 mW |
 
-To build it, in a clean checkout with an empty build folder:
+To build the candidate, in a clean checkout with an empty build folder:
 
-    git checkout a133641
+    git checkout 377e308
     make signoff THREADS=8
 
 ## Release 1.0
@@ -62,9 +67,11 @@ tags, so a release is always named by its commit.
 
 ## Targets and results
 
-Release 1.1. Slow corner (1.08 V, 125 C) unless stated. The figures come
-from power-3, the complete flow and sign-off of a133641's flow on a build
-folder of its own. Release 1.0's figures are in
+Release 1.1 candidate. Slow corner (1.08 V, 125 C) unless stated. The
+figures come from power-3, the complete flow and sign-off of a133641's flow
+on a build folder of its own; release-2, from a clean checkout of a133641,
+built the same databases and gave the same figures, and failed only
+`rebuilt` (above). Release 1.0's figures are in
 runs/release.rst.
 
 | target | limit | measured | run |
@@ -87,18 +94,25 @@ runs/release.rst.
 | no asynchronously cleared register feeding a macro | none | none (957 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, power-3 |
 | no unknown control output after reset | none | none, RTL and netlist | scripts/four_state.sh, power-3 |
 | testbench, coverage, mutants | pass, 90% lines and branches | 16 bench items pass; 99.5% lines, 98.6% branches; mutants 29 of 30 and 19 of 20 (control) caught; gate-level runs pass (24 items) | power-3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, `rebuilt` 10 of 10, `lock` 3 of 3; frozen, levels, faults and record not applicable) | power-3 |
+| sign-off | SIGNOFF PASS | power-3: SIGNOFF PASS (30 checks, `rebuilt` 10 of 10, `lock` 3 of 3; frozen, levels, faults and record not applicable); release-2: SIGNOFF FAIL on `rebuilt` alone (4 Liberty models with two ports' timing groups in another order), fixed in the flow at 509c688 and not yet run again from a clean checkout | power-3, release-2 |
 
 ## Status
 
-Signed off on a dev build, not yet from a clean checkout: power-3 gave SIGNOFF PASS with every sign-off
-check on the ECO's database (`7_eco`), the `rebuilt` check finding the ten
-committed views equal to the ones it built, and every own script passed.
+Release 1.0 (ebf1db0) is the signed-off release. The release 1.1
+candidate passed on a dev build only: power-3 gave SIGNOFF PASS with every
+sign-off check on the ECO's database (`7_eco`), the `rebuilt` check finding
+the ten views committed at a133641 equal to the ones it built, and every
+own script passed; release-2 from a clean checkout failed `rebuilt` alone.
 `signoff/pending` is empty and there is no `tb/pending`, so there is no
 pending row and no 'tool:' row.
 
 Open or not checked:
 
+- Release 1.1 needs a complete `make signoff THREADS=8
+  SIGNOFF_ARGS=--record` from a clean checkout of 377e308 (about two hours).
+  release-2 at a133641 failed only `rebuilt`, on the order of Liberty timing
+  groups, which the flow now fixes; the new models were checked by
+  `rebuilt` against power-3's build, not by a complete clean run.
 - Two mutants of sign-off's draw on the gated RTL survive: removing the
   reset of `u_centroid.stat_overflow` (`rtl/centroid.sv`:457) and of
   `u_front_end.sum_valid` (`rtl/front_end.sv`:468). The testbench and its
