@@ -274,7 +274,8 @@ The power figure of the released block gave one more change.
        ``power`` gave 43.6 mW in power-1 (clock 21.2, sequential 15.7,
        combinational 6.6, macros 0.1), and 43.5 mW in power-3
        (runs/power.rst).
-     - power-1 and power-3 (and release-2, equal to power-3), sign-off
+     - power-1 and power-3 (and release-2 and release-3, equal to
+       power-3; release-3 is release 1.1), sign-off
        on the routed block: ``bench`` (16 items;
        ``test=workload`` latency 397 cycles, as before), ``coverage``
        (99.5% of lines, 98.6% of branches), ``mutants`` (29 of 30, and 19

@@ -14,13 +14,12 @@ Views
 abstract, the Liberty models, the constraints and the pin order are also
 committed in ``views/``. Each file names the script that generates it in its
 first line. The committed views and the figures in these notes are those of
-the release 1.1 candidate: they come from run power-3 (the flow of
+release 1.1 (commit 4b95da5): they come from run power-3 (the flow of
 582f56e on a build folder of its own, record in ``runs/power.rst``) and
 were committed at a133641, and the Liberty models again at 377e308 with
-their timing groups in sorted order. The release run release-2 from a clean
-checkout of a133641 rebuilt the abstract, pin order and constraints equal,
-and the models equal but for the order of the timing groups of the two
-reset ports, which the flow now sorts. Sign-off compares the committed abstract, pin
+their timing groups in sorted order, which the flow now writes. The release
+run release-3, from a clean checkout of 4b95da5, rebuilt all ten equal to
+the committed ones from databases byte-identical to power-3's. Sign-off compares the committed abstract, pin
 order, Liberty and constraints with the ones each complete run rebuilds
 (``[[rebuilt]]`` in ``signoff/pewee_wfr.toml``). Release 1.0's views are
 those of its commit, ebf1db0.

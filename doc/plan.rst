@@ -551,7 +551,8 @@ tree is sized for its loads (Clock tree), and each clock gate
 drives its slice through one small buffer that switches only while the gate
 is open.
 
-On the final layout of power-3 (runs/power.rst) sign-off measured 43.5 mW:
+On the final layout of power-3, and again in release-3, the release run
+of release 1.1 at 4b95da5 (runs/power.rst), sign-off measured 43.5 mW:
 21.1 mW in the clock network, 15.7 mW in the flip-flops, 6.6 mW in the
 logic and 0.08 mW in the SRAMs, against 68.5 mW for release 1.0 (33.0 mW
 of clock, 28.6 mW of flip-flops). The goal is met. What limits the figure

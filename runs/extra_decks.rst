@@ -1,12 +1,13 @@
-Extra rule decks and density on release 1.0
-===========================================
+Extra rule decks and density on releases 1.0 and 1.1
+====================================================
 
 Every complete run leaves out the kit's extra DRC decks and its density
 rules (``decks.extra_rules = false`` in ``signoff/pewee_wfr.toml``), since
 one extra deck once ran 105 minutes on one tile without finishing. The chip's
 sign-off will run them over the block, so both were run once on release
 1.0's final GDS, each through sign-off's ``drc`` check with a configuration
-of its own and its own output folder.
+of its own and its own output folder, and the extra decks again on release
+1.1's (extra-2, at the end of this record).
 
 The runs
 --------
@@ -110,6 +111,79 @@ maximum does:
 The densities by layer, and the fill the chip must add over the block, are
 in the integration notes (Density and fill). GatPoly, at 18.8%, is the only
 minimum that the block meets alone.
+
+Extra decks on release 1.1 (extra-2)
+------------------------------------
+
+extra-2 ran the same command,
+``signoff run signoff/pewee_wfr_extra.toml --only drc -j 3``, with its own
+output folder, on a clean clone of 4b95da5 whose ``build`` was release-2's
+build folder, from 20:08:21 to 21:12:32 UTC on 21 December 2026, niced,
+beside the release run release-3 (8 threads). It read release-2's
+``7_eco.odb`` and ``7_eco.gds``: release-3, the run that names release 1.1,
+built a byte-identical ``7_eco.odb`` and a GDS that equals release-2's by
+KLayout's ``strmcmp``, so the result holds for release 1.1's GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - part
+     - time (s, from its files)
+     - markers
+     - extra-1 time (s)
+   * - front end
+     - 334
+     - 0
+     - 898
+   * - back end
+     - 543
+     - 0
+     - 736
+   * - wells
+     - 193
+     - 0
+     - 494
+   * - extra0
+     - 3,347
+     - 0
+     - 6,329
+   * - extra1 (LU.a)
+     - 562
+     - 0
+     - 1,003
+   * - extra2 (LU.d)
+     - 1,032
+     - 0
+     - 1,761
+   * - extra3 (LU.d1)
+     - 786
+     - 0
+     - 1,572
+   * - extra4 (LU.c, LU.c1)
+     - 2,457
+     - 0
+     - 4,230
+   * - extra5 (metal, via and fill rules)
+     - 385
+     - 0
+     - 1,127
+
+The parts' times run from each part's command file to its marker database.
+They are about half of extra-1's; the cause was not looked into. The sign-off lines::
+
+    PASS  drc          3 of 3 items passed, 3848 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 862 KLayout rules; markers in /var/cache/pewee_decks2/extra/drc
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist,
+                  RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    figures: drc_violations=0
+
+Release 1.1 is therefore clean under the kit's extra rules too, with the
+SRAM macros as the kit's black boxes. The density rules were not run on
+release 1.1.
 
 Not checked
 -----------

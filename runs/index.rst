@@ -262,6 +262,17 @@ included).
        only (4 Liberty models with the reset ports' timing groups in
        another order); own checks all pass
      - 2.81
+   * - release-3
+     - 4b95da5
+     - release 1.1: make signoff from a clean checkout, sign-off's figures
+     - +0.831
+     - 0
+     - +0.074
+     - 0
+     - databases equal to release-2's and power-3's; 43.5 mW; SIGNOFF PASS
+       (30 checks, ``rebuilt`` 10 of 10, ``lock`` 3 of 3); own checks all
+       pass
+     - 2.81
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies
@@ -287,8 +298,8 @@ Records:
 - ``trial_placement.rst``: the walk read path, from place-1 to place-4.
 - ``first_pass.rst``: scan, clock tree and routing of the frozen RTL.
 - ``second_pass.rst``: the first complete sign-off run, with the own checks.
-- ``signoff.csv``: the sign-off figures of power-3 (release 1.1), written
-  by ``signoff run --record``; release 1.0's, from closure-5 and release-1,
+- ``signoff.csv``: the sign-off figures of release 1.1, written by
+  ``signoff run --record`` in power-3 and again, unchanged, in release-3; release 1.0's, from closure-5 and release-1,
   are in the file at ebf1db0.
 - ``layout_routed.png``: the routed block of pass-2.
 - ``layout_final.png``, ``trunk_pins_final.png``: closure-5's final
@@ -305,11 +316,12 @@ Records:
   PASS), by class against pass-2.
 - ``release.rst``: the release run release-1 at ebf1db0 (SIGNOFF PASS,
   views rebuilt equal to the committed ones, figures equal to closure-5's).
-- ``extra_decks.rst``: the kit's extra DRC decks (extra-1, clean) and
-  density rules (density-1) on release 1.0's final GDS.
+- ``extra_decks.rst``: the kit's extra DRC decks on release 1.0's final
+  GDS (extra-1, clean) and on release 1.1's (extra-2, clean), and the
+  density rules (density-1) on release 1.0's.
 - ``power.rst``: the power recovery of release 1.1, its attempts judged at
   the clock tree stage, the routed runs power-1 to power-3 and the release
-  run release-2, with
+  runs release-2 and release-3, with
   ``layout_power.png`` and ``trunk_pins_power.png`` of the final database.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,

@@ -362,5 +362,54 @@ power-3's build and its models committed (377e308); the abstract, pin order
 and constraints came out unchanged. Release-2's four models, sorted by the
 same procedure, are byte-identical to the new committed ones, and
 ``signoff run --only rebuilt,lock`` on power-3's build gave ``rebuilt`` 10
-of 10. A complete run from a clean checkout of 377e308 was not made in this
-session, so release 1.1 is not signed off yet.
+of 10. The complete run from a clean checkout that followed is release-3
+(below).
+
+Release run release-3
+---------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran on a clean clone of
+4b95da5 (the flow and views of 377e308, with documents after them), with
+``build`` linked to an empty folder and the locked limits beside the
+checkout, from 20:08:07 to 21:40:41 UTC on 21 December 2026 (1 hour 33
+minutes). Beside it ran only the extra-decks run extra-2 on 3 threads
+(``extra_decks.rst``). Stage times from its time files: synthesis to
+placement 3.8 min, the tree 6.0, global route with the trunk pass 6.9,
+detailed route and antenna rounds 39.3, the ECO 8.1, the GDS and views 7.1
+(to 21:19), then sign-off and the own scripts to 21:41.
+
+Its databases are byte-identical to release-2's at every stage compared
+(``1_synth.v``, ``5_place``, ``6_1_cts``, ``6_2_grt``, ``6_final`` and
+``7_eco``), so to power-3's as well, and its GDS equals release-2's by
+KLayout's ``strmcmp``. The views it built equal the ten committed ones
+byte for byte. Its ``--record`` wrote ``runs/signoff.csv`` unchanged.
+
+Verdict::
+
+    PASS  rebuilt      10 of 10 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    ...
+    PASS  power        4 of 4 items passed, 783 s
+            pass 43.47 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    ...
+    PASS  mutants      2 of 2 items passed, 1136 s
+            note: survivor 29 (all): rtl/centroid.sv:457: u_centroid.stat_overflow is never reset
+            note: survivor 108 (control): rtl/front_end.sv:468: u_front_end.sum_valid is never reset
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS pewee_wfr: 30 passed; not applicable: frozen, levels, faults, record
+    clock_skew: skew 0.520 ns (limit 0.6), insertion 2.485 ns (limit 3.0)
+    CHECK clock_skew PASS
+    CHECK rules PASS
+    CHECK scan_shift PASS
+    CHECK macro_resets PASS
+    CHECK four_state PASS
+    CHECK four_state PASS
+    FLOORPLAN PASS: build/pewee_wfr/7_eco.odb
+
+``make`` ended with status 0. Sign-off's power figures (typical corner, the
+workload): 43.47 mW in all; clock network 21.06, sequential 15.74,
+combinational 6.59, macros 0.078; internal 30.91, switching 12.54, leakage
+0.021. Setup func slow +0.831 ns, hold +0.074 ns, 48,327 endpoints timed
+and 2,974 excepted, coverage 99.47% of lines and 98.57% of branches,
+mutants 29 of 30 and 19 of 20. Every figure equals power-3's, and release
+1.1 is commit 4b95da5.

@@ -11,42 +11,47 @@ clock.
 
 ![final layout, release 1.1](runs/layout_power.png)
 
-## Release 1.1 (not yet signed off from a clean checkout)
+## Release 1.1
 
-Release 1.1 is not yet released. Its release run release-2, `make signoff
-THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of a133641 with the
-locked limits beside it, built databases byte-identical to those of the dev
-run power-3 and passed every sign-off check but one: `rebuilt` found 4 of
-the 10 committed views different, the four Liberty models, in the order of
-the timing groups of the two reset ports alone (OpenSTA's
-`write_timing_model` wrote them in another order on the same database).
-Its verdict was therefore SIGNOFF FAIL (runs/power.rst, "Release run
-release-2"). The flow now sorts those groups (509c688), the models were
-written again from power-3's database (377e308), and sign-off's `rebuilt`
-finds all ten committed views equal to power-3's; release-2's models,
-sorted the same way, are equal to them too. A complete run from a clean
-checkout of 377e308 has not been made, so release 1.1 stays open and
-release 1.0 is the signed-off release.
+Release 1.1 is commit 4b95da5, the commit at which the release run
+release-3 ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
+checkout, with an empty build folder and the locked limits beside it, from
+synthesis to the own checks, in 1 hour 33 minutes (20:08 to 21:41 UTC on
+21 December 2026; runs/power.rst, "Release run release-3"). Its verdict
+was SIGNOFF PASS (30 checks passed, `rebuilt` 10 of 10 and `lock` 3 of 3
+among them; frozen, levels, faults and record not applicable), and every
+own script passed. Its databases are byte-identical to those of the dev run
+power-3 and of the earlier release run release-2, its GDS equals theirs by
+`strmcmp`, and its `--record` wrote `runs/signoff.csv` unchanged. The run
+record and the documents that describe the release were committed after
+it, on top of 4b95da5, and change no file that the flow or sign-off reads.
 
 Release 1.1 is release 1.0 with its power cut by a third, for the same
 function: the registers that hold their value are clock-gated in place of
 their hold muxes, and the clock tree is sized for its loads
 (doc/design_review.rst, P1; doc/plan.rst, Clock tree and Power). The
 release's goal was at most 45.0 mW on the workload at the typical corner;
-sign-off measured 43.5 mW in power-3 and in release-2, against 68.5 mW
-for release 1.0.
+sign-off measured 43.5 mW in release-3, against 68.5 mW for release 1.0.
 
-| power on the workload, typical corner (sign-off) | release 1.0 (release-1) | release 1.1 (power-3) |
+| power on the workload, typical corner (sign-off) | release 1.0 (release-1) | release 1.1 (release-3) |
 |---|---|---|
 | total | 68.5 mW | 43.5 mW |
 | clock network | 33.0 mW | 21.1 mW |
 | sequential | 28.6 mW (scan flip-flops, instance report) | 15.7 mW |
 | combinational and macros | about 8 mW | 6.6 mW and 0.08 mW |
 
-To build the candidate, in a clean checkout with an empty build folder:
+To build it, in a clean checkout with an empty build folder:
 
-    git checkout 377e308
+    git checkout 4b95da5
     make signoff THREADS=8
+
+The first release run of 1.1, release-2 from a clean checkout of a133641,
+built the same databases but failed `rebuilt`: OpenSTA's
+`write_timing_model` wrote the timing groups of the two reset ports in
+another order than in power-3, so 4 of the 10 committed Liberty models
+differed. The flow now sorts those groups (509c688) and the models were
+written again (377e308); release-3 rebuilt all ten views equal to the
+committed ones.
 
 ## Release 1.0
 
@@ -67,52 +72,43 @@ tags, so a release is always named by its commit.
 
 ## Targets and results
 
-Release 1.1 candidate. Slow corner (1.08 V, 125 C) unless stated. The
-figures come from power-3, the complete flow and sign-off of a133641's flow
-on a build folder of its own; release-2, from a clean checkout of a133641,
-built the same databases and gave the same figures, and failed only
-`rebuilt` (above). Release 1.0's figures are in
-runs/release.rst.
+Release 1.1, from its release run release-3 (commit 4b95da5). Slow corner
+(1.08 V, 125 C) unless stated. The dev run power-3 and the release run
+release-2 built the same databases and gave the same figures. Release 1.0's
+figures are in runs/release.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup in every mode and corner, sign-off | >= 0 | func slow +0.831 ns (SRAM read into its read register); shift slow +2.114 ns; typical and fast met | power-3 |
-| hold in every mode and corner, sign-off | >= 0 | +0.074 ns (func and shift, fast corner) | power-3 |
-| setup on the final database, flow's scaled extraction | WNS >= 0 | +0.716 ns (hold +0.036 ns before the ECO, which repairs it to a 0.05 ns margin) | power-3 |
-| power on the workload, typical corner | goal of release 1.1: 45.0 mW | 43.5 mW (release 1.0: 68.5 mW) | sign-off power, power-3 |
-| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, power-3 |
-| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 54,077 (release 1.0: 60,119) | power-3 |
-| utilization of the core L | 52% at RTL freeze | 51.4% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, power-3 |
-| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, power-3 |
-| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.520 ns / 2.485 ns over 10,410 register and 11 SRAM clock pins, extracted parasitics | scripts/clock_skew.tcl, power-3 |
-| static IR drop per rail | 3% | VDD 0.28%, VSS 0.36%, fed at the chip's TopMetal2 crossings | sign-off ir, power-3 |
-| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules) / clean | power-3 |
-| antenna | 0 | 0 nets | sign-off antenna, power-3 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, power-3 |
-| manufacturability rules | no exception on the routed database | trunk wires of all trunk nets on Metal4 and Metal5; padding and reserved Metal4 bands clean | scripts/check_rules.py, power-3 |
-| scan shift through every chain | pattern arrives unchanged | 8 chains (chains 0 to 6 of 1,487 or 1,488 flops, chain 7 of 82), 0 mismatches | scripts/scan_shift.py, power-3 |
-| no asynchronously cleared register feeding a macro | none | none (957 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, power-3 |
-| no unknown control output after reset | none | none, RTL and netlist | scripts/four_state.sh, power-3 |
-| testbench, coverage, mutants | pass, 90% lines and branches | 16 bench items pass; 99.5% lines, 98.6% branches; mutants 29 of 30 and 19 of 20 (control) caught; gate-level runs pass (24 items) | power-3 |
-| sign-off | SIGNOFF PASS | power-3: SIGNOFF PASS (30 checks, `rebuilt` 10 of 10, `lock` 3 of 3; frozen, levels, faults and record not applicable); release-2: SIGNOFF FAIL on `rebuilt` alone (4 Liberty models with two ports' timing groups in another order), fixed in the flow at 509c688 and not yet run again from a clean checkout | power-3, release-2 |
+| setup in every mode and corner, sign-off | >= 0 | func slow +0.831 ns (SRAM read into its read register); shift slow +2.114 ns; typical and fast met | release-3 |
+| hold in every mode and corner, sign-off | >= 0 | +0.074 ns (func and shift, fast corner) | release-3 |
+| setup on the final database, flow's scaled extraction | WNS >= 0 | +0.716 ns (hold +0.036 ns before the ECO, which repairs it to a 0.05 ns margin) | release-3 |
+| power on the workload, typical corner | goal of release 1.1: 45.0 mW | 43.5 mW (release 1.0: 68.5 mW) | sign-off power, release-3 |
+| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, release-3 |
+| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 54,077 (release 1.0: 60,119) | release-3 |
+| utilization of the core L | 52% at RTL freeze | 51.4% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, release-3 |
+| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, release-3 |
+| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.520 ns / 2.485 ns over 10,410 register and 11 SRAM clock pins, extracted parasitics | scripts/clock_skew.tcl, release-3 |
+| static IR drop per rail | 3% | VDD 0.28%, VSS 0.36%, fed at the chip's TopMetal2 crossings | sign-off ir, release-3 |
+| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules) / clean | release-3 |
+| antenna | 0 | 0 nets | sign-off antenna, release-3 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, release-3 |
+| manufacturability rules | no exception on the routed database | trunk wires of all trunk nets on Metal4 and Metal5; padding and reserved Metal4 bands clean | scripts/check_rules.py, release-3 |
+| scan shift through every chain | pattern arrives unchanged | 8 chains (chains 0 to 6 of 1,487 or 1,488 flops, chain 7 of 82), 0 mismatches | scripts/scan_shift.py, release-3 |
+| no asynchronously cleared register feeding a macro | none | none (957 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, release-3 |
+| no unknown control output after reset | none | none, RTL and netlist | scripts/four_state.sh, release-3 |
+| testbench, coverage, mutants | pass, 90% lines and branches | 16 bench items pass; 99.5% lines, 98.6% branches; mutants 29 of 30 and 19 of 20 (control) caught; gate-level runs pass (24 items) | release-3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, `rebuilt` 10 of 10, `lock` 3 of 3; frozen, levels, faults and record not applicable) | release-3 |
 
 ## Status
 
-Release 1.0 (ebf1db0) is the signed-off release. The release 1.1
-candidate passed on a dev build only: power-3 gave SIGNOFF PASS with every
-sign-off check on the ECO's database (`7_eco`), the `rebuilt` check finding
-the ten views committed at a133641 equal to the ones it built, and every
-own script passed; release-2 from a clean checkout failed `rebuilt` alone.
-`signoff/pending` is empty and there is no `tb/pending`, so there is no
-pending row and no 'tool:' row.
+Release 1.1 (4b95da5) is the signed-off release: its release run release-3
+gave SIGNOFF PASS with every sign-off check on the ECO's database
+(`7_eco`), and every own script passed. Release 1.0 (ebf1db0) stays
+buildable from its own commit. `signoff/pending` is empty and there is no
+`tb/pending`, so there is no pending row and no 'tool:' row.
 
 Open or not checked:
 
-- Release 1.1 needs a complete `make signoff THREADS=8
-  SIGNOFF_ARGS=--record` from a clean checkout of 377e308 (about two hours).
-  release-2 at a133641 failed only `rebuilt`, on the order of Liberty timing
-  groups, which the flow now fixes; the new models were checked by
-  `rebuilt` against power-3's build, not by a complete clean run.
 - Two mutants of sign-off's draw on the gated RTL survive: removing the
   reset of `u_centroid.stat_overflow` (`rtl/centroid.sv`:457) and of
   `u_front_end.sum_valid` (`rtl/front_end.sv`:468). The testbench and its
@@ -121,13 +117,15 @@ Open or not checked:
   registers straight after a reset in the middle of a frame is the next
   bench change.
 - The kit's extra DRC decks are left out of every complete run, since
-  they take two hours. They were run once on release 1.0's final GDS
-  (extra-1, 2 hours 4 minutes on 3 threads) and found no marker in 862
-  rules ([runs/extra_decks.rst](runs/extra_decks.rst)); they were not run
-  on release 1.1's GDS. The density rules, run once for information on
-  release 1.0 (density-1), fail every minimum, as expected of a block
-  without fill; the fill the chip must add is in doc/integration.rst
-  (Density and fill).
+  they take one to two hours. They were run on release 1.0's final GDS
+  (extra-1, 2 hours 4 minutes on 3 threads) and on release 1.1's (extra-2,
+  1 hour 4 minutes on 3 threads, on release-2's GDS, which equals
+  release-3's by `strmcmp`), and found no marker in 862 rules either time
+  ([runs/extra_decks.rst](runs/extra_decks.rst)). The density rules, run
+  once for information on release 1.0 (density-1), fail every minimum, as
+  expected of a block without fill; the fill the chip must add is in
+  doc/integration.rst (Density and fill). They were not run on release
+  1.1.
 - The cell count (54,077 at synthesis) is within the planned 64,000 and
   well above the requirements' first estimate of about 32,000
   (doc/plan.rst, Size).
@@ -202,7 +200,7 @@ SIGNOFF PASS counts as signed off.
     make checks      # the own checks on the final database
     make views       # hand-off views from the final database into build/pewee_wfr/views
     make signoff     # all of the above, every sign-off check, then the own checks
-                     # (about two hours on 8 threads for release 1.1;
+                     # (1 hour 33 minutes on 8 threads in release-3;
                      # SIGNOFF_ARGS=--record renews runs/signoff.csv)
 
 Each stage saves a database in `build/pewee_wfr/` and reruns only when the
