@@ -24,7 +24,7 @@ own script passed. Its databases are byte-identical to those of the dev run
 power-3 and of the earlier release run release-2, its GDS equals theirs by
 `strmcmp`, and its `--record` wrote `runs/signoff.csv` unchanged. The run
 record and the documents that describe the release were committed after
-it, on top of 4b95da5, and change no file that the flow or sign-off reads.
+it, in 773f401, which changes no file that the flow or sign-off reads.
 
 Release 1.1 is release 1.0 with its power cut by a third, for the same
 function: the registers that hold their value are clock-gated in place of
