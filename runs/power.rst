@@ -413,3 +413,141 @@ combinational 6.59, macros 0.078; internal 30.91, switching 12.54, leakage
 and 2,974 excepted, coverage 99.47% of lines and 98.57% of branches,
 mutants 29 of 30 and 19 of 20. Every figure equals power-3's, and release
 1.1 is commit 4b95da5.
+
+The tree-stage estimate as a flow tool
+--------------------------------------
+
+The estimate that judged the attempts is now committed as
+``scripts/tree_power.tcl``, so that later trees are judged the same way and
+their trials kept. It reads a tree-stage database and the switching activity
+that sign-off's ``power`` check writes on that database
+(``activity/activity.tcl`` in the run's output folder). The check itself
+then stops for want of extracted parasitics. The activity is taken only if
+the run's ``report.json`` names the same database by its hash and if it
+annotates at least 95% of the pins, the share that sign-off requires.
+
+Power is OpenSTA's at the typical corner, with the kit's typical Liberty for
+the cells and the SRAMs and with wires estimated from placement, using the
+flow's wire values without a capacitance scale. The clock group holds the
+cells that drive clock nets, which are the buffers and the clock gates.
+Their switching power covers the clock wires and the clock pins of the
+sinks. The flip-flops' own clock power stays in the sequential group, as in
+sign-off's groups. Skew and insertion delay are taken as for the attempts'
+table above. Each run adds a row with the time, the commit (marked
+``-dirty`` for a tree with changes), a label and every figure to a trial
+log, by default ``build/pewee_wfr/reports/tree_trials.csv``, and a job
+copies its rows into its run record. The figures are a pre-route estimate
+for comparing trials with each other. They are not a sign-off figure.
+
+It was run on release 1.1's tree stage on 21 December 2026, in a clean clone
+of 4b95da5 that holds release-3's complete build, with the script from the
+working tree of 9153fb8 before it was committed. Sign-off's output went to
+a folder outside the clone::
+
+    cd /var/cache/pewee_rel12/main
+    signoff run signoff/pewee_wfr.toml --only power -D stage=6_1_cts \
+      --out /var/cache/pewee_rel12/tree_power -j 4
+    DESIGN=pewee_wfr BUILD_DIR=build/pewee_wfr \
+      SRAM_MACROS="RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist" \
+      TREE_POWER_ACTIVITY=/var/cache/pewee_rel12/tree_power/activity/activity.tcl \
+      TREE_POWER_LOG=/var/cache/pewee_rel12/tree_trials.csv TREE_POWER_LABEL=release-1.1 \
+      openroad -no_init -no_splash -threads 4 -exit /work/main/scripts/tree_power.tcl
+
+Sign-off ran from 22:15:45 to 22:19:06 UTC. The workload passed on the tree
+stage's netlist (397 cycles of latency), the activity was written, and the
+check stopped at extraction as expected::
+
+    ERROR power        0 of 1 items passed, 200 s
+            error run: extraction found no routed net; see /var/cache/pewee_rel12/tree_power/parasitics/slow_1p08V_125C.log
+
+The estimate ran from 22:25:15 to 22:25:43 UTC. Two lines of its log and
+the row it wrote::
+
+    tree_power: activity on 245565 of 245565 pins (100.00%)
+    tree_power: core_clk over 10432 clock pins, earliest 2.331 ns at u_lane_gen[0].u_lane.g_banks.u_bank0.u_macro/A_CLK, latest 2.817 ns at u_lane_gen[1].u_lane.g_entry[5].g_slice[1].bits[3]_reg/CLK
+    2026-12-21 22:25:43,4b95da5,release-1.1,build/pewee_wfr/6_1_cts.odb,45.089,22.176,15.815,7.023,0.074,30.920,14.147,0.021,0.486,2.817,100.00
+
+Against sign-off's figures on the routed release 1.1 (release-3, typical
+corner, extracted parasitics, the workload's activity on the final netlist):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - power (mW)
+     - estimate, tree stage
+     - sign-off, routed
+     - difference (%)
+   * - clock
+     - 22.176
+     - 21.056
+     - +5.3
+   * - sequential
+     - 15.815
+     - 15.742
+     - +0.5
+   * - combinational
+     - 7.023
+     - 6.590
+     - +6.6
+   * - macro
+     - 0.074
+     - 0.078
+     - -5.4
+   * - internal
+     - 30.920
+     - 30.911
+     - +0.0
+   * - switching
+     - 14.147
+     - 12.535
+     - +12.9
+   * - leakage
+     - 0.021
+     - 0.021
+     - -0.6
+   * - total
+     - 45.089
+     - 43.467
+     - +3.7
+
+The estimate is 1.62 mW, or 3.7%, above sign-off's figure. Release 1.0's
+estimate was 2.6% high with the script that was not committed, which this
+one follows as it was written down but cannot be shown to equal. Internal
+power agrees within 0.01 mW, and 1.61 mW of the difference is switching
+power. Switching power is where wire capacitance enters, so the wires
+estimated from placement are the likely cause. This was not checked net by
+net. The netlists differ as well. Leaving filler and decap cells aside, the
+routed block has 77,198 cells against the tree stage's 76,619, among them
+365 antenna diodes and 42 more delay cells.
+
+The estimate's skew and insertion delay, 0.486 and 2.817 ns, are not
+comparable with the own clock skew check on the routed block (0.520 and
+2.485 ns in release-3), which takes them without the derate and on
+extracted wires. They compare only with other tree-stage estimates.
+
+The script was also run on inputs that must stop it. Each run ended with
+exit status 1 and wrote no row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - message
+   * - an activity file that does not exist
+     - ``missing /var/cache/pewee_rel12/tree_power/activity/missing.tcl``
+   * - the tree's activity with the placement database ``5_place.odb``
+     - ``the activity comes from another database: sign-off read
+       build/pewee_wfr/6_1_cts.odb (59d26b47...), build/pewee_wfr/5_place.odb
+       is 55988c8d...``
+   * - the activity cut to its first 20,000 pins, beside a copy of its
+       ``report.json``
+     - ``the activity annotates 8.14% of the pins, under 95%``
+   * - the activity without its ``report.json``
+     - ``no report.json of sign-off's run beside /tmp/tp/bare/activity, so
+       the activity can't be matched to a database``
+
+Release 1.0's tree stage was not estimated again, so its 70.3 mW from the
+script that was not committed is not reproduced, and the rows of the
+attempts' table stay as they were written down.
