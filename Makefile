@@ -26,13 +26,14 @@ TIMED = /usr/bin/time -f "%e s, %M kB" -o $(BUILD_DIR)/logs/$(1).time
 STAMPS := $(BUILD_DIR)/stamps
 COMMON := flow/common.tcl
 
-.PHONY: all synth floorplan rules pdn place scan cts grt route gds final checks ci clean clean_floorplan FORCE views signoff eco
+.PHONY: all synth floorplan rules pdn spares place scan cts grt route gds final checks ci clean clean_floorplan FORCE views signoff eco metal_eco tree_power
 all: gds
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 rules: $(BUILD_DIR)/3_rules.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
+spares: $(BUILD_DIR)/4_spares.odb
 place: $(BUILD_DIR)/5_place.odb
 scan: place
 cts: $(BUILD_DIR)/6_1_cts.odb
@@ -56,7 +57,8 @@ $(eval $(call content_stamp,synth,flow/synth.tcl $(RTL_FILES),$(LANES) $(ABC_DEL
 $(eval $(call content_stamp,floorplan,$(COMMON) flow/floorplan.tcl $(BUILD_DIR)/1_synth.v,$(LANES)))
 $(eval $(call content_stamp,rules,$(COMMON) flow/rules.tcl $(BUILD_DIR)/2_floorplan.odb,))
 $(eval $(call content_stamp,pdn,$(COMMON) flow/pdn.tcl $(BUILD_DIR)/3_rules.odb,))
-$(eval $(call content_stamp,place,$(COMMON) flow/place.tcl flow/scan.tcl $(BUILD_DIR)/4_pdn.odb $(SDC_FILE),$(SDC_FILE)))
+$(eval $(call content_stamp,spares,flow/spares.py $(BUILD_DIR)/4_pdn.odb,))
+$(eval $(call content_stamp,place,$(COMMON) flow/place.tcl flow/scan.tcl $(BUILD_DIR)/4_spares.odb $(SDC_FILE),$(SDC_FILE)))
 $(eval $(call content_stamp,cts,$(COMMON) flow/cts.tcl $(BUILD_DIR)/5_place.odb $(SDC_FILE),$(SDC_FILE)))
 $(eval $(call content_stamp,grt,$(COMMON) flow/grt.tcl $(BUILD_DIR)/6_1_cts.odb $(SDC_FILE),$(SDC_FILE)))
 $(eval $(call content_stamp,route,$(COMMON) flow/route.tcl $(BUILD_DIR)/6_2_grt.odb $(SDC_FILE),$(SDC_FILE)))
@@ -72,6 +74,9 @@ $(BUILD_DIR)/3_rules.odb: $(STAMPS)/rules.sha
 
 $(BUILD_DIR)/4_pdn.odb: $(STAMPS)/pdn.sha
 	$(call TIMED,4_pdn) $(OPENROAD) -log $(BUILD_DIR)/logs/4_pdn.log flow/pdn.tcl
+
+$(BUILD_DIR)/4_spares.odb: $(STAMPS)/spares.sha
+	$(call TIMED,4_spares) openroad -python -no_splash -exit flow/spares.py > $(BUILD_DIR)/logs/4_spares.log 2>&1
 
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.sha
 	$(call TIMED,5_place) $(OPENROAD) -log $(BUILD_DIR)/logs/5_place.log flow/place.tcl
@@ -123,6 +128,8 @@ checks: $(FINAL).odb
 	    | tee $(CHECK_DIR)/scan_shift.log || status=1; \
 	  python3 scripts/check_macro_resets.py $(FINAL).v --work $(CHECK_DIR)/macro_resets \
 	    | tee $(CHECK_DIR)/macro_resets.log || status=1; \
+	  openroad -python -no_splash -exit scripts/check_spares.py $(FINAL).odb \
+	    | tee $(CHECK_DIR)/spares.log || status=1; \
 	  exit $$status
 
 # hand-off views
@@ -136,6 +143,7 @@ views: $(FINAL).gds
 	openroad -python -no_splash -exit flow/lef_outline.py $(FINAL).odb \
 	  $(VIEW_DIR)/work/$(DESIGN)_rect.lef $(VIEW_DIR)/$(DESIGN).lef
 	openroad -python -no_splash -exit flow/pin_order.py $(FINAL).odb $(VIEW_DIR)/$(DESIGN)_pins.txt
+	openroad -python -no_splash -exit flow/spare_list.py $(FINAL).odb $(VIEW_DIR)/$(DESIGN)_spares.txt
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    export VIEW_MODE=$$mode VIEW_CORNER=$$corner; \
@@ -150,6 +158,43 @@ views: $(FINAL).gds
 	cp $(FINAL)_slow.spef $(VIEW_DIR)/$(DESIGN)_slow.spef
 	cp $(FINAL)_fast.spef $(VIEW_DIR)/$(DESIGN)_fast.spef
 	cp $(FINAL).gds $(VIEW_DIR)/$(DESIGN).gds
+
+# metal-only ECO on spare cells
+# Works on the final database as released and writes 8_$(ECO_NAME): cells
+# stay as they are, only the changed nets are routed again, and the GDS must
+# equal the release's on every base layer.
+ECO_NAME ?= trial
+ECO_CHANGES ?= eco/$(ECO_NAME).eco
+ECO_START ?= $(FINAL).odb
+ECO_REFERENCE ?= $(FINAL).gds
+ECO_STEM := $(BUILD_DIR)/8_$(ECO_NAME)
+export ECO_NAME ECO_CHANGES ECO_START
+
+metal_eco: $(ECO_START) $(ECO_REFERENCE) $(ECO_CHANGES)
+	@mkdir -p $(CHECK_DIR)
+	$(call TIMED,8_$(ECO_NAME)) $(OPENROAD) -log $(BUILD_DIR)/logs/8_$(ECO_NAME).log flow/metal_eco.tcl
+	$(call TIMED,8_$(ECO_NAME)_gds) $(PYTHON_EXE) flow/stream_gds.py $(ECO_STEM).def $(ECO_STEM).gds \
+	  > $(BUILD_DIR)/logs/8_$(ECO_NAME)_gds.log 2>&1
+	@status=0; \
+	  $(PYTHON_EXE) scripts/compare_base_layers.py $(ECO_REFERENCE) $(ECO_STEM).gds \
+	    | tee $(CHECK_DIR)/8_$(ECO_NAME)_base_layers.log || status=1; \
+	  openroad -python -no_splash -exit scripts/check_spares.py $(ECO_STEM).odb \
+	    --used $(BUILD_DIR)/reports/8_$(ECO_NAME)_spares.txt | tee $(CHECK_DIR)/8_$(ECO_NAME)_spares.log || status=1; \
+	  openroad -python -no_splash -exit scripts/check_rules.py $(ECO_STEM).odb \
+	    | tee $(CHECK_DIR)/8_$(ECO_NAME)_rules.log || status=1; \
+	  exit $$status
+
+# pre-route power of the tree stage, for judging clock-tree trials
+# Sign-off's power check writes the workload's activity and then fails at
+# extraction, since nothing is routed. The script matches the activity to
+# the database by its hash, so a stale or foreign activity stops it.
+TREE_POWER_DIR := $(BUILD_DIR)/tree_power
+
+tree_power: $(BUILD_DIR)/6_1_cts.odb
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	signoff run signoff/$(DESIGN).toml --only power -D stage=6_1_cts --out $(TREE_POWER_DIR) -j $(THREADS) || true
+	TREE_POWER_ACTIVITY=$(TREE_POWER_DIR)/activity/activity.tcl TREE_POWER_LABEL="$(LABEL)" \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/tree_power.log scripts/tree_power.tcl
 
 # sign-off
 # Every check of the sign-off command, then the project's own checks. All of

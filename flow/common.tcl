@@ -294,6 +294,7 @@ proc check_constraints {} {
 
   set stitched [expr {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]] > 0}]
   set tied 0
+  set spares 0
   set problems {}
   foreach line [split $messages "\n"] {
     set line [string trim $line]
@@ -304,10 +305,22 @@ proc check_constraints {} {
       incr tied
       continue
     }
+
+    # spare flip-flops have their clock pins tied off
+    if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
+      continue
+    }
+    if {[regexp {^spare_\S+/CLK$} $line]} {
+      incr spares
+      continue
+    }
     lappend problems $line
   }
   if {$tied > 0} {
     puts "check_constraints: $tied tied scan pins of unstitched scan flops left unconstrained"
+  }
+  if {$spares > 0} {
+    puts "check_constraints: $spares spare flip-flops with their clocks tied off"
   }
   if {[llength $problems] > 0} {
     utl::error FLW 21 "check_setup is not clean: [llength $problems] items, first [lrange $problems 0 9]"

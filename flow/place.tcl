@@ -2,7 +2,7 @@ source [file dirname [info script]]/common.tcl
 
 set target_density 0.55
 
-load_stage 4_pdn.odb
+load_stage 4_spares.odb
 read_constraints
 set_parasitics
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

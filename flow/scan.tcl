@@ -59,6 +59,9 @@ set core_flops [clock_flops core_clk]
 set ring_flops [clock_flops ring_clk]
 set scan_flop_count 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
     incr scan_flop_count
   }

@@ -20,6 +20,7 @@ CHIP_LAYER = "TopMetal2"
 CHAINS = 8
 RING_CHAIN = 7
 RESET_PORTS = ("core_rst_n", "ring_rst_n")
+SPARE_PREFIX = "spare_"
 
 MATRIX_MACRO = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 BACKGROUND_MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -81,6 +82,8 @@ class Design:
         self.insts = list(self.block.getInsts())
         self.macros = [inst for inst in self.insts if inst.getMaster().isBlock()]
         self.cells = [inst for inst in self.insts if not inst.getMaster().isBlock()]
+        self.spares = [inst for inst in self.cells if plain(inst.getName()).startswith(SPARE_PREFIX)]
+        self.logic = [inst for inst in self.cells if not plain(inst.getName()).startswith(SPARE_PREFIX)]
 
     def um(self, value):
         return value / self.dbu
@@ -198,8 +201,10 @@ def check_utilization(design, report, core, netlist):
     core_area = area(design.core)
     placed = sum(design.um(inst.getMaster().getWidth()) * design.um(inst.getMaster().getHeight())
                  for inst in design.insts if not inst.isPhysicalOnly())
-    report.info("utilization/placed", f"{100.0 * placed / core_area:.1f}% of the core L ({core_area / 1e6:.3f} mm2), "
-                f"{placed / 1e6:.3f} mm2 of cells and macros as placed")
+    spare = sum(design.um(inst.getMaster().getWidth()) * design.um(inst.getMaster().getHeight()) for inst in design.spares)
+    report.info("utilization/placed", f"{100.0 * (placed - spare) / core_area:.1f}% of the core L ({core_area / 1e6:.3f} mm2), "
+                f"{(placed - spare) / 1e6:.3f} mm2 of cells and macros as placed, and {100.0 * spare / core_area:.1f}% "
+                f"({spare / 1e6:.4f} mm2) of {len(design.spares)} spare cells and their ties")
     if netlist is None or not Path(netlist).is_file():
         report.item("utilization/start", False, f"the synthesized netlist {netlist} is missing, so the start can't be measured")
         return
@@ -564,7 +569,7 @@ class Scan:
 
 def check_scan(design, report, before_stitching):
     scan = Scan(design)
-    flops = [inst for inst in design.cells if is_flop(inst.getMaster())]
+    flops = [inst for inst in design.logic if is_flop(inst.getMaster())]
     plain_flops = [plain(inst.getName()) for inst in flops if "SCD" not in {m.getName() for m in inst.getMaster().getMTerms()}]
     report.item("scan/replaced", bool(flops) and not plain_flops,
                 f"all {len(flops)} flops are scan flops" if flops and not plain_flops

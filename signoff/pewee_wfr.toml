@@ -95,7 +95,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into chains during layout"
 
 # Hand-off views committed in views/, each written by make views from the
-# ECO's database (flow/lef_outline.py, flow/pin_order.py,
+# ECO's database (flow/lef_outline.py, flow/pin_order.py, flow/spare_list.py,
 # flow/view_timing.tcl, flow/view_sdc.tcl); sign-off compares them with the
 # ones the run has just built.
 [[rebuilt]]
@@ -105,6 +105,10 @@ built = "build/pewee_wfr/views/pewee_wfr.lef"
 [[rebuilt]]
 committed = "views/pewee_wfr_pins.txt"
 built = "build/pewee_wfr/views/pewee_wfr_pins.txt"
+
+[[rebuilt]]
+committed = "views/pewee_wfr_spares.txt"
+built = "build/pewee_wfr/views/pewee_wfr_spares.txt"
 
 [[rebuilt]]
 committed = "views/*.lib"

@@ -1,0 +1,268 @@
+source [file dirname [info script]]/common.tcl
+
+set eco_name $::env(ECO_NAME)
+set change_file $::env(ECO_CHANGES)
+set start $::env(ECO_START)
+set stem $build_dir/8_$eco_name
+
+read_db $start
+read_timing_libraries
+set block [ord::get_db_block]
+set route_args [list -output_drc $report_dir/8_${eco_name}_drc.rpt -drc_report_iter_step 5 -verbose 1]
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 80 "metal eco: no instance $name"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 81 "metal eco: no net $name"
+  }
+  return $net
+}
+
+proc place_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a spare is free while every input sits on a spare tie cell and no output is connected
+proc is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        return 0
+      }
+    } elseif {$net eq "NULL" || ![string match spare_*_tie* [[[$net getFirstOutput] getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the instances as they stand, to prove that none moves
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+# changes
+# net NAME                    a new net
+# connect INST/PIN NET        a pin cut from its net and put on another
+# gate FUNCTION PIN=NET ...   the nearest free spare of that function
+set changed [dict create]
+set used {}
+global_route -start_incremental
+set channel [open $change_file]
+set lines [split [read $channel] "\n"]
+close $channel
+foreach line $lines {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    net {
+      set net [odb::dbNet_create $block [lindex $words 1]]
+      dict set changed [$net getName] $net
+    }
+    connect {
+      lassign $words - pin net_name
+      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+        utl::error FLW 82 "metal eco: $pin is not INSTANCE/PIN"
+      }
+      set iterm [[find_inst $inst_name] findITerm $term_name]
+      set old [$iterm getNet]
+      if {$old ne "NULL"} {
+        dict set changed [$old getName] $old
+        $iterm disconnect
+      }
+      set net [find_net $net_name]
+      $iterm connect $net
+      dict set changed [$net getName] $net
+    }
+    gate {
+      set function [lindex $words 1]
+      set pins [dict create]
+      set points {}
+      foreach assignment [lrange $words 2 end] {
+        lassign [split $assignment =] term_name net_name
+        set net [find_net $net_name]
+        dict set pins $term_name $net
+        foreach iterm [$net getITerms] {
+          lappend points [place_of [$iterm getInst]]
+        }
+      }
+      if {[llength $points] == 0} {
+        utl::error FLW 83 "metal eco: the nets of the $function gate reach no cell, so it has no place"
+      }
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0] / double([llength $points])}]
+        set y [expr {$y + [lindex $point 1] / double([llength $points])}]
+      }
+      set best {}
+      foreach inst [$block getInsts] {
+        if {![string match "spare_*_${function}_*" [$inst getName]] || [lsearch -exact $used [$inst getName]] >= 0
+            || ![is_free $inst]} {
+          continue
+        }
+        lassign [place_of $inst] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $inst]
+        }
+      }
+      if {$best eq {}} {
+        utl::error FLW 84 "metal eco: no free spare $function"
+      }
+      set spare [lindex $best 1]
+      lappend used [$spare getName]
+
+      # A do-not-touch cell or net takes no new connection, so the flag is
+      # cleared for the change and set again after it.
+      $spare setDoNotTouch 0
+      dict for {term_name net} $pins {
+        set iterm [$spare findITerm $term_name]
+        if {$iterm eq "NULL"} {
+          utl::error FLW 85 "metal eco: [[$spare getMaster] getName] has no pin $term_name"
+        }
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+          $old setDoNotTouch 0
+          $iterm disconnect
+          dict set changed [$old getName] $old
+        }
+        $iterm connect $net
+        dict set changed [$net getName] $net
+      }
+      $spare setDoNotTouch 1
+      puts [format "metal eco: %s %s at (%.2f, %.2f) um, %.1f um from its pins" $function [$spare getName] \
+        [ord::dbu_to_microns [lindex [$spare getLocation] 0]] [ord::dbu_to_microns [lindex [$spare getLocation] 1]] \
+        [ord::dbu_to_microns [lindex $best 0]]]
+    }
+    default {
+      utl::error FLW 86 "metal eco: unknown change [lindex $words 0] in $change_file"
+    }
+  }
+}
+
+# tie nets left without loads go, their tie cells stay
+dict for {name net} $changed {
+  if {[string match spare_*_tie* $name] && [llength [$net getITerms]] == 1} {
+    dict unset changed $name
+    odb::dbNet_destroy $net
+  } elseif {[string match spare_*_tie* $name]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# routing of the changed nets alone
+# Their old wires go. Every other net near them is held as a fixed wire, so
+# that the router's repair can't move it.
+set region {}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set region [expr {$region eq {} ? [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] :
+      [list [expr {min([lindex $region 0], [$box xMin])}] [expr {min([lindex $region 1], [$box yMin])}]
+        [expr {max([lindex $region 2], [$box xMax])}] [expr {max([lindex $region 3], [$box yMax])}]]}]
+  }
+}
+set margin [ord::microns_to_dbu 30.0]
+lassign $region left bottom right top
+set held {}
+foreach net [$block getNets] {
+  if {[dict exists $changed [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set near 0
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {[$box xMax] > $left - $margin && [$box xMin] < $right + $margin
+        && [$box yMax] > $bottom - $margin && [$box yMin] < $top + $margin} {
+      set near 1
+      break
+    }
+  }
+  if {$near} {
+    set_wire_type $net FIXED
+    lappend held $net
+  }
+}
+puts "metal eco: [dict size $changed] nets routed again, [llength $held] nets near them held"
+global_route -end_incremental
+set trunks [hold_trunk_wires [dict keys $changed]]
+detailed_route {*}$route_args
+release_trunk_wires $trunks
+foreach net $held {
+  set_wire_type $net ROUTED
+}
+
+set violations [detailed_route_num_drvs]
+puts "router violations: $violations"
+if {$violations > 0 || ![design_is_routed]} {
+  write_db $stem.violations.odb
+  utl::error FLW 87 "metal eco: $violations router violations, see $report_dir/8_${eco_name}_drc.rpt"
+}
+
+# An antenna is mended by a layer change in the change file, never by a diode.
+set antennas [check_antennas -report_file $report_dir/8_${eco_name}_antennas.rpt]
+puts "antenna violations: $antennas"
+if {$antennas > 0} {
+  write_db $stem.violations.odb
+  utl::error FLW 88 "metal eco: $antennas antenna violations, see $report_dir/8_${eco_name}_antennas.rpt"
+}
+
+# no cell placed, moved, sized or removed
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend moved $name
+  }
+}
+if {[llength $moved] > 0 || [llength [$block getInsts]] != [dict size $before]} {
+  utl::error FLW 89 "metal eco: cells placed, moved or changed: [lrange $moved 0 9]"
+}
+
+# records
+set handle [open $report_dir/8_${eco_name}_spares.txt w]
+puts $handle "# generated by flow/metal_eco.tcl: spare cells taken by $change_file"
+foreach name $used {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  puts $handle [format "%s %s %.2f %.2f" $name [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+close $handle
+set handle [open $report_dir/8_${eco_name}_nets.txt w]
+puts $handle "# generated by flow/metal_eco.tcl: nets routed again for $change_file"
+foreach name [lsort [dict keys $changed]] {
+  puts $handle $name
+}
+close $handle
+
+write_db $stem.odb
+write_def $stem.def
+write_verilog $stem.v
