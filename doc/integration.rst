@@ -41,6 +41,9 @@ those of its commit, ebf1db0.
      - abstract with the L outline (``flow/lef_outline.py``)
    * - ``pewee_wfr_pins.txt``
      - pin order along the edges (``flow/pin_order.py``)
+   * - ``pewee_wfr_spares.txt``
+     - spare cells: instance, cell, function, place and orientation
+       (``flow/spare_list.py``)
    * - ``pewee_wfr_MODE_CORNER.lib``
      - timing model for ``func`` and ``shift`` at ``slow`` and ``fast``
        (``flow/view_timing.tcl``)
@@ -295,6 +298,69 @@ In scan shift both clocks run at 40 ns with ``scan_en`` and ``test_mode`` at
 The lengths are those of the scan stitching in closure-5's placement report
 (``5_place_scan_chains.rpt``). In functional operation both test inputs are
 held at 0. The scan ports take 45% of their chain's period, in both modes.
+
+The 178 spare flip-flops (``spare_*_dff_*`` and ``spare_*_sdff_*``) are in
+no chain. Their clock pins are tied low and their scan inputs and enables
+tied low, so a test program neither shifts nor captures them, and their
+state after power-up is unknown and unobserved. The chain table above
+counts only the block's own flip-flops.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+The block holds 2,139 spare cells in 121 clusters (*Pewee-WFR
+implementation plan*, Spare cells), listed in ``pewee_wfr_spares.txt``
+with their places. Every standard cell of the block has a free spare of
+each function within 150 um. Their inputs are on tie cells of their own and
+their outputs are open, so they draw leakage only, and they appear in both
+netlists, so the chip's LVS sees them.
+
+A change of function after the base layers are on masks is made on a copy
+of the released final database by ``make metal_eco``, from a change file in
+``eco/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - line
+     - meaning
+   * - ``net NAME``
+     - a new net
+   * - ``gate FUNCTION PIN=NET ...``
+     - the nearest free spare of that function, its pins cut from their
+       tie cells and put on the nets given
+   * - ``connect INST/PIN NET``
+     - a pin cut from its net and put on another
+
+A net may be written ``@INST/PIN``, the net on that pin at that line. The
+stage (``flow/metal_eco.tcl``) places, moves, sizes and removes no cell and
+touches no filler. It destroys the wires of the changed nets, holds the
+wires of every net within 30 um of them fixed, and routes the changed nets
+alone. It adds no antenna diode: an antenna violation stops it, and is
+mended by routing the net on other layers. It writes ``8_NAME.odb``, the
+DEF, the netlist, the GDS, the spare cells it took and the nets it routed.
+The target then runs three checks on the result:
+
+- ``scripts/compare_base_layers.py`` compares the GDS with the release's on
+  every layer that is not part of the metal stack, and fails on any
+  difference. Those are the layers below Metal1 that make the transistors
+  and their contacts (Activ, GatPoly, Cont, pSD and NWell, 1/0, 5/0, 6/0,
+  14/0 and 31/0) and the marker and boundary layers (DigiBnd 16/0, SRAM
+  25/0, TEXT 63/0, Recog.diode 99/31 and prBoundary 189/4), which together
+  are every non-metal layer in the GDS. Metal1 to TopMetal2 and the vias
+  between them, 8, 10, 19, 29, 30, 49, 50, 66, 67 and 125, 126, 133 and
+  134 in every datatype, may change. Each cell is compared on its own
+  shapes and on the places of the cells below it that draw base layers,
+  which together give the flat layers, so via cells and wires are left out
+  and a moved cell is found.
+- ``scripts/check_spares.py --used`` holds the remaining spares to their
+  rules and checks the used ones for fixed status.
+- ``scripts/check_rules.py`` checks the padding, the reserved Metal4 tracks
+  and the clock trunk rule.
+
+Sign-off judges the result with ``signoff/pewee_wfr_trial.toml``, whose
+``[frozen]`` entry compares it with the release's final database.
 
 Timing views
 ------------

@@ -443,6 +443,108 @@ the global placer out of the channel mouths at the pin edges. Pins are
 placed by script in interface order along their edges, and the flow writes
 that order for the neighbouring blocks.
 
+Spare cells
+-----------
+
+A late change of function or timing is made by a metal-only ECO once the
+base layers are on masks, so the block carries spare cells for it. They are
+placed fixed right after the power grid (``flow/spares.py``), before any
+other standard cell, in clusters of two kinds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 16 16
+
+   * - function
+     - cell
+     - full cluster
+     - logic cluster
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 2
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 2
+     - 2
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 2
+     - 2
+   * - AOI21
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 1
+   * - OAI21
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 1
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+     - 1
+   * - XNOR2
+     - ``sg13g2_xnor2_1``
+     - 1
+     - 1
+   * - buffer
+     - ``sg13g2_buf_8``
+     - 1
+     - 1
+   * - flip-flop with reset
+     - ``sg13g2_dfrbpq_1``
+     - 1
+     -
+   * - scan flip-flop
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     -
+   * - clock gate
+     - ``sg13g2_slgcp_1``
+     - 1
+     -
+   * - tie low, tie high
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - 3, 0
+
+The choice follows the synthesized netlist, whose most used cells are the
+reset flip-flop (10,492), NAND2 (9,006), the inverter (4,901), NOR2
+(4,787), OAI21 (4,673), AOI21 (3,605), XNOR2 (3,438) and XOR2 (2,777), all
+of them at drive 1. Inverters, NAND2 and NOR2 come twice, since most fixes
+need an inverter or a second gate beside the one they add. XNOR2 stands
+for both parities, XOR2 being an XNOR2 and an inverter. Timing repair
+buffers with ``buf_4`` to ``buf_16``, and ``buf_8`` is the middle of that
+range, strong enough for a long net or a fanout of eight. The clock gate is
+the one that the RTL instantiates for the gated registers.
+
+Full clusters stand on a staggered grid, 240 um apart in rows 205 um apart,
+alternate rows shifted by half a pitch, over every row of the L. No point
+is more than 138 um from a grid point. A full cluster is 3 rows high and
+36 um wide, so a function at its far end can lie a few um beyond 150 um
+from the worst points. The script therefore measures the reach along every
+row at 5 um steps and adds a full cluster wherever a function is more than
+145 um away, mostly at the edges of the rows, where the nearest grid point
+fell in a macro. Over the lanes and the centroid (x 1,050 to 2,550 um and
+y 400 to 1,400 um, and x 150 to 1,050 um and y 1,050 to 1,500 um), where
+release 1.1's placement holds 50 to 65% of each 150 um tile in cells, a
+logic cluster sits in the middle of every other triangle of the grid. Each
+cluster goes to the nearest rows that hold it clear of macros, halos and
+blockages. The result is 89 full clusters, 10 of them added at the edges,
+and 32 logic clusters: 2,139 cells and 30,515 um2, about 2.4% of the other
+standard cells at placement.
+
+Every input is tied through the cluster's own tie cells, at most eight
+pins on each: ``RESET_B`` high, so the flip-flops are out of reset, and all
+other inputs low, clock pins among them. Outputs are left open. The
+flip-flops are on no clock tree and in no scan chain. The cells and their
+tie nets are fixed and do-not-touch, so no repair, hold, ECO or filler step
+sizes, moves, buffers or removes them. They keep the padding rule, two
+sites between padded neighbours, and are named ``spare_cNNN_FUNCTION_K``
+(``spare_c017_nand2_1``). Each release lists them in
+``views/pewee_wfr_spares.txt``. ``scripts/check_spares.py`` holds the final
+database to these rules, with the reach measured from every placed cell.
+
 Power grid
 ----------
 

@@ -142,7 +142,7 @@ puts "clock tree: $resized buffers driving the trunk resized to x16"
 set gate_buffers 0
 set wide_slices 0
 foreach gate [[ord::get_db_block] getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare_* [$gate getName]]} {
     continue
   }
   set pins {}
@@ -356,6 +356,15 @@ foreach inst [$block getInsts] {
 }
 
 set padded [[odb::dbStringProperty_find $block padded_masters] getValue]
+
+# the spare cells are fixed already
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set box [$inst getBBox]
+    set gap [expr {[lsearch -exact $padded [[$inst getMaster] getName]] >= 0 ? $site : 0}]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] $gap]
+  }
+}
 set moves {}
 foreach row_step {0 -1 1} {
   lappend moves [list $row_step 0]

@@ -21,7 +21,15 @@ proc find_inst {name} {
   return $inst
 }
 
+# a net by name, or as @INST/PIN for the net on that pin now
 proc find_net {name} {
+  if {[regexp {^@(.*)/([^/]+)$} $name -> inst_name term_name]} {
+    set net [[[find_inst $inst_name] findITerm $term_name] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 79 "metal eco: $inst_name/$term_name has no net"
+    }
+    return $net
+  }
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
     set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
@@ -65,6 +73,7 @@ foreach inst [$block getInsts] {
 # net NAME                    a new net
 # connect INST/PIN NET        a pin cut from its net and put on another
 # gate FUNCTION PIN=NET ...   the nearest free spare of that function
+# A net may be given as @INST/PIN, the net on that pin at that line.
 set changed [dict create]
 set used {}
 global_route -start_incremental

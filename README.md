@@ -173,11 +173,12 @@ clean (runs/power.rst).
 | `model/` | bit-exact reference model in Python |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `eco/` | change files for the metal-only ECO stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table (`design_review.rst`) and integration notes (`integration.rst`) |
 | `runs/` | run table, run records and layout pictures |
-| `views/` | hand-off views of the final database: abstract, pin order, Liberty and SDC for each mode and corner (doc/integration.rst) |
+| `views/` | hand-off views of the final database: abstract, pin order, spare cells, Liberty and SDC for each mode and corner (doc/integration.rst) |
 
 ## Tools
 
@@ -190,6 +191,7 @@ SIGNOFF PASS counts as signed off.
 
     make ci          # the test command: testbench, coverage and mutants in sign-off,
                      # flow through placement, early sign-off, floorplan and macro-reset checks
+    make spares      # spare-cell clusters placed fixed on the power grid's database, 4_spares.odb
     make place       # synthesis to detailed placement, build/pewee_wfr/5_place.odb
     make route       # clock tree, global route with the clock trunks routed first,
                      # detailed route and antenna rounds with the trunk wires held,
@@ -202,6 +204,31 @@ SIGNOFF PASS counts as signed off.
     make signoff     # all of the above, every sign-off check, then the own checks
                      # (1 hour 33 minutes on 8 threads in release-3;
                      # SIGNOFF_ARGS=--record renews runs/signoff.csv)
+
+Two targets serve later jobs and are not part of `make signoff`:
+
+    make metal_eco ECO_NAME=trial     # metal-only ECO from eco/trial.eco on the final database:
+                                      # 8_trial.odb and its GDS, then the base-layer, spare and rule checks
+    make tree_power LABEL=name        # power estimate of the clock tree stage, before routing
+
+`make metal_eco` takes the nearest free spare of each function that the
+change file names, cuts its inputs from their tie cells, routes only the
+changed nets with every cell where it stands, and fails if the GDS differs
+from the release's on any base layer (doc/integration.rst, Spare cells and
+metal-only ECOs). `signoff run signoff/pewee_wfr_trial.toml --out
+build/signoff/trial` then judges the result against the final database.
+
+`make tree_power` judges a clock tree before routing. Sign-off's power
+check simulates the workload on the tree stage's netlist for the activity
+and then stops, since nothing is routed. `scripts/tree_power.tcl` reports
+power by group at the typical corner on wires estimated from placement,
+with the `core_clk` skew and insertion delay at the slow corner, and adds a
+row with the date, commit, label and figures to
+`build/pewee_wfr/reports/tree_trials.csv` (`TREE_POWER_LOG` names another
+file). A job copies its rows into its run record. The figures rank trials
+and are not a sign-off figure: on release 1.1's tree stage it gave 45.1 mW
+against the 43.5 mW that sign-off measured on the routed block
+(runs/power.rst, The tree-stage estimate as a flow tool).
 
 Each stage saves a database in `build/pewee_wfr/` and reruns only when the
 content of its inputs changes. The power-grid stage fails if a Metal5 strap of one
@@ -224,5 +251,7 @@ deliberately broken input and failed as it should.
 | `flow/lef_outline.py --check` (in `make views`) | the abstract's outline is the L, Metal4 is closed over every macro and its halo, every signal pin carries the database's antenna figures and the clock ports are USE CLOCK | the abstract written before the macro obstruction (11 problems); the abstract of closure-5 without antenna figures (137 problems: 135 pins, 2 clock ports) |
 | `flow/check_view_sdc.tcl` (in `make views`) | every port's slack with the self-contained view SDC within 2 ps of the sign-off SDC's | a first writer that took the early clock arrival for output `-max` delays (154 ports, 0.307 ns) |
 | `flow/pin_order.py` (in `make views`) | every pin lies on an edge of the outline | `px_valid` moved 5 um inward in a copy of the placed database |
+| `scripts/check_spares.py` | spare cells by function, every standard cell within 150 um of a free spare of each function, every input on a spare tie cell at its level, outputs open, tie fanout, fixed and do-not-touch, none on a clock net or in a scan chain | a cluster removed (dff, sdff and icg 204 to 206 um away), a spare NAND2 input left floating |
+| `scripts/compare_base_layers.py` (in `make metal_eco`) | a GDS equal to the release's on every layer outside the metal stack | MOVED_CELL_PLACEHOLDER |
 | `scripts/compare_slack.py` | the worst endpoints of sign-off's timing found in the flow's list, with the difference | an endpoint missing from the flow's list |
 
