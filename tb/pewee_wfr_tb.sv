@@ -41,6 +41,9 @@ module pewee_wfr_tb;
   localparam logic [7:0] OP_LOAD_PHASE = 8'h19;
   localparam logic [7:0] OP_READ_STATUS = 8'h1A;
   localparam logic [7:0] OP_WRITE_GAP = 8'h1B;
+  localparam logic [7:0] OP_TEST_MODE = 8'h1C;
+  localparam logic [7:0] OP_RESET_WRITE = 8'h1D;
+  localparam logic [7:0] OP_RESET_OUTCOMES = 8'h1E;
 
   localparam logic [3:0] CAM_STOP = 4'd0;
   localparam logic [3:0] CAM_LINE = 4'd1;
@@ -156,7 +159,9 @@ module pewee_wfr_tb;
 
   int camera_pc = 0;
   bit camera_run = 1'b0;
+  bit camera_fresh = 1'b0;
   longint camera_start_cycle = 0;
+  longint camera_first_cycle = 0;
   int camera_lines = 0;
   longint end_pair_cycle [$];
 
@@ -179,6 +184,10 @@ module pewee_wfr_tb;
       while (!camera_run || core_cycle < camera_start_cycle) begin
         pixel_junk();
         @(negedge core_clk);
+      end
+      if (camera_fresh) begin
+        camera_first_cycle = core_cycle;
+        camera_fresh = 1'b0;
       end
       word = camera[camera_pc];
       camera_pc++;
@@ -437,10 +446,11 @@ module pewee_wfr_tb;
   int packet_position = 4;
   bit read_returned = 1'b0;
 
-  // the assertion reaches the ring domain asynchronously, so a pulse between two ring edges counts
+  // The assertion reaches the ring domain asynchronously, so a pulse between two ring edges counts.
+  // In test mode the reset bypasses the synchronizer, and only a ring edge inside the pulse sets the flag.
   always @(negedge core_rst_n) begin
     core_high_edges = 0;
-    if (ring_rst_n && monitor_taken)
+    if (ring_rst_n && monitor_taken && !test_mode)
       flag_pending = 1'b1;
   end
 
@@ -455,7 +465,8 @@ module pewee_wfr_tb;
       core_low_edges = core_low_edges < 1000 ? core_low_edges + 1 : 1000;
       core_high_edges = 0;
     end
-    monitor_taken = ring_rst_n && ring_high_edges >= 3;
+    // in test mode the node leaves reset with the port, so the first edge takes its word
+    monitor_taken = ring_rst_n && ring_high_edges >= (test_mode ? 1 : 3);
     if (!ring_rst_n)
       flag_pending = 1'b0;
     else if (monitor_taken && !core_rst_n)
@@ -495,7 +506,7 @@ module pewee_wfr_tb;
             if (ring_out_data[13]) begin
               if (monitor_core_low >= 3)
                 fail($sformatf("packet %04x acknowledged while the core was in reset", monitor_data));
-              if (monitor_core_low == 0 && monitor_core_high <= 2)
+              if (monitor_core_low == 0 && monitor_core_high <= (test_mode ? 0 : 2))
                 fail($sformatf("packet %04x acknowledged at ring edge %0d after the core reset release",
                                monitor_data, monitor_core_high));
               if (monitor_core_low == 0) begin
@@ -624,6 +635,18 @@ module pewee_wfr_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // test mode takes the port straight to the registers, so a pulse inside one cycle clears them
+  task automatic pulse_core_between(input real hold);
+    if (!test_mode)
+      fail("a core reset between two core_clk edges needs test_mode");
+    if (1.1 + hold > 2.0 * core_half - 1.0)
+      fail($sformatf("a core reset of %0.1f ns does not fit between two core_clk edges", hold));
+    #1.1;
+    core_rst_n = 1'b0;
+    #(hold);
+    core_rst_n = 1'b1;
+  endtask
+
   bit fork_pending = 1'b0;
   logic [23:0] fork_mode;
   logic [31:0] fork_trigger;
@@ -642,12 +665,19 @@ module pewee_wfr_tb;
   initial begin
     forever begin
       wait (fork_pending);
-      if (fork_mode[1])
+      if (fork_mode[2]) begin
+        wait (!camera_fresh);
+        while (core_cycle < camera_first_cycle + longint'(fork_trigger))
+          @(negedge core_clk);
+        @(posedge core_clk);
+      end else if (fork_mode[1])
         wait (camera_lines >= int'(fork_trigger));
       else
         #(real'(fork_trigger) + 0.7);
       if (fork_mode[0])
         pulse_ring_reset(real'(fork_hold));
+      else if (fork_mode[2])
+        pulse_core_between(real'(fork_hold));
       else
         pulse_core_reset(real'(fork_hold));
       fork_pending = 1'b0;
@@ -691,6 +721,56 @@ module pewee_wfr_tb;
       fail($sformatf("write with its header at edge %0d after the %s reset release was refused",
                      edge_number, ring ? "ring" : "core"));
     ring_write(address, data);
+  endtask
+
+  // ring reset against a write in the mailbox
+
+  int writes_carried = 0;
+  int writes_dropped = 0;
+
+  // The reset falls just after the given core_clk edge, counted from the ring edge that drives the
+  // address word. The write must then be found whole or not at all.
+  task automatic reset_write(input int edge_number, input logic [15:0] address, input logic [31:0] data,
+                             input logic [31:0] old);
+    logic [15:0] seen [4];
+    logic [15:0] ignored;
+    logic [15:0] returned;
+    logic [31:0] found;
+    bit done;
+    done = 1'b0;
+    ring_word(1'b1, header(2'd1, 4'd0), ignored);
+    fork
+      begin
+        ring_word(1'b0, address, seen[0]);
+        ring_word(1'b0, data[31:16], seen[1]);
+        ring_word(1'b0, data[15:0], seen[2]);
+        while (!done)
+          ring_word(1'b0, noise()[15:0], seen[3]);
+      end
+      begin
+        @(negedge ring_clk);
+        repeat (edge_number + 1) @(posedge core_clk);
+        pulse_ring_reset(RESET_HOLD);
+        done = 1'b1;
+      end
+    join
+    ring_idle(4);
+    if (!seen[0][13])
+      fail($sformatf("write of %04x refused before the ring reset at core edge %0d", address, edge_number));
+
+    ring_read(address, read_outstanding, returned, found);
+    if (returned !== address)
+      fail($sformatf("read of %04x returned address %04x", address, returned));
+    if (found === data) begin
+      writes_carried++;
+      $display("ring reset at core edge %0d: write of %04x carried out", edge_number, address);
+    end else if (found === old) begin
+      writes_dropped++;
+      $display("ring reset at core edge %0d: write of %04x dropped", edge_number, address);
+    end else begin
+      fail($sformatf("ring reset at core edge %0d: write of %04x carried out in part, %08x seen, %08x or %08x expected",
+                     edge_number, address, found, old, data));
+    end
   endtask
 
   // script
@@ -840,6 +920,7 @@ module pewee_wfr_tb;
         OP_IDLE: ring_idle(int'(a));
         OP_CAM_GO: begin
           camera_start_cycle = 0;
+          camera_fresh = 1'b1;
           camera_run = 1'b1;
         end
         OP_WAIT_CAM: begin
@@ -931,6 +1012,32 @@ module pewee_wfr_tb;
               fail("watchdog: forked reset never ran");
           end
           ring_idle(4);
+        end
+        OP_TEST_MODE: begin
+          @(negedge ring_clk);
+          ring_in_start = 1'b0;
+          ring_in_data = noise()[15:0];
+          #1.1;
+          core_rst_n = 1'b0;
+          ring_rst_n = 1'b0;
+          #(RESET_HOLD);
+          test_mode = a[0];
+          #(RESET_HOLD);
+          @(negedge ring_clk);
+          #3;
+          ring_rst_n = 1'b1;
+          repeat (8) @(negedge ring_clk);
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+          repeat (4) @(negedge ring_clk);
+        end
+        OP_RESET_WRITE: reset_write(int'(a[23:16]), a[15:0], b, c);
+        OP_RESET_OUTCOMES: begin
+          $display("ring resets on a write: %0d carried out, %0d dropped", writes_carried, writes_dropped);
+          if (writes_carried == 0 || writes_dropped == 0)
+            fail("the ring resets did not meet the write on both sides of its crossing");
+          writes_carried = 0;
+          writes_dropped = 0;
         end
         OP_LOAD_PHASE: begin
           @(negedge ring_clk);

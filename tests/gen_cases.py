@@ -47,6 +47,9 @@ OP_RESET_JOIN = 0x18
 OP_LOAD_PHASE = 0x19
 OP_READ_STATUS = 0x1A
 OP_WRITE_GAP = 0x1B
+OP_TEST_MODE = 0x1C
+OP_RESET_WRITE = 0x1D
+OP_RESET_OUTCOMES = 0x1E
 
 # camera stream words
 CAM_STOP = 0
@@ -1462,10 +1465,121 @@ def build_cut_walk(sc):
     sc.read_states()
 
 
+# core cycles from the camera's first pair to the reset, each taken in a frame of its own
+OVERFLOW_CYCLES = range(2584, 2593)
+HAND_OFF_CYCLES = range(300, 304)
+
+
+def build_test_mode_resets(sc):
+    """Core resets inside one core_clk cycle in test mode, read back in STATUS and in row 0's slopes."""
+    sc.rng = random.Random(16)
+    everything = list(range(pm.SUBAPERTURES))
+    row_zero = [1, 4, 8]
+    sc.op(OP_TEST_MODE, 1)
+    sc.model.core_reset()
+
+    # Row 7 brings the 73rd valid position, and OVERFLOW comes from a one-cycle
+    # pulse at its third column. A reset in that cycle must leave STATUS clear.
+    # The first frame runs past row 7 without a reset, to show that it is set.
+    def overflow_frame(lines):
+        sc.set_valid(everything)
+        sc.commit()
+        sc.fence()
+        sc.op(OP_CAM_GO)
+        sc.frame(15, stop=lines, feed=False)
+        sc.cam_stop()
+
+    overflow_frame(72)
+    sc.op(OP_WAIT_CAM)
+    sc.op(OP_READ, pm.REG_STATUS, pm.STATUS_OVERFLOW, pm.STATUS_OVERFLOW)
+    # mode 4 counts core cycles from the camera's first pair and pulses for 6 ns
+    sc.op(OP_RESET_FORK, 4, 0, 6)
+    sc.op(OP_RESET_JOIN)
+    sc.model.core_reset()
+    sc.read(pm.REG_STATUS)
+    for offset in OVERFLOW_CYCLES:
+        overflow_frame(66)
+        sc.op(OP_RESET_FORK, 4, offset, 6)
+        sc.op(OP_RESET_JOIN)
+        sc.model.core_reset()
+        sc.op(OP_WAIT_CAM)
+        sc.read(pm.REG_STATUS)
+
+    # A reset in a cycle that hands column sums of row 0 to the centroid. The
+    # reference buffer must stay empty until the next frame's sums, so that
+    # the slopes written after the reset are the ones used.
+    def configure():
+        sc.set_loop(threshold=40, shift=5, leak=30000, gain=9000)
+        sc.set_tip_tilt(leak=30000, gain=30000, recip=recip(len(row_zero)))
+        sc.set_valid(row_zero)
+        sc.commit()
+
+    configure()
+    sc.op(OP_LOAD_PHASE, 1)
+    sc.ensure_loaded(row_zero)
+    sc.fence()
+    sc.op(OP_LOAD_PHASE, 0)
+    for n, offset in enumerate(HAND_OFF_CYCLES):
+        sc.op(OP_CAM_GO)
+        sc.frame(16 + n, stop=10, feed=False)
+        sc.cam_stop()
+        sc.op(OP_RESET_FORK, 4, offset, 6)
+        sc.op(OP_RESET_JOIN)
+        sc.model.core_reset()
+        sc.op(OP_WAIT_CAM)
+
+        old = copy.deepcopy(sc.model)
+        sc.load_references(row_zero)
+        configure()
+        sc.fence()
+
+        def old_references(model):
+            for q in row_zero:
+                model.state[q] = old.state[q]
+
+        sc.op(OP_CAM_GO)
+        sc.must_differ(lambda: sc.frame(4 + n), [(old_references, "the new reference slopes")])
+        sc.cam_stop()
+        sc.wait_out()
+    sc.read(pm.REG_STATUS)
+    sc.op(OP_TEST_MODE, 0)
+    sc.model.core_reset()
+
+
+RING_RESET_EDGES = 30
+
+
+def build_mailbox_reset(sc):
+    """A ring reset at each core_clk edge of a write's way through the mailbox."""
+    sc.rng = rng = random.Random(17)
+
+    # The neighbour's write and read leave its address and data in the held
+    # words, so a write made of old and new held words would show.
+    for target, neighbour in ((0x5000 + 250, 0x5000 + 249), (pm.REG_VALID + 1, pm.REG_VALID + 2)):
+        if sc.model.peek(target) is None:
+            sc.write(target, rng.getrandbits(32))
+        for edge in range(RING_RESET_EDGES):
+            sc.write(neighbour, rng.getrandbits(32))
+            sc.read(neighbour)
+            old = sc.model.peek(target)
+            new = old ^ (rng.getrandbits(32) | 0x00010001)
+            sc.op(OP_RESET_WRITE, edge << 16 | target, new, old)
+            sc.write(target, new)
+            sc.read(target)
+            sc.read(neighbour)
+        sc.op(OP_RESET_OUTCOMES)
+
+
 REVIEW_RUNS = {
     "memory_order": [build_busy_bank, build_stale_ref],
     "fresh_commit": [build_fresh_state, build_commit],
     "cut_walk": [build_cut_walk],
+}
+
+# parts at the end of older runs, since the bench has twelve runs at most
+ADDED_PARTS = {
+    "reset_core": [build_test_mode_resets],
+    "reset_ring": [build_mailbox_reset],
 }
 
 
@@ -1493,7 +1607,10 @@ def main():
     builders = [build_workload, build_ring, build_reset_core, build_reset_ring, build_reset_traffic,
                 build_frames, build_integrator, build_midframe]
     for builder in builders:
-        builder(images).save()
+        sc = builder(images)
+        for part in ADDED_PARTS.get(sc.name, []):
+            part(sc)
+        sc.save()
     build_random(images, "random", 9).save()
     for name, parts in REVIEW_RUNS.items():
         build_review(images, name, parts).save()
@@ -1501,7 +1618,7 @@ def main():
     if args.parts:
         os.makedirs(args.parts, exist_ok=True)
         shutil.copy(os.path.join(CASES, "images.hex"), args.parts)
-        for parts in REVIEW_RUNS.values():
+        for parts in [*REVIEW_RUNS.values(), *ADDED_PARTS.values()]:
             for part in parts:
                 build_review(images, part.__name__[len("build_"):], [part]).save(args.parts)
 
