@@ -619,8 +619,14 @@ The builder's tree reaches its sinks over 0.8 ns, the far north-east
 branch of the register tree last and the SRAM clock pins and the earliest
 gates first. A latency balance then puts one ``sg13g2_buf_16`` (about
 0.12 ns) in front of each largest subtree whose latest sink is at least
-0.14 ns ahead of the block's latest sink, in rounds, until every sink lies
-within 0.5 ns of the latest (with the 5% derate of the constraints).
+0.14 ns ahead of the block's latest sink and that still holds a sink more
+than 0.5 ns ahead of it, in rounds, until every sink lies within 0.5 ns of
+the latest (with the 5% derate of the constraints). Up to release 1.1 every
+subtree 0.14 ns ahead took a buffer, whether or not it held a sink outside
+the window. With the spare cells of release 1.2, 13 registers of lane 1
+behind a repeated leaf wire came out 0.09 ns after all others, that rule
+took 181 buffers instead of 144, and sign-off measured 44.04 mW on the
+routed block. The present rule took 19.
 
 With double spacing and every fourth Metal4 track reserved, a trunk wire fits
 only on the middle track of the three between two reserved ones, one every

@@ -185,14 +185,18 @@ read_constraints
 # latency balance
 # The register tree's far north-east branch ends 0.7 ns after the SRAM clock
 # pins and the earliest gates. Each round finds the largest subtrees whose
-# latest sink is at least 0.14 ns ahead of the block's latest sink and puts
-# one x16 buffer, about 0.12 ns, in front of each, until every sink lies
-# within 0.5 ns of the latest.
-proc clock_node_latest {inst} {
-  global node_latest sink_arrival
-  if {[dict exists $node_latest $inst]} {
-    return [dict get $node_latest $inst]
+# latest sink is at least 0.14 ns ahead of the block's latest sink and that
+# still hold a sink outside the 0.5 ns window, and puts one x16 buffer,
+# about 0.12 ns, in front of each, until every sink lies within the window.
+# A subtree already inside the window gets no buffer: with release 1.2's
+# spare cells a group of 13 late sinks moved the latest sink 0.09 ns, and
+# buffering every subtree 0.14 ns ahead of it took 181 buffers and 0.56 mW.
+proc clock_node_span {inst} {
+  global node_span sink_arrival
+  if {[dict exists $node_span $inst]} {
+    return [dict get $node_span $inst]
   }
+  set earliest 1e9
   set latest -1.0
   foreach output [$inst getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
@@ -205,17 +209,23 @@ proc clock_node_latest {inst} {
       set load [$iterm getInst]
       set key "[$load getName]/[[$iterm getMTerm] getName]"
       if {[dict exists $sink_arrival $key]} {
-        set latest [expr {max($latest, [dict get $sink_arrival $key])}]
+        set arrival [dict get $sink_arrival $key]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
       } elseif {[dict exists $::clock_tree_cells $load]} {
-        set latest [expr {max($latest, [clock_node_latest $load])}]
+        lassign [clock_node_span $load] load_earliest load_latest
+        if {$load_latest >= 0} {
+          set earliest [expr {min($earliest, $load_earliest)}]
+          set latest [expr {max($latest, $load_latest)}]
+        }
       }
     }
   }
-  dict set node_latest $inst $latest
-  return $latest
+  dict set node_span $inst [list $earliest $latest]
+  return [list $earliest $latest]
 }
 
-proc early_subtrees {inst limit} {
+proc early_subtrees {inst limit floor} {
   set found {}
   foreach output [$inst getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
@@ -226,11 +236,14 @@ proc early_subtrees {inst limit} {
       if {![$iterm isInputSignal] || ![dict exists $::clock_tree_cells $load]} {
         continue
       }
-      set latest [clock_node_latest $load]
-      if {$latest >= 0 && $latest <= $limit} {
+      lassign [clock_node_span $load] earliest latest
+      if {$latest < 0 || $earliest >= $floor} {
+        continue
+      }
+      if {$latest <= $limit} {
         lappend found $iterm
       } else {
-        lappend found {*}[early_subtrees $load $limit]
+        lappend found {*}[early_subtrees $load $limit $floor]
       }
     }
   }
@@ -267,19 +280,24 @@ for {set round 0} {$round < 6} {incr round} {
       dict set ::clock_tree_cells $inst 1
     }
   }
-  set node_latest [dict create]
+  set node_span [dict create]
   set root [[ord::get_db_block] findNet core_clk]
+  set limit [expr {$latest_sink - $balance_step}]
+  set floor [expr {$latest_sink - $balance_window}]
   set early {}
   foreach iterm [$root getITerms] {
     set load [$iterm getInst]
     if {![$iterm isInputSignal] || ![dict exists $::clock_tree_cells $load]} {
       continue
     }
-    set latest [clock_node_latest $load]
-    if {$latest >= 0 && $latest <= $latest_sink - $balance_step} {
+    lassign [clock_node_span $load] earliest latest
+    if {$latest < 0 || $earliest >= $floor} {
+      continue
+    }
+    if {$latest <= $limit} {
       lappend early $iterm
     } else {
-      lappend early {*}[early_subtrees $load [expr {$latest_sink - $balance_step}]]
+      lappend early {*}[early_subtrees $load $limit $floor]
     }
   }
   puts [format "latency balance: round %d, sinks %.3f to %.3f ns, %d early subtrees" $round $earliest_sink $latest_sink [llength $early]]

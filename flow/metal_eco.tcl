@@ -165,7 +165,7 @@ foreach line $lines {
       $spare setDoNotTouch 1
       puts [format "metal eco: %s %s at (%.2f, %.2f) um, %.1f um from its pins" $function [$spare getName] \
         [ord::dbu_to_microns [lindex [$spare getLocation] 0]] [ord::dbu_to_microns [lindex [$spare getLocation] 1]] \
-        [ord::dbu_to_microns [lindex $best 0]]]
+        [ord::dbu_to_microns [expr {int([lindex $best 0])}]]]
     }
     default {
       utl::error FLW 86 "metal eco: unknown change [lindex $words 0] in $change_file"
@@ -193,9 +193,13 @@ dict for {name net} $changed {
   }
   foreach iterm [$net getITerms] {
     set box [[$iterm getInst] getBBox]
-    set region [expr {$region eq {} ? [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] :
-      [list [expr {min([lindex $region 0], [$box xMin])}] [expr {min([lindex $region 1], [$box yMin])}]
-        [expr {max([lindex $region 2], [$box xMax])}] [expr {max([lindex $region 3], [$box yMax])}]]}]
+    if {$region eq {}} {
+      set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $region left bottom right top
+      set region [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+        [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    }
   }
 }
 set margin [ord::microns_to_dbu 30.0]
