@@ -170,8 +170,12 @@ ECO_REFERENCE ?= $(FINAL).gds
 ECO_STEM := $(BUILD_DIR)/8_$(ECO_NAME)
 export ECO_NAME ECO_CHANGES ECO_START
 
-metal_eco: $(ECO_START) $(ECO_REFERENCE) $(ECO_CHANGES)
-	@mkdir -p $(CHECK_DIR)
+# The released database is taken as it stands and never rebuilt here.
+metal_eco:
+	@for file in $(ECO_START) $(ECO_REFERENCE) $(ECO_CHANGES); do \
+	  test -f $$file || { echo "metal_eco: no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(CHECK_DIR) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(call TIMED,8_$(ECO_NAME)) $(OPENROAD) -log $(BUILD_DIR)/logs/8_$(ECO_NAME).log flow/metal_eco.tcl
 	$(call TIMED,8_$(ECO_NAME)_gds) $(PYTHON_EXE) flow/stream_gds.py $(ECO_STEM).def $(ECO_STEM).gds \
 	  > $(BUILD_DIR)/logs/8_$(ECO_NAME)_gds.log 2>&1

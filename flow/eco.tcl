@@ -1,6 +1,9 @@
 source [file dirname [info script]]/common.tcl
 
-set setup_margin 0.1
+# Release 1.2 holds func setup at the slow corner at +0.7 ns or more. The
+# flow's scaled extraction reads the SRAM read paths about 0.05 ns below
+# sign-off, so the ECO repairs every endpoint under 0.75 ns.
+set setup_margin 0.75
 set hold_margin 0.05
 
 # The pins over a slew or capacitance limit, by OpenSTA's report at every
