@@ -183,70 +183,100 @@ dict for {name net} $changed {
   }
 }
 
-# routing of the changed nets alone
-# Their old wires go. Every other net near them is held as a fixed wire, so
-# that the router's repair can't move it.
-set region {}
+# nets over the spares taken
+# The cells just above and below a spare reach their pins on Metal2 tracks
+# that cross the spare, and the router cannot move such a wire within its
+# old guide (trial-1: two shorts at the outputs of both inverters). The
+# nets of every other cell within two rows above or below a spare taken,
+# across its width, are therefore routed again with the changed nets, and
+# reported as moved aside.
+set moved {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach name $used {
+  set box [[$block findInst $name] getBBox]
+  set left [expr {[$box xMin] - [ord::microns_to_dbu 0.5]}]
+  set right [expr {[$box xMax] + [ord::microns_to_dbu 0.5]}]
+  set bottom [expr {[$box yMin] - 2 * $row_height}]
+  set top [expr {[$box yMax] + 2 * $row_height}]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [[$inst getMaster] isFiller]} {
+      continue
+    }
+    set other [$inst getBBox]
+    if {[$other xMax] <= $left || [$other xMin] >= $right || [$other yMax] <= $bottom || [$other yMin] >= $top} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [dict exists $changed [$net getName]]
+          || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        continue
+      }
+      dict set changed [$net getName] $net
+      lappend moved [$net getName]
+    }
+  }
+}
+set moved [lsort -unique $moved]
+puts "metal eco: [llength $moved] nets of the cells beside the spares taken routed again: $moved"
+
+# Cutting and remaking a pin's connection marks a net for the global router,
+# which gives it a new guide, without changing the netlist.
+foreach name $moved {
+  set net [dict get $changed $name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# routing of the changed nets
+# Their old wires go, and the router routes them with every other wire in
+# place, the clock trunks held as fixed.
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    if {$region eq {}} {
-      set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      lassign $region left bottom right top
-      set region [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
-        [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
-    }
-  }
 }
-set margin [ord::microns_to_dbu 30.0]
-lassign $region left bottom right top
 set held {}
-foreach net [$block getNets] {
-  if {[dict exists $changed [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set near 0
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    if {[$box xMax] > $left - $margin && [$box xMin] < $right + $margin
-        && [$box yMax] > $bottom - $margin && [$box yMin] < $top + $margin} {
-      set near 1
-      break
-    }
-  }
-  if {$near} {
-    set_wire_type $net FIXED
-    lappend held $net
-  }
-}
-puts "metal eco: [dict size $changed] nets routed again, [llength $held] nets near them held"
+puts "metal eco: [dict size $changed] nets routed again"
 global_route -end_incremental
 set trunks [hold_trunk_wires [dict keys $changed]]
-detailed_route {*}$route_args -droute_end_iter 4
+detailed_route {*}$route_args -droute_end_iter 3
 
-# A held wire over a spare's pin can leave the pin no access. If the router
-# ends in violation, the held nets are given back to it, and those whose
-# wires it changes are reported as moved aside.
-set moved {}
+# A wire over a spare's pin can leave the pin no access, and the router
+# moves only the nets it routes, inside their old guides. The other nets in
+# its violations therefore get new guides and are routed again as well, and
+# are reported as moved aside. Cutting and remaking a pin's connection marks
+# a net for the global router without changing it.
 if {[detailed_route_num_drvs] > 0} {
-  set streams [dict create]
-  foreach net $held {
-    set_wire_type $net ROUTED
-    dict set streams [$net getName] [wire_stream [$net getWire]]
-  }
-  puts "metal eco: [detailed_route_num_drvs] violations with the nearby nets held, released for a second route"
-  detailed_route {*}$route_args
-  foreach net $held {
-    if {[$net getWire] eq "NULL" || [wire_stream [$net getWire]] ne [dict get $streams [$net getName]]} {
-      lappend moved [$net getName]
+  global_route -start_incremental
+  foreach name [violation_nets $report_dir/8_${eco_name}_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $changed $name] || [$net isDoNotTouch]} {
+      continue
     }
+    set index [lsearch -exact $held $net]
+    if {$index >= 0} {
+      set_wire_type $net ROUTED
+      set held [lreplace $held $index $index]
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend moved $name
   }
-  set held {}
-  puts "metal eco: [llength $moved] nearby nets moved aside: [lrange $moved 0 9]"
+  global_route -end_incremental
+  puts "metal eco: [detailed_route_num_drvs] violations, [llength $moved] nets in them moved aside: $moved"
+  detailed_route {*}$route_args
 }
 release_trunk_wires $trunks
 foreach net $held {
@@ -269,16 +299,16 @@ if {$antennas > 0} {
 }
 
 # no cell placed, moved, sized or removed
-set moved {}
+set shifted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    lappend moved $name
+    lappend shifted $name
   }
 }
-if {[llength $moved] > 0 || [llength [$block getInsts]] != [dict size $before]} {
-  utl::error FLW 89 "metal eco: cells placed, moved or changed: [lrange $moved 0 9]"
+if {[llength $shifted] > 0 || [llength [$block getInsts]] != [dict size $before]} {
+  utl::error FLW 89 "metal eco: cells placed, moved or changed: [lrange $shifted 0 9]"
 }
 
 # records
@@ -293,9 +323,11 @@ close $handle
 set handle [open $report_dir/8_${eco_name}_nets.txt w]
 puts $handle "# generated by flow/metal_eco.tcl: nets routed again for $change_file"
 foreach name [lsort [dict keys $changed]] {
-  puts $handle $name
+  if {[lsearch -exact $moved $name] < 0} {
+    puts $handle "$name changed"
+  }
 }
-foreach name [lsort $moved] {
+foreach name [lsort -unique $moved] {
   puts $handle "$name moved aside"
 }
 close $handle

@@ -1,5 +1,5 @@
-Extra rule decks and density on releases 1.0 and 1.1
-====================================================
+Extra rule decks and density on releases 1.0 to 1.2
+===================================================
 
 Every complete run leaves out the kit's extra DRC decks and its density
 rules (``decks.extra_rules = false`` in ``signoff/pewee_wfr.toml``), since
@@ -184,6 +184,27 @@ They are about half of extra-1's; the cause was not looked into. The sign-off li
 Release 1.1 is therefore clean under the kit's extra rules too, with the
 SRAM macros as the kit's black boxes. The density rules were not run on
 release 1.1.
+
+Extra decks on release 1.2 (extra-3)
+------------------------------------
+
+extra-3 ran the same configuration on the final GDS of the dev run
+spare-2, which equals release-4's by ``strmcmp`` (release 1.2, 900498c),
+on 22 December 2026 from 00:35 to 01:35 UTC on 3 threads, beside the
+release run::
+
+    signoff run signoff/pewee_wfr_extra.toml --only drc --out /var/cache/pewee_dev2/extra3 -j 3
+
+::
+
+    PASS  drc          3 of 3 items passed, 3582 s
+            pass gds/wires: 0 shapes of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 862 KLayout rules; markers in /var/cache/pewee_dev2/extra3/drc
+            note: density was not checked
+
+Release 1.2, with its 2,139 spare cells, is clean under the kit's extra
+rules as well. The density rules were not run on it.
 
 Not checked
 -----------

@@ -273,6 +273,36 @@ included).
        (30 checks, ``rebuilt`` 10 of 10, ``lock`` 3 of 3); own checks all
        pass
      - 2.81
+   * - spare-1
+     - 373d09d
+     - spares placed; routed, ECO, sign-off's figures
+     - +0.668
+     - 0
+     - +0.077
+     - 0
+     - 44.04 mW over the 44.0 mW bar, setup under +0.7 ns; sign-off fails
+       only ``rebuilt`` and ``record``; own checks all pass
+     - 2.84
+   * - spare-2
+     - f1b60de
+     - spare-1's placement; window-only balance, 0.75 ns ECO margin
+     - +0.809
+     - 0
+     - +0.082
+     - 0
+     - 41.19 mW; skew 0.392 ns; sign-off fails only ``rebuilt`` and
+       ``record``; own checks all pass
+     - 2.83
+   * - release-4
+     - 900498c
+     - release 1.2: make signoff from a clean checkout, sign-off's figures
+     - +0.809
+     - 0
+     - +0.082
+     - 0
+     - databases equal to spare-2's; 41.2 mW; SIGNOFF PASS (30 checks,
+       ``rebuilt`` 11 of 11, ``lock`` 2 of 2); own checks all pass
+     - 2.83
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies
@@ -298,9 +328,10 @@ Records:
 - ``trial_placement.rst``: the walk read path, from place-1 to place-4.
 - ``first_pass.rst``: scan, clock tree and routing of the frozen RTL.
 - ``second_pass.rst``: the first complete sign-off run, with the own checks.
-- ``signoff.csv``: the sign-off figures of release 1.1, written by
-  ``signoff run --record`` in power-3 and again, unchanged, in release-3; release 1.0's, from closure-5 and release-1,
-  are in the file at ebf1db0.
+- ``signoff.csv``: the sign-off figures of release 1.2, written by
+  ``signoff run --record`` in release-4; release 1.1's, from power-3 and
+  release-3, are in the file at 4b95da5, and release 1.0's, from closure-5
+  and release-1, at ebf1db0.
 - ``layout_routed.png``: the routed block of pass-2.
 - ``layout_final.png``, ``trunk_pins_final.png``: closure-5's final
   database (``7_eco``), whole and around one slice clock gate with the
@@ -323,6 +354,13 @@ Records:
   the clock tree stage, the routed runs power-1 to power-3 and the release
   runs release-2 and release-3, with
   ``layout_power.png`` and ``trunk_pins_power.png`` of the final database.
+- ``spare_cells.rst``: the spare cells of release 1.2, the fault runs of
+  their check and of the base-layer comparison, the dev runs spare-1 and
+  spare-2, the release run release-4 and the trial metal-only ECO trial-1,
+  with ``layout_spares.png``, the final database with the spares
+  highlighted, drawn by ``scripts/spare_picture.tcl``.
+- ``bench_tests.rst``: the test-mode core resets that kill the two mutants
+  of release 1.1 and the ring reset swept across a mailbox write.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,
   ``trunk_jog_before.png`` and ``trunk_jog_after.png``.
