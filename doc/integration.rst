@@ -11,18 +11,17 @@ Views
 
 ``make views`` builds every view from the final database,
 ``build/pewee_wfr/7_eco.odb``, into ``build/pewee_wfr/views/``. The
-abstract, the Liberty models, the constraints and the pin order are also
-committed in ``views/``. Each file names the script that generates it in its
-first line. The committed views and the figures in these notes are those of
-release 1.1 (commit 4b95da5): they come from run power-3 (the flow of
-582f56e on a build folder of its own, record in ``runs/power.rst``) and
-were committed at a133641, and the Liberty models again at 377e308 with
-their timing groups in sorted order, which the flow now writes. The release
-run release-3, from a clean checkout of 4b95da5, rebuilt all ten equal to
-the committed ones from databases byte-identical to power-3's. Sign-off compares the committed abstract, pin
-order, Liberty and constraints with the ones each complete run rebuilds
-(``[[rebuilt]]`` in ``signoff/pewee_wfr.toml``). Release 1.0's views are
-those of its commit, ebf1db0.
+abstract, the Liberty models, the constraints, the pin order and the list
+of spare cells are also committed in ``views/``. Each file names the script
+that generates it in its first line. The committed views and the figures in
+these notes are those of release 1.2 (commit 900498c): they come from the
+dev run spare-2 (record in ``runs/spare_cells.rst``) and were committed at
+900498c. The release run release-4, from a clean checkout of 900498c,
+rebuilt all eleven equal to the committed ones. Sign-off compares the
+committed abstract, pin order, spare list, Liberty and constraints with the
+ones each complete run rebuilds (``[[rebuilt]]`` in
+``signoff/pewee_wfr.toml``). The views of releases 1.1 and 1.0 are those of
+their commits, 4b95da5 and ebf1db0.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +145,7 @@ output pins, each an ``sg13g2_buf_1`` of 0.7086 um2); and
 ``ANTENNAPARTIALMETALAREA`` for each layer, the area of the block's own wire
 on that net (wire segments only, vias left out). ``core_clk`` and
 ``ring_clk`` are marked ``USE CLOCK``. The figures are those that
-``flow/lef_outline.py`` printed on power-3's final database; the check in
+``flow/lef_outline.py`` printed on spare-2's final database, the same as on power-3's; the check in
 the same script compares every pin's lines with the database.
 
 Density and fill
@@ -222,10 +221,10 @@ coordinates, and to connect them with TopVia2 where they cross the block's
 straps of the same net. Sign-off feeds the block at exactly those crossings
 (``signoff/pewee_wfr.power.toml``, written by ``scripts/power_sources.py``).
 The block's own static drop is held to 3% of the supply on each rail. In
-closure-5 it was 0.26% on VDD (3.2 mV) and 0.25% on VSS (3.0 mV) at 68.5 mW
-on the workload at the typical corner, with the worst points at a
-``core_clk`` leaf buffer near (826, 1,576) um on VDD and a lane register
-near (1,044, 597) um on VSS. The chip's drop down to the TopMetal2 straps comes on
+release-4, the release run of release 1.2, it was 0.21% on VDD (2.5 mV) and
+0.28% on VSS (3.3 mV) at 41.2 mW on the workload at the typical corner,
+with the worst points at a repeater near (2,105, 858) um on VDD and a
+``core_clk`` tree buffer near (2,118, 855) um on VSS. The chip's drop down to the TopMetal2 straps comes on
 top of it, so the chip's budget for the rails must leave room for the
 block's share.
 
@@ -335,11 +334,16 @@ of the released final database by ``make metal_eco``, from a change file in
 
 A net may be written ``@INST/PIN``, the net on that pin at that line. The
 stage (``flow/metal_eco.tcl``) places, moves, sizes and removes no cell and
-touches no filler. It destroys the wires of the changed nets, holds the
-wires of every net within 30 um of them fixed, and routes the changed nets
-alone. It adds no antenna diode: an antenna violation stops it, and is
-mended by routing the net on other layers. It writes ``8_NAME.odb``, the
-DEF, the netlist, the GDS, the spare cells it took and the nets it routed.
+touches no filler. The cells just above and below a spare reach their pins
+on Metal2 tracks that cross it, so the nets of every cell within two rows
+above or below a spare taken, across its width, are routed again with the
+changed nets and reported as moved aside. Their old wires go, they get new
+global-route guides, and the detailed router routes them with every other
+wire in place and the clock trunks held. If it still ends in violation,
+the other nets in its violations are routed again the same way. It adds
+no antenna diode: an antenna violation stops it, and is mended by routing
+the net on other layers. It writes ``8_NAME.odb``, the DEF, the netlist,
+the GDS, the spare cells it took and the nets it routed.
 The target then runs three checks on the result:
 
 - ``scripts/compare_base_layers.py`` compares the GDS with the release's on
@@ -355,7 +359,9 @@ The target then runs three checks on the result:
   which together give the flat layers, so via cells and wires are left out
   and a moved cell is found.
 - ``scripts/check_spares.py --used`` holds the remaining spares to their
-  rules and checks the used ones for fixed status.
+  rules and checks the used ones for fixed status. Its reach is measured
+  to the free spares only, so it falls where an ECO has taken the last
+  spare of a function in a cluster.
 - ``scripts/check_rules.py`` checks the padding, the reserved Metal4 tracks
   and the clock trunk rule.
 
@@ -404,17 +410,17 @@ register.
      - clock tree path in the model, rising (ns, min to max)
    * - ``core_clk``
      - slow
-     - 2.049 to 2.322
-     - 1.811 to 2.369
+     - 2.070 to 2.345
+     - 1.882 to 2.320
    * - ``core_clk``
      - fast
-     - 0.920 to 1.056
-     - 0.832 to 1.108
+     - 0.931 to 1.070
+     - 0.856 to 1.093
    * - ``ring_clk``
      - slow
-     - 1.135 to 1.281
-     - 0.976 to 1.198
+     - 1.129 to 1.275
+     - 0.962 to 1.170
    * - ``ring_clk``
      - fast
-     - 0.505 to 0.577
-     - 0.449 to 0.546
+     - 0.502 to 0.574
+     - 0.445 to 0.536

@@ -9,7 +9,48 @@ and for tip-tilt. It is one flat block on IHP SG13G2 at 103 MHz, with ten SRAM
 macros, loaded and read back over a 16-bit register ring on its own 25 MHz
 clock.
 
-![final layout, release 1.1](runs/layout_power.png)
+![final layout of release 1.2, spare cells highlighted](runs/layout_spares.png)
+
+## Release 1.2
+
+Release 1.2 is commit 900498c, the commit at which the release run
+release-4 ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
+checkout, with an empty build folder and the locked limits beside it, from
+synthesis to the own checks, in 1 hour 20 minutes (00:15 to 01:35 UTC on
+22 December 2026; runs/spare_cells.rst). Its verdict was SIGNOFF PASS (30 checks passed, `rebuilt` 11 of 11 and `lock` 2 of 2 among them; frozen, levels, faults and record not applicable), and every own script passed, the
+new spare-cell check among them. Its databases are byte-identical to those of the dev run spare-2, whose views it rebuilt equal to the committed ones, its GDS equals spare-2's by `strmcmp`, and its `--record` renewed `runs/signoff.csv`. The run record and the documents
+that describe the release were committed after it, in a commit that changes
+no file that the flow or sign-off reads.
+
+Release 1.2 is release 1.1 with spare cells for metal-only ECOs and the
+scripted ECO stage that uses them, for the same function, outline, pins,
+clocks and constraints. 2,139 spare cells stand in 121 fixed clusters
+(doc/plan.rst, Spare cells), every standard cell has a free spare of each
+function within 143.9 um, and `make metal_eco` builds a metal-only change
+from a change file on a copy of the final database and checks that its GDS
+equals the release's on every base layer (doc/integration.rst, Spare cells
+and metal-only ECOs). A trial ECO, two spare inverters in series ahead of
+one ring register, was built on a copy of release 1.2's final database
+(trial-1): no cell moved, 4 nets changed and 22 moved aside, base layers
+equal, and every sign-off check that was run on it passed, equivalence,
+timing in both modes, DRC, LVS and antenna among them. The testbench gained
+test-mode core resets that kill the two mutants which survived in release
+1.1, and a ring reset swept across a mailbox write (runs/bench_tests.rst).
+Two flow changes came with the spares: the clock tree's latency balance
+buffers only subtrees that still hold a sink outside its window, and the
+closure ECO repairs every endpoint under 0.75 ns (runs/spare_cells.rst).
+
+| spare cells (release-4, `scripts/check_spares.py`) | |
+|---|---|
+| count by function | inverter 242, NAND2 242, NOR2 242, AOI21 121, OAI21 121, MUX2 121, XNOR2 121, buffer (`buf_8`) 121, reset flip-flop 89, scan flip-flop 89, clock gate 89, with 452 tie-low and 89 tie-high cells |
+| clusters | 89 full and 32 logic clusters on a staggered 240 x 205 um grid |
+| area | 30,515 um2, 2.3% of the other standard cells' 1.33 mm2 and 0.6% of the core L |
+| reach | every one of 76,995 standard cells within 143.9 um of a free spare of each function (limit 150 um) |
+
+To build it, in a clean checkout with an empty build folder:
+
+    git checkout 900498c
+    make signoff THREADS=8
 
 ## Release 1.1
 
@@ -72,71 +113,81 @@ tags, so a release is always named by its commit.
 
 ## Targets and results
 
-Release 1.1, from its release run release-3 (commit 4b95da5). Slow corner
-(1.08 V, 125 C) unless stated. The dev run power-3 and the release run
-release-2 built the same databases and gave the same figures. Release 1.0's
-figures are in runs/release.rst.
+Release 1.2, from its release run release-4 (commit 900498c). Slow corner
+(1.08 V, 125 C) unless stated. The dev run spare-2 built the same databases
+and gave the same figures. Release 1.1's figures are in runs/power.rst
+(release-3) and release 1.0's in runs/release.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup in every mode and corner, sign-off | >= 0 | func slow +0.831 ns (SRAM read into its read register); shift slow +2.114 ns; typical and fast met | release-3 |
-| hold in every mode and corner, sign-off | >= 0 | +0.074 ns (func and shift, fast corner) | release-3 |
-| setup on the final database, flow's scaled extraction | WNS >= 0 | +0.716 ns (hold +0.036 ns before the ECO, which repairs it to a 0.05 ns margin) | release-3 |
-| power on the workload, typical corner | goal of release 1.1: 45.0 mW | 43.5 mW (release 1.0: 68.5 mW) | sign-off power, release-3 |
-| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, release-3 |
-| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 54,077 (release 1.0: 60,119) | release-3 |
-| utilization of the core L | 52% at RTL freeze | 51.4% at synthesis (outline 3,075 x 1,875 um) | scripts/check_floorplan.py, release-3 |
-| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, release-3 |
-| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.520 ns / 2.485 ns over 10,410 register and 11 SRAM clock pins, extracted parasitics | scripts/clock_skew.tcl, release-3 |
-| static IR drop per rail | 3% | VDD 0.28%, VSS 0.36%, fed at the chip's TopMetal2 crossings | sign-off ir, release-3 |
-| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules) / clean | release-3 |
-| antenna | 0 | 0 nets | sign-off antenna, release-3 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, release-3 |
-| manufacturability rules | no exception on the routed database | trunk wires of all trunk nets on Metal4 and Metal5; padding and reserved Metal4 bands clean | scripts/check_rules.py, release-3 |
-| scan shift through every chain | pattern arrives unchanged | 8 chains (chains 0 to 6 of 1,487 or 1,488 flops, chain 7 of 82), 0 mismatches | scripts/scan_shift.py, release-3 |
-| no asynchronously cleared register feeding a macro | none | none (957 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, release-3 |
-| no unknown control output after reset | none | none, RTL and netlist | scripts/four_state.sh, release-3 |
-| testbench, coverage, mutants | pass, 90% lines and branches | 16 bench items pass; 99.5% lines, 98.6% branches; mutants 29 of 30 and 19 of 20 (control) caught; gate-level runs pass (24 items) | release-3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, `rebuilt` 10 of 10, `lock` 3 of 3; frozen, levels, faults and record not applicable) | release-3 |
+| setup in every mode and corner, sign-off | >= 0; func slow at least +0.7 ns for release 1.2 | func slow +0.809 ns (background map read into `u_front_end.ram_rdata[10]_reg`); shift slow +1.528 ns; typical and fast met | release-4 |
+| hold in every mode and corner, sign-off | >= 0 | +0.082 ns (func and shift, fast corner) | release-4 |
+| setup on the final database, flow's scaled extraction | WNS >= 0 | +0.764 ns (the ECO repairs every endpoint under 0.75 ns; hold +0.036 ns before the ECO, repaired to a 0.05 ns margin) | release-4 |
+| power on the workload, typical corner | at most 44.0 mW for release 1.2 | 41.2 mW: clock 18.8, flip-flops 15.7, logic 6.6, SRAMs 0.08 (release 1.1: 43.5 mW) | sign-off power, release-4 |
+| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, release-4 |
+| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 54,077, unchanged; 2,139 spare cells placed after synthesis come apart | release-4 |
+| spare cells | each function within 150 um of every cell, about 2% of the standard-cell area | 2,139 cells in 121 clusters, 30,515 um2 (2.3%), reach 143.9 um | scripts/check_spares.py, release-4 |
+| utilization of the core L | 52% at RTL freeze | 51.4% at synthesis (outline 3,075 x 1,875 um); spare cells 0.6% more | scripts/check_floorplan.py, release-4 |
+| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, release-4 |
+| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.392 ns / 2.434 ns over every register and SRAM clock pin, extracted parasitics | scripts/clock_skew.tcl, release-4 |
+| static IR drop per rail | 3% | VDD 0.21%, VSS 0.28%, fed at the chip's TopMetal2 crossings | sign-off ir, release-4 |
+| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules; extra decks, 862 rules, in extra-3) / clean | release-4, extra-3 |
+| antenna | 0 | 0 nets | sign-off antenna, release-4 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, release-4 |
+| manufacturability rules | no exception on the routed database | trunk wires of all 1,799 trunk nets on Metal4 and Metal5; padding and reserved Metal4 bands clean | scripts/check_rules.py, release-4 |
+| scan shift through every chain | pattern arrives unchanged | 8 chains (chains 0 to 6 of 1,487 or 1,488 flops, chain 7 of 82), 0 mismatches; no spare flip-flop in a chain | scripts/scan_shift.py, release-4 |
+| no asynchronously cleared register feeding a macro | none | none (957 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, release-4 |
+| no unknown control output after reset | none | none, RTL and netlist | scripts/four_state.sh, release-4 |
+| testbench, coverage, mutants | pass, 90% lines and branches | 16 bench items pass; 99.5% lines, 99.0% branches; mutants 30 of 30 and 20 of 20 (control) caught; gate-level runs pass (24 items) | release-4 |
+| ring reset across a mailbox write | write carried out whole or dropped whole, rewrite takes effect | dropped whole at `core_clk` edges 0 to 13, carried out whole from 14 to 29, on two target words; rewrite always took effect | bench `test=reset_ring`, release-4 |
+| trial metal-only ECO | base layers equal to the release's, sign-off clean | base layers equal (194 cells, 10 layers); sign-off `frozen`, `equiv`, `rtl`, `slack`, `drc`, `lvs`, `antenna`, `gatesim` pass, `goals` not judged (bench left out of the run); spare check fails on reach after the ECO (185.5 um, both inverters of one cluster taken) | trial-1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, `rebuilt` 11 of 11, `lock` 2 of 2; frozen, levels, faults and record not applicable) | release-4 |
 
 ## Status
 
-Release 1.1 (4b95da5) is the signed-off release: its release run release-3
-gave SIGNOFF PASS with every sign-off check on the ECO's database
-(`7_eco`), and every own script passed. Release 1.0 (ebf1db0) stays
-buildable from its own commit. `signoff/pending` is empty and there is no
-`tb/pending`, so there is no pending row and no 'tool:' row.
+Release 1.2 (900498c) is the signed-off release: its release run
+release-4 gave SIGNOFF PASS (30 checks passed, `rebuilt` 11 of 11 and `lock` 2 of 2 among them; frozen, levels, faults and record not applicable) with every sign-off check on the ECO's database
+(`7_eco`), and every own script passed. Releases 1.1 (4b95da5) and 1.0
+(ebf1db0) stay buildable from their own commits. `signoff/pending` is
+empty and there is no `tb/pending`, so there is no pending row and no
+'tool:' row.
 
 Open or not checked:
 
-- Two mutants of sign-off's draw on the gated RTL survive: removing the
-  reset of `u_centroid.stat_overflow` (`rtl/centroid.sv`:457) and of
-  `u_front_end.sum_valid` (`rtl/front_end.sv`:468). The testbench and its
-  cases are locked for the power job, so no test was added; the `mutants`
-  check passes at 29 of 30 and 19 of 20. A test that checks both
-  registers straight after a reset in the middle of a frame is the next
-  bench change.
-- The kit's extra DRC decks are left out of every complete run, since
-  they take one to two hours. They were run on release 1.0's final GDS
-  (extra-1, 2 hours 4 minutes on 3 threads) and on release 1.1's (extra-2,
-  1 hour 4 minutes on 3 threads, on release-2's GDS, which equals
-  release-3's by `strmcmp`), and found no marker in 862 rules either time
-  ([runs/extra_decks.rst](runs/extra_decks.rst)). The density rules, run
-  once for information on release 1.0 (density-1), fail every minimum, as
+- The kit's extra DRC decks are left out of every complete run, since they take about an hour. They were run on release 1.2's final GDS (extra-3, on spare-2's GDS, which equals release-4's by `strmcmp`: 862 rules, no marker, 60 minutes on 3 threads), as on releases 1.0 and 1.1 (extra-1 and extra-2, clean; [runs/extra_decks.rst](runs/extra_decks.rst)). The density rules were run once, for
+  information, on release 1.0 (density-1) and fail every minimum, as
   expected of a block without fill; the fill the chip must add is in
-  doc/integration.rst (Density and fill). They were not run on release
-  1.1.
+  doc/integration.rst (Density and fill). They were not run on releases
+  1.1 and 1.2.
+- After trial-1 took both inverters of cluster 91, the cells around
+  (1,988, 1,336) um have their nearest free inverter 185.5 um away, and
+  `scripts/check_spares.py` fails on reach on the trial's database. The
+  150 um reach holds for the released block only; every ECO that takes
+  the last spare of a function in a cluster opens such a hole, and the
+  check reports it (runs/spare_cells.rst). The trial's sign-off run left
+  out the RTL-only checks (design, bench, coverage, mutants), so its
+  latency goal stopped for want of the bench's figure.
+- The metal ECO stage routes the nets of the cells within two rows of each
+  spare it takes, besides the changed nets (22 in trial-1), since their
+  wires cross the spares' pins; a metal-only change that routes nothing
+  but its own nets was not reached.
+- The two mutants that survived in release 1.1 are caught by core resets
+  shorter than one `core_clk` cycle in test mode, where the interface
+  specification (Test mode) lets the resets pass straight through. A
+  functional reset reaches both registers only on a clock edge, when
+  everything that reads them is in reset too, so no functional sequence
+  tells them apart (runs/bench_tests.rst). If the Resets section's three
+  edges bound test mode as well, they cannot be told apart at all. The
+  specification does not say how the core reset flag behaves in test mode,
+  and the bench follows the RTL there. The overflow kill depends on the
+  pulse falling within 4 cycles of the overflow, so a change of the core's
+  timing can leave that mutant alive again while the test still passes.
+- The spare reach is measured from each cell's centre to the centre of the
+  nearest free spare of each function, in a straight line.
 - The cell count (54,077 at synthesis) is within the planned 64,000 and
   well above the requirements' first estimate of about 32,000
-  (doc/plan.rst, Size).
-- A ring reset drops a write still in the mailbox, unless the core takes it
-  in the two or three `core_clk` edges before the core half of the mailbox
-  is cleared; it is then carried out whole. The interface specification
-  (Resets) states this, and the controller must write such a write again.
-  The testbench runs `test=reset_ring` and `test=reset_traffic` fire ring
-  resets while writes stream and accept either value on read-back, so they
-  pass with either outcome; no run was made to place a reset inside that
-  window on purpose.
+  (doc/plan.rst, Size). The spare cells are placed after synthesis and are
+  not in that count.
 - The power figure leaves out glitch power, since sign-off's activity
   comes from a run without cell delays (its note).
 
@@ -252,6 +303,6 @@ deliberately broken input and failed as it should.
 | `flow/check_view_sdc.tcl` (in `make views`) | every port's slack with the self-contained view SDC within 2 ps of the sign-off SDC's | a first writer that took the early clock arrival for output `-max` delays (154 ports, 0.307 ns) |
 | `flow/pin_order.py` (in `make views`) | every pin lies on an edge of the outline | `px_valid` moved 5 um inward in a copy of the placed database |
 | `scripts/check_spares.py` | spare cells by function, every standard cell within 150 um of a free spare of each function, every input on a spare tie cell at its level, outputs open, tie fanout, fixed and do-not-touch, none on a clock net or in a scan chain | a cluster removed (dff, sdff and icg 204 to 206 um away), a spare NAND2 input left floating |
-| `scripts/compare_base_layers.py` (in `make metal_eco`) | a GDS equal to the release's on every layer outside the metal stack | MOVED_CELL_PLACEHOLDER |
+| `scripts/compare_base_layers.py` (in `make metal_eco`) | a GDS equal to the release's on every layer outside the metal stack | `u_ring_node.commit_reg` moved one site (0.48 um) in a copy of release 1.1's final database, streamed again |
 | `scripts/compare_slack.py` | the worst endpoints of sign-off's timing found in the flow's list, with the difference | an endpoint missing from the flow's list |
 
