@@ -665,9 +665,14 @@ of release 1.1 at 4b95da5 (runs/power.rst), sign-off measured 43.5 mW:
 logic and 0.08 mW in the SRAMs, against 68.5 mW for release 1.0 (33.0 mW
 of clock, 28.6 mW of flip-flops). The goal is met. What limits the figure
 now is the trunk: every trunk driver is an x16 buffer because of the trunk
-rule (Clock tree), about 15 mW of the clock network, and the latency
-balance adds about 140 more of them to hold the skew within 0.6 ns. The
-3,085 flip-flops that stay on the ungated tree are pipeline stages,
+rule (Clock tree), about 15 mW of the clock network. Release 1.2 holds a
+power bar of at most 44.0 mW with its spare cells, which draw leakage
+only. With the latency balance buffering only subtrees outside its window
+(19 buffers in place of about 140), sign-off measured 41.2 mW in release-4:
+18.8 mW of clock network, 15.7 mW of flip-flops, 6.6 mW of logic and
+0.08 mW of SRAM. The
+3,085 flip-flops that stay on the ungated trees (3,053 on ``core_clk`` and
+32 on ``ring_clk``) are pipeline stages,
 synchronizers, macro wrapper registers and the shared lane input register.
 
 Scan

@@ -33,7 +33,8 @@ and metal-only ECOs). A trial ECO, two spare inverters in series ahead of
 one ring register, was built on a copy of release 1.2's final database
 (trial-1): no cell moved, 4 nets changed and 22 moved aside, base layers
 equal, and every sign-off check that was run on it passed, equivalence,
-timing in both modes, DRC, LVS and antenna among them. The testbench gained
+timing in both modes, DRC, LVS and antenna among them, but the latency
+goal, which needs the bench that the run left out. The testbench gained
 test-mode core resets that kill the two mutants which survived in release
 1.1, and a ring reset swept across a mailbox write (runs/bench_tests.rst).
 Two flow changes came with the spares: the clock tree's latency balance
