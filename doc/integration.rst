@@ -14,10 +14,10 @@ Views
 abstract, the Liberty models, the constraints, the pin order and the list
 of spare cells are also committed in ``views/``. Each file names the script
 that generates it in its first line. The committed views and the figures in
-these notes are those of release 1.2 (commit 900498c): they come from the
+these notes are those of release 1.2 (commit 0d2aca4): they come from the
 dev run spare-2 (record in ``runs/spare_cells.rst``) and were committed at
-900498c. The release run release-4, from a clean checkout of 900498c,
-rebuilt all eleven equal to the committed ones. Sign-off compares the
+900498c. The release runs release-4 and release-5, from clean checkouts of
+900498c and 0d2aca4, rebuilt all eleven equal to the committed ones. Sign-off compares the
 committed abstract, pin order, spare list, Liberty and constraints with the
 ones each complete run rebuilds (``[[rebuilt]]`` in
 ``signoff/pewee_wfr.toml``). The views of releases 1.1 and 1.0 are those of

@@ -303,6 +303,16 @@ included).
      - databases equal to spare-2's; 41.2 mW; SIGNOFF PASS (30 checks,
        ``rebuilt`` 11 of 11, ``lock`` 2 of 2); own checks all pass
      - 2.83
+   * - release-5
+     - 0d2aca4
+     - release 1.2: make signoff from a clean checkout, sign-off's figures
+     - +0.809
+     - 0
+     - +0.082
+     - 0
+     - databases equal to release-4's; 41.2 mW; SIGNOFF PASS (30 checks,
+       ``rebuilt`` 11 of 11, ``lock`` 2 of 2); own checks all pass
+     - 2.83
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies
@@ -329,7 +339,8 @@ Records:
 - ``first_pass.rst``: scan, clock tree and routing of the frozen RTL.
 - ``second_pass.rst``: the first complete sign-off run, with the own checks.
 - ``signoff.csv``: the sign-off figures of release 1.2, written by
-  ``signoff run --record`` in release-4; release 1.1's, from power-3 and
+  ``signoff run --record`` in release-4 and again, unchanged, in
+  release-5; release 1.1's, from power-3 and
   release-3, are in the file at 4b95da5, and release 1.0's, from closure-5
   and release-1, at ebf1db0.
 - ``layout_routed.png``: the routed block of pass-2.

@@ -139,6 +139,17 @@ only endpoints under 0.1 ns of margin. It now repairs every endpoint under
 0.75 ns, which with the flow reading about 0.05 ns below sign-off keeps
 sign-off's figure above 0.7 ns.
 
+The rows that ``scripts/tree_power.tcl`` wrote to the trial logs of the two
+runs (date, commit of the working tree, label, database, then total, clock,
+sequential, combinational, macro, internal, switching and leakage power in
+mW, skew and insertion in ns, annotated pins in %)::
+
+    2026-12-21 22:44:04,373d09d-dirty,spare-1,build/pewee_wfr/6_1_cts.odb,45.682,22.735,15.809,7.064,0.074,31.456,14.204,0.021,0.506,2.940,100.00
+    2026-12-21 23:33:53,23e6bf1-dirty,spare-2,build/pewee_wfr/6_1_cts.odb,42.785,19.839,15.809,7.062,0.074,29.045,13.719,0.021,0.495,2.905,100.00
+
+spare-2's working tree held the new balance of 3a7d3b0 before it was
+committed on top of 23e6bf1.
+
 spare-2 took spare-1's placement and ran the tree, routing, ECO and views
 with both changes (3a7d3b0 and f1b60de) on 8 threads in a build folder of
 its own, from 23:19 to the views at 00:14 UTC, then sign-off and the own
@@ -338,3 +349,24 @@ crossed the spares. Giving the held wires back to the router for a second
 route left 8, and routing the nets in violation again on their old guides
 left 4, since the router keeps a net to its guide. The stage now routes the
 nets of the cells beside a spare again on new guides from the start.
+
+The release run release-5
+-------------------------
+
+release-4 named 900498c, whose metal ECO stage had not yet closed on the
+trial. Once the stage closed (b62793e) and the record was written
+(0d2aca4), release-5 ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+from a clean clone of 0d2aca4, with an empty build folder and the locked
+limits beside it, on 22 December 2026 from 02:09:55 to 03:35:26 UTC (1 hour
+26 minutes), beside a CI run for its first minutes. Its databases at every
+stage are byte-identical to release-4's (``cmp``), its GDS equals
+release-4's by ``strmcmp``, and its ``--record`` left ``runs/signoff.csv``
+unchanged::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      11 of 11 items passed, 0 s
+    SIGNOFF PASS pewee_wfr: 30 passed; not applicable: frozen, levels, faults, record
+
+Every own script passed, as in release-4. Release 1.2 is commit 0d2aca4.
+Its metal ECO stage is the one that trial-1 ran, byte for byte, on a
+database byte-identical to release-5's.

@@ -13,14 +13,21 @@ clock.
 
 ## Release 1.2
 
-Release 1.2 is commit 900498c, the commit at which the release run
-release-4 ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
+Release 1.2 is commit 0d2aca4, the commit at which the release run
+release-5 ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
 checkout, with an empty build folder and the locked limits beside it, from
-synthesis to the own checks, in 1 hour 20 minutes (00:15 to 01:35 UTC on
-22 December 2026; runs/spare_cells.rst). Its verdict was SIGNOFF PASS (30 checks passed, `rebuilt` 11 of 11 and `lock` 2 of 2 among them; frozen, levels, faults and record not applicable), and every own script passed, the
-new spare-cell check among them. Its databases are byte-identical to those of the dev run spare-2, whose views it rebuilt equal to the committed ones, its GDS equals spare-2's by `strmcmp`, and its `--record` renewed `runs/signoff.csv`. The run record and the documents
-that describe the release were committed after it, in a commit that changes
-no file that the flow or sign-off reads.
+synthesis to the own checks, in 1 hour 26 minutes (02:09 to 03:35 UTC on 22 December
+2026; runs/spare_cells.rst). Its verdict was SIGNOFF PASS (30 checks
+passed, `rebuilt` 11 of 11 and `lock` 2 of 2 among them; frozen, levels,
+faults and record not applicable), and every own script passed, the new
+spare-cell check among them. Its databases are byte-identical to those of
+the first release run, release-4 at 900498c, and of the dev run spare-2,
+its GDS equals theirs by `strmcmp`, and its `--record` wrote
+`runs/signoff.csv` unchanged. release-4 had passed as well, but the metal
+ECO stage closed on the trial only after it (b62793e), so the release is
+named by the later commit, which holds the stage as trial-1 ran it. The
+documents that describe the release were committed after release-5 and
+change no file that the flow or sign-off reads.
 
 Release 1.2 is release 1.1 with spare cells for metal-only ECOs and the
 scripted ECO stage that uses them, for the same function, outline, pins,
@@ -41,7 +48,7 @@ Two flow changes came with the spares: the clock tree's latency balance
 buffers only subtrees that still hold a sink outside its window, and the
 closure ECO repairs every endpoint under 0.75 ns (runs/spare_cells.rst).
 
-| spare cells (release-4, `scripts/check_spares.py`) | |
+| spare cells (release-5, `scripts/check_spares.py`) | |
 |---|---|
 | count by function | inverter 242, NAND2 242, NOR2 242, AOI21 121, OAI21 121, MUX2 121, XNOR2 121, buffer (`buf_8`) 121, reset flip-flop 89, scan flip-flop 89, clock gate 89, with 452 tie-low and 89 tie-high cells |
 | clusters | 89 full and 32 logic clusters on a staggered 240 x 205 um grid |
@@ -50,7 +57,7 @@ closure ECO repairs every endpoint under 0.75 ns (runs/spare_cells.rst).
 
 To build it, in a clean checkout with an empty build folder:
 
-    git checkout 900498c
+    git checkout 0d2aca4
     make signoff THREADS=8
 
 ## Release 1.1
@@ -114,40 +121,41 @@ tags, so a release is always named by its commit.
 
 ## Targets and results
 
-Release 1.2, from its release run release-4 (commit 900498c). Slow corner
-(1.08 V, 125 C) unless stated. The dev run spare-2 built the same databases
-and gave the same figures. Release 1.1's figures are in runs/power.rst
+Release 1.2, from its release run release-5 (commit 0d2aca4); release-4
+(900498c) and the dev run spare-2 built the same databases and gave the same
+figures. Slow corner
+(1.08 V, 125 C) unless stated. Release 1.1's figures are in runs/power.rst
 (release-3) and release 1.0's in runs/release.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup in every mode and corner, sign-off | >= 0; func slow at least +0.7 ns for release 1.2 | func slow +0.809 ns (background map read into `u_front_end.ram_rdata[10]_reg`); shift slow +1.528 ns; typical and fast met | release-4 |
-| hold in every mode and corner, sign-off | >= 0 | +0.082 ns (func and shift, fast corner) | release-4 |
-| setup on the final database, flow's scaled extraction | WNS >= 0 | +0.764 ns (the ECO repairs every endpoint under 0.75 ns; hold +0.036 ns before the ECO, repaired to a 0.05 ns margin) | release-4 |
-| power on the workload, typical corner | at most 44.0 mW for release 1.2 | 41.2 mW: clock 18.8, flip-flops 15.7, logic 6.6, SRAMs 0.08 (release 1.1: 43.5 mW) | sign-off power, release-4 |
-| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, release-4 |
-| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 54,077, unchanged; 2,139 spare cells placed after synthesis come apart | release-4 |
-| spare cells | each function within 150 um of every cell, about 2% of the standard-cell area | 2,139 cells in 121 clusters, 30,515 um2 (2.3%), reach 143.9 um | scripts/check_spares.py, release-4 |
-| utilization of the core L | 52% at RTL freeze | 51.4% at synthesis (outline 3,075 x 1,875 um); spare cells 0.6% more | scripts/check_floorplan.py, release-4 |
-| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, release-4 |
-| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.392 ns / 2.434 ns over every register and SRAM clock pin, extracted parasitics | scripts/clock_skew.tcl, release-4 |
-| static IR drop per rail | 3% | VDD 0.21%, VSS 0.28%, fed at the chip's TopMetal2 crossings | sign-off ir, release-4 |
-| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules; extra decks, 862 rules, in extra-3) / clean | release-4, extra-3 |
-| antenna | 0 | 0 nets | sign-off antenna, release-4 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, release-4 |
-| manufacturability rules | no exception on the routed database | trunk wires of all 1,799 trunk nets on Metal4 and Metal5; padding and reserved Metal4 bands clean | scripts/check_rules.py, release-4 |
-| scan shift through every chain | pattern arrives unchanged | 8 chains (chains 0 to 6 of 1,487 or 1,488 flops, chain 7 of 82), 0 mismatches; no spare flip-flop in a chain | scripts/scan_shift.py, release-4 |
-| no asynchronously cleared register feeding a macro | none | none (957 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, release-4 |
-| no unknown control output after reset | none | none, RTL and netlist | scripts/four_state.sh, release-4 |
-| testbench, coverage, mutants | pass, 90% lines and branches | 16 bench items pass; 99.5% lines, 99.0% branches; mutants 30 of 30 and 20 of 20 (control) caught; gate-level runs pass (24 items) | release-4 |
-| ring reset across a mailbox write | write carried out whole or dropped whole, rewrite takes effect | dropped whole at `core_clk` edges 0 to 13, carried out whole from 14 to 29, on two target words; rewrite always took effect | bench `test=reset_ring`, release-4 |
+| setup in every mode and corner, sign-off | >= 0; func slow at least +0.7 ns for release 1.2 | func slow +0.809 ns (background map read into `u_front_end.ram_rdata[10]_reg`); shift slow +1.528 ns; typical and fast met | release-5 |
+| hold in every mode and corner, sign-off | >= 0 | +0.082 ns (func and shift, fast corner) | release-5 |
+| setup on the final database, flow's scaled extraction | WNS >= 0 | +0.764 ns (the ECO repairs every endpoint under 0.75 ns; hold +0.036 ns before the ECO, repaired to a 0.05 ns margin) | release-5 |
+| power on the workload, typical corner | at most 44.0 mW for release 1.2 | 41.2 mW: clock 18.8, flip-flops 15.7, logic 6.6, SRAMs 0.08 (release 1.1: 43.5 mW) | sign-off power, release-5 |
+| frame latency, last pixel pair to last command | 430 cycles | 397 cycles | bench `test=workload`, release-5 |
+| standard cells at synthesis, LANES = 4 | 64,000 planned (the requirements first estimated about 32,000; doc/plan.rst, Size) | 54,077, unchanged; 2,139 spare cells placed after synthesis come apart | release-5 |
+| spare cells | each function within 150 um of every cell, about 2% of the standard-cell area | 2,139 cells in 121 clusters, 30,515 um2 (2.3%), reach 143.9 um | scripts/check_spares.py, release-5 |
+| utilization of the core L | 52% at RTL freeze | 51.4% at synthesis (outline 3,075 x 1,875 um); spare cells 0.6% more | scripts/check_floorplan.py, release-5 |
+| die area | 5,765,625 um2 | 5,765,625 um2 (core 5,682,831 um2) | sign-off goals, release-5 |
+| clock skew / insertion delay, core_clk | 0.6 ns / 3.0 ns | 0.392 ns / 2.434 ns over every register and SRAM clock pin, extracted parasitics | scripts/clock_skew.tcl, release-5 |
+| static IR drop per rail | 3% | VDD 0.21%, VSS 0.28%, fed at the chip's TopMetal2 crossings | sign-off ir, release-5 |
+| router violations / DRC / LVS | 0 / clean / clean | 0 / clean (main decks, 590 rules; extra decks, 862 rules, in extra-3) / clean | release-5, extra-3 |
+| antenna | 0 | 0 nets | sign-off antenna, release-5 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, release-5 |
+| manufacturability rules | no exception on the routed database | trunk wires of all 1,799 trunk nets on Metal4 and Metal5; padding and reserved Metal4 bands clean | scripts/check_rules.py, release-5 |
+| scan shift through every chain | pattern arrives unchanged | 8 chains (chains 0 to 6 of 1,487 or 1,488 flops, chain 7 of 82), 0 mismatches; no spare flip-flop in a chain | scripts/scan_shift.py, release-5 |
+| no asynchronously cleared register feeding a macro | none | none (957 edge-cleared, 9,062 unreset) | scripts/check_macro_resets.py, release-5 |
+| no unknown control output after reset | none | none, RTL and netlist | scripts/four_state.sh, release-5 |
+| testbench, coverage, mutants | pass, 90% lines and branches | 16 bench items pass; 99.5% lines, 99.0% branches; mutants 30 of 30 and 20 of 20 (control) caught; gate-level runs pass (24 items) | release-5 |
+| ring reset across a mailbox write | write carried out whole or dropped whole, rewrite takes effect | dropped whole at `core_clk` edges 0 to 13, carried out whole from 14 to 29, on two target words; rewrite always took effect | bench `test=reset_ring`, release-5 |
 | trial metal-only ECO | base layers equal to the release's, sign-off clean | base layers equal (194 cells, 10 layers); sign-off `frozen`, `equiv`, `rtl`, `slack`, `drc`, `lvs`, `antenna`, `gatesim` pass, `goals` not judged (bench left out of the run); spare check fails on reach after the ECO (185.5 um, both inverters of one cluster taken) | trial-1 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, `rebuilt` 11 of 11, `lock` 2 of 2; frozen, levels, faults and record not applicable) | release-4 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, `rebuilt` 11 of 11, `lock` 2 of 2; frozen, levels, faults and record not applicable) | release-5 |
 
 ## Status
 
-Release 1.2 (900498c) is the signed-off release: its release run
-release-4 gave SIGNOFF PASS (30 checks passed, `rebuilt` 11 of 11 and `lock` 2 of 2 among them; frozen, levels, faults and record not applicable) with every sign-off check on the ECO's database
+Release 1.2 (0d2aca4) is the signed-off release: its release run
+release-5 gave SIGNOFF PASS (30 checks passed, `rebuilt` 11 of 11 and `lock` 2 of 2 among them; frozen, levels, faults and record not applicable) with every sign-off check on the ECO's database
 (`7_eco`), and every own script passed. Releases 1.1 (4b95da5) and 1.0
 (ebf1db0) stay buildable from their own commits. `signoff/pending` is
 empty and there is no `tb/pending`, so there is no pending row and no
