@@ -41,6 +41,7 @@ STATE_TILT = 241
 STATUS_OVERFLOW = 1
 STATUS_CUT = 2
 STATUS_OVERRUN = 4
+STATUS_CLAMPED = 8
 
 # writable registers: mask and reset value
 REGISTERS = {
@@ -101,8 +102,9 @@ def slope(moment, intensity):
 
 
 def integrate(leak, state, gain, error, low, high):
+    """New state, and whether the clamp gave a bound rather than the sum."""
     total = round_shift(leak * state, 15) + round_shift(gain * error, 15)
-    return clamp(total, low, high)
+    return clamp(total, low, high), total > high or total < low
 
 
 def command(state):
@@ -315,9 +317,9 @@ class Pewee:
         for word, total in ((STATE_TIP, frame.total_x), (STATE_TILT, frame.total_y)):
             mean = sat(round_shift(total * frame.recip, 16), 24)
             leak = self.register(REG_TT_LEAK)
-            new = integrate(leak, self.state_value(word, self.fresh_tip_tilt) if leak else 0,
-                            self.register(REG_TT_GAIN, 16), mean,
-                            self.register(REG_TT_CLAMP_LO, 24), self.register(REG_TT_CLAMP_HI, 24))
+            new, _ = integrate(leak, self.state_value(word, self.fresh_tip_tilt) if leak else 0,
+                               self.register(REG_TT_GAIN, 16), mean,
+                               self.register(REG_TT_CLAMP_LO, 24), self.register(REG_TT_CLAMP_HI, 24))
             self.store_state(word, new)
             tip_tilt.append(command(new))
         self.fresh_tip_tilt = False
@@ -328,9 +330,11 @@ class Pewee:
             word = STATE_INTEGRATOR + actuator
             error = sat(frame.partial[actuator] >> shift, 24)
             leak = self.register(REG_LEAK)
-            new = integrate(leak, self.state_value(word, self.fresh_walk) if leak else 0,
-                            self.register(REG_GAIN, 16), error,
-                            self.register(REG_CLAMP_LO, 24), self.register(REG_CLAMP_HI, 24))
+            new, clamped = integrate(leak, self.state_value(word, self.fresh_walk) if leak else 0,
+                                     self.register(REG_GAIN, 16), error,
+                                     self.register(REG_CLAMP_LO, 24), self.register(REG_CLAMP_HI, 24))
+            if clamped:
+                self.sticky |= STATUS_CLAMPED
             self.store_state(word, new)
             commands.append(command(new))
         self.fresh_walk = False
