@@ -44,6 +44,8 @@ module pewee_wfr_tb;
   localparam logic [7:0] OP_TEST_MODE = 8'h1C;
   localparam logic [7:0] OP_RESET_WRITE = 8'h1D;
   localparam logic [7:0] OP_RESET_OUTCOMES = 8'h1E;
+  localparam logic [7:0] OP_CLAMP_PAIR = 8'h1F;
+  localparam logic [7:0] OP_CLAMP_OUTCOMES = 8'h20;
 
   localparam logic [3:0] CAM_STOP = 4'd0;
   localparam logic [3:0] CAM_LINE = 4'd1;
@@ -773,6 +775,32 @@ module pewee_wfr_tb;
     end
   endtask
 
+  // status reads against a clamp event
+
+  int clamp_first = 0;
+  int clamp_second = 0;
+
+  // Exactly one of two back-to-back STATUS reads must return the one clamp event of a walk,
+  // whichever cycle the first read meets.
+  task automatic clamp_pair();
+    logic [15:0] returned;
+    logic [31:0] first;
+    logic [31:0] second;
+    ring_read(16'h6001, read_outstanding, returned, first);
+    if (returned !== 16'h6001)
+      fail($sformatf("read of 6001 returned address %04x", returned));
+    ring_read(16'h6001, read_outstanding, returned, second);
+    if (returned !== 16'h6001)
+      fail($sformatf("read of 6001 returned address %04x", returned));
+    if (first[3] === 1'b1 && second[3] === 1'b0)
+      clamp_first++;
+    else if (first[3] === 1'b0 && second[3] === 1'b1)
+      clamp_second++;
+    else
+      fail($sformatf("status reads around a clamp event: CLAMPED %b then %b, expected exactly one 1",
+                     first[3], second[3]));
+  endtask
+
   // script
 
   int pc = 0;
@@ -919,7 +947,7 @@ module pewee_wfr_tb;
         end
         OP_IDLE: ring_idle(int'(a));
         OP_CAM_GO: begin
-          camera_start_cycle = 0;
+          camera_start_cycle = core_cycle + longint'(a);
           camera_fresh = 1'b1;
           camera_run = 1'b1;
         end
@@ -1038,6 +1066,14 @@ module pewee_wfr_tb;
             fail("the ring resets did not meet the write on both sides of its crossing");
           writes_carried = 0;
           writes_dropped = 0;
+        end
+        OP_CLAMP_PAIR: clamp_pair();
+        OP_CLAMP_OUTCOMES: begin
+          $display("status reads around a clamp: %0d returned it first, %0d second", clamp_first, clamp_second);
+          if (clamp_first == 0 || clamp_second == 0)
+            fail("the status reads did not meet the clamp event on both sides");
+          clamp_first = 0;
+          clamp_second = 0;
         end
         OP_LOAD_PHASE: begin
           @(negedge ring_clk);

@@ -50,6 +50,8 @@ OP_WRITE_GAP = 0x1B
 OP_TEST_MODE = 0x1C
 OP_RESET_WRITE = 0x1D
 OP_RESET_OUTCOMES = 0x1E
+OP_CLAMP_PAIR = 0x1F
+OP_CLAMP_OUTCOMES = 0x20
 
 # camera stream words
 CAM_STOP = 0
@@ -1570,6 +1572,116 @@ def build_mailbox_reset(sc):
         sc.op(OP_RESET_OUTCOMES)
 
 
+# The sweep's one clamp is on SWEEP_ACTUATOR. With the camera started 0 to 15
+# core cycles late, SWEEP_IDLE ring cycles from the start put the first status
+# read from 7 cycles after the registered clamp to 7 cycles before it. Any
+# change to the core's or the ring's timing moves that, so check it again.
+SWEEP_ACTUATOR = 56
+SWEEP_DELAYS = range(0, 16)
+SWEEP_IDLE = 54
+
+
+def build_clamp_status(sc):
+    """CLAMPED in STATUS: bounds met and passed, a read in the cycle of a clamp, and a core reset."""
+    sc.rng = rng = random.Random(18)
+    high_actuator, low_actuator = 0, 111
+    bound = 2500000
+
+    # With a leak of 1.0 and no gain every sum is the actuator's old state,
+    # so the states written give the sums exactly.
+    def configure(leak=32768, clamp_hi=bound, clamp_lo=-bound):
+        sc.set_loop(threshold=0, shift=0, leak=leak, gain=0, clamp_hi=clamp_hi, clamp_lo=clamp_lo)
+
+    def states(low, high, chosen=None):
+        chosen = chosen or {}
+        for a in range(pm.ACTUATORS):
+            value = chosen.get(a, rng.randrange(low, high))
+            sc.write(pm.STATE + pm.STATE_INTEGRATOR + a, (value & 0xFFFFFF) | rng.getrandbits(8) << 24)
+
+    def set_state(actuator, value):
+        sc.write(pm.STATE + pm.STATE_INTEGRATOR + actuator, value & 0xFFFFFF)
+
+    # only row 9 completes, and no position of the map lies in it
+    def frame(delay=0):
+        assert not sc.model.committed[3] and not sc.model.committed[2] >> 26
+        sc.op(OP_CAM_GO, delay)
+        for y in range(pm.LINES):
+            sc.line(0, y, pm.PAIRS if y == pm.LINES - 1 else 1, sof=y == 0, sol=y > 0)
+        sc.cam_stop()
+
+    def frame_status(reads=1):
+        sc.fence()
+        frame()
+        sc.wait_out()
+        for _ in range(reads):
+            sc.read(pm.REG_STATUS)
+
+    # the first frame cuts the run's last one, which is still open, and its
+    # read also returns the clamps of the run's earlier settings
+    configure(clamp_hi=0x7FFFFF, clamp_lo=0x800000)
+    sc.set_tip_tilt(leak=32768, gain=0, recip=0)
+    states(-bound, bound)
+    frame_status()
+
+    # no clamp, then tip-tilt clamps alone
+    sc.write(pm.STATE + pm.STATE_TIP, 5000)
+    sc.write(pm.STATE + pm.STATE_TILT, -5000 & 0xFFFFFF)
+    frame_status()
+    sc.set_tip_tilt(leak=32768, gain=0, recip=0, clamp_hi=1000, clamp_lo=-1000)
+    frame_status()
+    assert sc.model.outputs[-1]["tip"] == 1 and sc.model.outputs[-1]["tilt"] == -1
+
+    # sums equal to the bounds, then one past each bound, with CLAMP_HI on either side of zero
+    for high, low in ((bound, -bound), (-1000000, -3000000)):
+        configure(clamp_hi=high, clamp_lo=low)
+        states(low + 1, high, {high_actuator: high, low_actuator: low})
+        frame_status()
+        set_state(high_actuator, high + 1)
+        frame_status(2)
+        set_state(low_actuator, low - 1)
+        frame_status(2)
+        assert sc.model.state[pm.STATE_INTEGRATOR + low_actuator] == low & 0xFFFFFFFF
+
+    # sums beyond the state's range, with a leak of 2.0
+    configure(leak=65535, clamp_hi=0x7FFFFF, clamp_lo=0x800000)
+    states(-(1 << 21), 1 << 21, {high_actuator: 0x7FFFFF, low_actuator: -0x800000})
+    frame_status(2)
+
+    # bounds that every sum passes, written after a walk, set nothing until the next one
+    sc.write(pm.REG_CLAMP_HI, 0x800000)
+    sc.write(pm.REG_CLAMP_LO, 0x7FFFFF)
+    sc.idle(60)
+    sc.read(pm.REG_STATUS)
+
+    # The camera's start, and with it the walk's only clamp, moves one core
+    # cycle a trial past the first of two status reads sent at a fixed time.
+    # Exactly one of the two reads must return the clamp.
+    configure()
+    states(-bound + 1, bound)
+    sc.fence()
+    for delay in SWEEP_DELAYS:
+        set_state(SWEEP_ACTUATOR, bound + 1000)
+        sc.fence()
+        frame(delay)
+        sc.idle(SWEEP_IDLE)
+        sc.op(OP_CLAMP_PAIR)
+        assert sc.model.read(pm.REG_STATUS) & pm.STATUS_CLAMPED
+        sc.model.read(pm.REG_STATUS)
+        sc.wait_out()
+        sc.read(pm.REG_STATUS)
+    sc.op(OP_CLAMP_OUTCOMES)
+
+    # a core reset clears it
+    set_state(high_actuator, bound + 1)
+    sc.fence()
+    frame()
+    sc.wait_out()
+    assert sc.model.sticky & pm.STATUS_CLAMPED
+    sc.op(OP_CORE_RESET, 300)
+    sc.model.core_reset()
+    sc.read(pm.REG_STATUS)
+
+
 REVIEW_RUNS = {
     "memory_order": [build_busy_bank, build_stale_ref],
     "fresh_commit": [build_fresh_state, build_commit],
@@ -1580,6 +1692,7 @@ REVIEW_RUNS = {
 ADDED_PARTS = {
     "reset_core": [build_test_mode_resets],
     "reset_ring": [build_mailbox_reset],
+    "integrator": [build_clamp_status],
 }
 
 
