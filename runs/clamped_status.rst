@@ -185,7 +185,9 @@ The function checks
 
 ``signoff run signoff/pewee_wfr.toml --only bench,coverage,mutants --out
 build/signoff/clamp_bench -j 6`` ran on the working tree of 4f5c0f9 with the
-uncommitted RTL of CLAMPED, while other work shared the machine.
+uncommitted RTL of CLAMPED, while other work shared the machine. The sign-off
+configuration held uncommitted changes to the stage and the views that
+sign-off reads from the layout, which these checks do not use.
 
 ::
 
