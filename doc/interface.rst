@@ -419,11 +419,22 @@ them has no effect.
    * - 2
      - OVERRUN
      - a subaperture row or a frame end was dropped (sticky); see Outputs
+   * - 3
+     - CLAMPED
+     - an actuator's new state was limited to ``CLAMP_HI`` or ``CLAMP_LO``
+       (sticky); see Reconstruction
    * - 15:8
      - FRAMES
      - number of frames whose commands were issued, modulo 256
 
 The sticky bits are cleared by the read that returns them.
+
+``CLAMPED`` is set by an update of an integrator state ``s(a)`` whose sum lies
+above ``CLAMP_HI`` or below ``CLAMP_LO``, so that the clamp gives a bound
+rather than the sum. A sum equal to a bound does not set it. The tip-tilt
+clamps (``TT_CLAMP_HI`` and ``TT_CLAMP_LO``) never set it. A clamped actuator
+has run out of stroke, and the controller can use the bit to find that the
+loop is out of range.
 
 Order where requests meet
 -------------------------

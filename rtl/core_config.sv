@@ -45,6 +45,7 @@ module core_config #(
   input  logic                   stat_overflow,
   input  logic                   stat_cut,
   input  logic                   stat_overrun,
+  input  logic                   stat_clamped,
   input  logic                   walk_done
 );
 
@@ -97,6 +98,7 @@ module core_config #(
   logic                 sticky_overflow;
   logic                 sticky_cut;
   logic                 sticky_overrun;
+  logic                 sticky_clamped;
   logic [7:0]           frames;
   logic                 status_read;
   logic                 register_write;
@@ -277,7 +279,7 @@ module core_config #(
     if (is_register) begin
       case (op_addr[4:0])
         5'h00: register_rdata = ID_VALUE;
-        5'h01: register_rdata = {16'h0000, frames, 5'b00000, sticky_overrun, sticky_cut, sticky_overflow};
+        5'h01: register_rdata = {16'h0000, frames, 4'b0000, sticky_clamped, sticky_overrun, sticky_cut, sticky_overflow};
         5'h02: register_rdata = {20'h00000, threshold};
         5'h03: register_rdata = {27'h0000000, shift};
         5'h04: register_rdata = {16'h0000, leak};
@@ -494,10 +496,12 @@ module core_config #(
       sticky_overflow <= 1'b0;
       sticky_cut <= 1'b0;
       sticky_overrun <= 1'b0;
+      sticky_clamped <= 1'b0;
     end else begin
       sticky_overflow <= stat_overflow | (sticky_overflow & ~status_read);
       sticky_cut <= stat_cut | (sticky_cut & ~status_read);
       sticky_overrun <= stat_overrun | (sticky_overrun & ~status_read);
+      sticky_clamped <= stat_clamped | (sticky_clamped & ~status_read);
     end
   end
 

@@ -27,7 +27,8 @@ module integrator #(
   output logic [6:0]  dm_index,
   output logic [13:0] dm_cmd,
   output logic        dm_last,
-  output logic        walk_done
+  output logic        walk_done,
+  output logic        clamped
 );
 
   localparam logic [6:0] LAST = 7'd111;
@@ -185,6 +186,15 @@ module integrator #(
       state_next <= clamp_lo;
     end else begin
       state_next <= sum[23:0];
+    end
+  end
+
+  // clamp event, in step with the write-back of the clamped state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamped <= 1'b0;
+    end else begin
+      clamped <= valid[6] & ((sum > 27'($signed(clamp_hi))) | (sum < 27'($signed(clamp_lo))));
     end
   end
 

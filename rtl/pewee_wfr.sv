@@ -134,6 +134,7 @@ module pewee_wfr #(
   logic stat_overflow;
   logic stat_cut;
   logic stat_overrun;
+  logic stat_clamped;
 
   // broadcast
   logic               sums_free;
@@ -348,7 +349,8 @@ module pewee_wfr #(
     .dm_index         (dm_index),
     .dm_cmd           (dm_cmd),
     .dm_last          (dm_last),
-    .walk_done        (walk_done)
+    .walk_done        (walk_done),
+    .clamped          (stat_clamped)
   );
 
   tip_tilt u_tip_tilt (
@@ -457,6 +459,7 @@ module pewee_wfr #(
     .stat_overflow   (stat_overflow),
     .stat_cut        (stat_cut),
     .stat_overrun    (stat_overrun),
+    .stat_clamped    (stat_clamped),
     .walk_done       (walk_done)
   );
 
