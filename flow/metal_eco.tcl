@@ -63,6 +63,45 @@ proc is_free {inst} {
   return 1
 }
 
+# PIN=NET words of a change line
+proc spare_pins {assignments} {
+  set pins [dict create]
+  foreach assignment $assignments {
+    lassign [split $assignment =] term_name net_name
+    dict set pins $term_name [find_net $net_name]
+  }
+  return $pins
+}
+
+# A do-not-touch cell or net takes no new connection, so the flag is cleared
+# for the change and set again after it.
+proc take_spare {spare pins} {
+  global used changed
+  lappend used [$spare getName]
+  $spare setDoNotTouch 0
+  dict for {term_name net} $pins {
+    set iterm [$spare findITerm $term_name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 85 "metal eco: [[$spare getMaster] getName] has no pin $term_name"
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $old setDoNotTouch 0
+      $iterm disconnect
+      dict set changed [$old getName] $old
+    }
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $touch
+    dict set changed [$net getName] $net
+  }
+  $spare setDoNotTouch 1
+  lassign [$spare getLocation] x y
+  puts [format "metal eco: took %s (%s) at (%.2f, %.2f) um" [$spare getName] [[$spare getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # the instances as they stand, to prove that none moves
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -73,6 +112,7 @@ foreach inst [$block getInsts] {
 # net NAME                    a new net
 # connect INST/PIN NET        a pin cut from its net and put on another
 # gate FUNCTION PIN=NET ...   the nearest free spare of that function
+# take SPARE PIN=NET ...      the free spare of that name
 # A net may be given as @INST/PIN, the net on that pin at that line.
 set changed [dict create]
 set used {}
@@ -103,17 +143,17 @@ foreach line $lines {
         $iterm disconnect
       }
       set net [find_net $net_name]
+      set touch [$net isDoNotTouch]
+      $net setDoNotTouch 0
       $iterm connect $net
+      $net setDoNotTouch $touch
       dict set changed [$net getName] $net
     }
     gate {
       set function [lindex $words 1]
-      set pins [dict create]
+      set pins [spare_pins [lrange $words 2 end]]
       set points {}
-      foreach assignment [lrange $words 2 end] {
-        lassign [split $assignment =] term_name net_name
-        set net [find_net $net_name]
-        dict set pins $term_name $net
+      dict for {term_name net} $pins {
         foreach iterm [$net getITerms] {
           lappend points [place_of [$iterm getInst]]
         }
@@ -142,30 +182,17 @@ foreach line $lines {
       if {$best eq {}} {
         utl::error FLW 84 "metal eco: no free spare $function"
       }
-      set spare [lindex $best 1]
-      lappend used [$spare getName]
-
-      # A do-not-touch cell or net takes no new connection, so the flag is
-      # cleared for the change and set again after it.
-      $spare setDoNotTouch 0
-      dict for {term_name net} $pins {
-        set iterm [$spare findITerm $term_name]
-        if {$iterm eq "NULL"} {
-          utl::error FLW 85 "metal eco: [[$spare getMaster] getName] has no pin $term_name"
-        }
-        set old [$iterm getNet]
-        if {$old ne "NULL"} {
-          $old setDoNotTouch 0
-          $iterm disconnect
-          dict set changed [$old getName] $old
-        }
-        $iterm connect $net
-        dict set changed [$net getName] $net
-      }
-      $spare setDoNotTouch 1
-      puts [format "metal eco: %s %s at (%.2f, %.2f) um, %.1f um from its pins" $function [$spare getName] \
-        [ord::dbu_to_microns [lindex [$spare getLocation] 0]] [ord::dbu_to_microns [lindex [$spare getLocation] 1]] \
+      take_spare [lindex $best 1] $pins
+      puts [format "metal eco: %s %s, %.1f um from its pins" $function [[lindex $best 1] getName] \
         [ord::dbu_to_microns [expr {int([lindex $best 0])}]]]
+    }
+    take {
+      set spare [find_inst [lindex $words 1]]
+      if {![string match spare_* [$spare getName]] || [lsearch -exact $used [$spare getName]] >= 0
+          || ![is_free $spare]} {
+        utl::error FLW 90 "metal eco: [lindex $words 1] is no free spare"
+      }
+      take_spare $spare [spare_pins [lrange $words 2 end]]
     }
     default {
       utl::error FLW 86 "metal eco: unknown change [lindex $words 0] in $change_file"
@@ -334,4 +361,10 @@ close $handle
 
 write_db $stem.odb
 write_def $stem.def
-write_verilog $stem.v
+write_verilog -remove_cells {sg13g2_fill_*} $stem.v
+
+# timing on extracted parasitics, as sign-off scales them
+extract_corner_parasitics $stem
+read_constraints
+report_stage_timing 8_$eco_name
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_${eco_name}_electrical.rpt

@@ -126,10 +126,16 @@ def chain_flops(block):
 def main():
     parser = argparse.ArgumentParser(
         description="Hold the spare cells of a database of pewee_wfr to their rules.",
-        usage="openroad -python -no_splash -exit scripts/check_spares.py [-h] [--used FILE] database")
+        usage="openroad -python -no_splash -exit scripts/check_spares.py [-h] [--used FILE [--revision]] database")
     parser.add_argument("database", help="final .odb")
     parser.add_argument("--used", help="spare cells taken by a metal-only ECO, one instance name per line")
+    parser.add_argument("--revision", action="store_true",
+                        help="judge a metal-only revision: the reach of the spares left is reported, not held to the "
+                             "bar of a new base, and the spares taken may sit on clock nets and in scan chains")
     args = parser.parse_args()
+    if args.revision and not args.used:
+        print("CHECK spares FAIL: --revision needs the list of spares taken (--used)")
+        sys.exit(1)
 
     path = Path(args.database)
     if not path.is_file():
@@ -169,6 +175,19 @@ def main():
     report.item("used", not unknown, f"{len(used)} spares taken by an ECO" if not unknown else f"listed as used but no spare cell: {some(unknown)}")
     free = [inst for inst in cells if plain(inst.getName()) not in used]
 
+    # a spare listed as taken must drive a load
+    idle = []
+    for inst in cells:
+        if plain(inst.getName()) not in used:
+            continue
+        outputs = [iterm.getNet() for iterm in signal_terms(inst, "OUTPUT") if iterm.getNet() is not None]
+        if not any(term.getIoType() != "OUTPUT" for net in outputs for term in net.getITerms()) and \
+                not any(list(net.getBTerms()) for net in outputs):
+            idle.append(plain(inst.getName()))
+    if used:
+        report.item("taken", not idle, f"listed as taken but driving nothing: {some(idle)}" if idle
+                    else f"{len(used)} spares taken, each driving a load: {some(sorted(used), 12)}")
+
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares) / dbu / dbu
     logic = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and not inst.getMaster().isFiller()
              and not inst.isPhysicalOnly() and not plain(inst.getName()).startswith(PREFIX)]
@@ -202,7 +221,13 @@ def main():
             worst = far[name]
             where = (name, plain(logic[int(nearest.argmax())].getName()), points[int(nearest.argmax())])
     beyond = [f"{name} {distance:.1f} um" for name, distance in far.items() if distance > REACH_UM]
-    report.item("reach", not beyond and bool(logic),
+    if args.revision:
+        report.item("reach", bool(logic) and all(numpy.isfinite(list(far.values()))),
+                    f"spares left, farthest from any of {len(logic)} standard cells: "
+                    + ", ".join(f"{name} {distance:.1f} um" for name, distance in far.items())
+                    + f"; {len(beyond)} functions beyond the {REACH_UM:.0f} um of a new base, not held here")
+    else:
+        report.item("reach", not beyond and bool(logic),
                 f"every one of {len(logic)} standard cells has a free spare of each function within {worst:.1f} um "
                 f"(limit {REACH_UM:.0f} um, farthest {where[0]} from {where[1]} at ({where[2][0]:.1f}, {where[2][1]:.1f}))"
                 if not beyond and logic else f"farthest spare beyond {REACH_UM:.0f} um: {some(beyond, 11)}"
@@ -244,12 +269,13 @@ def main():
 
     # clock trees and scan chains
     clocks = clock_nets(block)
-    on_clock = [plain(inst.getName()) for inst in spares
+    judged = [inst for inst in spares if not (args.revision and plain(inst.getName()) in used)]
+    on_clock = [plain(inst.getName()) for inst in judged
                 if any(iterm.getNet() is not None and iterm.getNet().getId() in clocks for iterm in inst.getITerms())]
     report.item("clock", not on_clock and bool(clocks), f"on a clock net: {some(on_clock)}" if on_clock
                 else f"no spare on any of the {len(clocks)} nets of the {' and '.join(CLOCK_PORTS)} trees")
     chained = chain_flops(block)
-    in_chain = [plain(inst.getName()) for inst in spares if inst.getId() in chained]
+    in_chain = [plain(inst.getName()) for inst in judged if inst.getId() in chained]
     report.item("chains", not in_chain and bool(chained), f"in a scan chain: {some(in_chain)}" if in_chain
                 else f"no spare among the {len(chained)} flops of the {CHAINS} chains")
 

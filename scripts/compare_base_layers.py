@@ -44,12 +44,64 @@ def placements(layout, cell, drawn):
     return sorted(found)
 
 
+# Every layer of both files, each judged equal or redrawn: a cell's own shapes
+# on the layer, and the places of the cells below it that draw the layer.
+def mask_table(reference, changed, top):
+    def layer_map(layout):
+        return {(info.layer, info.datatype): index for index, info in
+                ((index, layout.get_info(index)) for index in layout.layer_indexes())}
+
+    def children(layout):
+        found = {}
+        for index in layout.each_cell_bottom_up():
+            cell = layout.cell(index)
+            entries = []
+            for instance in cell.each_inst():
+                array = instance.cell_inst
+                entries.append((instance.cell_index, str(array.trans if not array.is_complex() else array.cplx_trans),
+                                str(array.a), str(array.b), array.na, array.nb))
+            found[index] = entries
+        return found
+
+    maps = [layer_map(reference), layer_map(changed)]
+    kids = [children(reference), children(changed)]
+    rows = []
+    for key in sorted(set(maps[0]) | set(maps[1])):
+        name = METAL_STACK.get(key[0], "base")
+        if key not in maps[0] or key not in maps[1]:
+            rows.append((key, name, "differs", "in one file only"))
+            continue
+        drawn = [drawn_cells(layout, {key: layers[key]}) for layout, layers in zip((reference, changed), maps)]
+        names = [{layout.cell(index).name for index in cells} for layout, cells in zip((reference, changed), drawn)]
+        notes = []
+        if names[0] != names[1]:
+            notes.append(f"{len(names[0] ^ names[1])} cells draw it in one file only")
+        shapes = 0
+        for cell_name in sorted(names[0] & names[1]):
+            cells = (reference.cell(cell_name), changed.cell(cell_name))
+            before = db.Region(cells[0].shapes(maps[0][key]))
+            after = db.Region(cells[1].shapes(maps[1][key]))
+            shapes += before.count()
+            if not (before ^ after).is_empty():
+                notes.append(f"{cell_name} redrawn ({before.count()} to {after.count()} shapes)")
+            places = []
+            for layout, cell, cells_drawn, found in zip((reference, changed), cells, drawn, kids):
+                places.append(sorted((layout.cell(entry[0]).name,) + entry[1:]
+                                     for entry in found[cell.cell_index()] if entry[0] in cells_drawn))
+            if places[0] != places[1]:
+                notes.append(f"{cell_name} places {len(set(places[0]) ^ set(places[1]))} drawing cells differently")
+        rows.append((key, name, "differs" if notes else "equal", "; ".join(notes[:3]) or f"{shapes} shapes of cells' own"))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare two GDS files of pewee_wfr on every layer below Metal1.",
-                                     usage="$PYTHON_EXE scripts/compare_base_layers.py [-h] [--top CELL] reference changed")
+                                     usage="$PYTHON_EXE scripts/compare_base_layers.py [-h] [--top CELL] [--masks] reference changed")
     parser.add_argument("reference", help="GDS of the release")
     parser.add_argument("changed", help="GDS after a metal-only change")
     parser.add_argument("--top", default="pewee_wfr")
+    parser.add_argument("--masks", action="store_true",
+                        help="also list every layer, metal and via layers among them, as equal or redrawn")
     args = parser.parse_args()
 
     layouts = []
@@ -98,6 +150,11 @@ def main():
                             f"for example {'; '.join(' '.join(map(str, entry[:2])) for entry in moved[:3])})")
 
     layer_names = ", ".join(f"{layer}/{datatype}" for layer, datatype in keys)
+    if args.masks:
+        for key, name, state, note in mask_table(reference, changed, args.top):
+            print(f"MASK  {key[0]:3d}/{key[1]:<3d} {name:10s} {state:8s} {note}")
+            if name == "base" and state != "equal":
+                problems.append(f"layer {key[0]}/{key[1]} differs in the mask table")
     if problems:
         for problem in problems[:20]:
             print(f"FAIL  {problem}")
