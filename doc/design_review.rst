@@ -286,3 +286,38 @@ The power figure of the released block gave one more change.
        mutants remove a reset from ``u_centroid.stat_overflow`` and
        ``u_front_end.sum_valid``; the testbench is locked for this job, so
        no test was added for them (README, open items).
+
+Changes of function
+-------------------
+
+Release 1.3 carries one change of function, made on release 1.2's base
+layers with spare cells and metal only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The controller cannot tell that an anti-windup clamp acts. A clamped
+       actuator has run out of stroke, so the loop is out of range while
+       every status bit reads 0.
+     - medium
+     - ``STATUS`` bit 3, ``CLAMPED``, sticky like the other status bits, is
+       set by every actuator state update whose sum lies beyond
+       ``CLAMP_HI`` or ``CLAMP_LO``, and never by the tip-tilt clamps
+       (*Pewee-WFR interface*, Address map). The RTL registers the event
+       beside the integrator (``stat_clamped``) and keeps the sticky bit in
+       the status logic. The layout takes two spare scan flip-flops and
+       seven spare gates (integration notes, Metal-only revision 1.3).
+     - ``test=integrator`` (its appended part: no clamp, sums equal to a
+       bound, one past each bound, a sweep of the read across the clamp's
+       cycle, a core reset) and ``test=midframe`` (its last ``STATUS``
+       read now 0x0508); sign-off's ``equiv``, ``rtl``, ``gatesim`` and
+       ``mutants`` on the changed RTL and the revised netlist
+       (runs/clamped_status.rst, runs/revision.rst)
+

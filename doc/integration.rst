@@ -287,22 +287,30 @@ In scan shift both clocks run at 40 ns with ``scan_en`` and ``test_mode`` at
    * - chains
      - clock
      - flip-flops per chain
-   * - 0 to 6
+   * - 0 to 2, 4 and 5
      - ``core_clk``
      - 1,487
+   * - 3
+     - ``core_clk``
+     - 1,488
+   * - 6
+     - ``core_clk``
+     - 1,489
    * - 7
      - ``ring_clk``
      - 82
 
-The lengths are those of the scan stitching in closure-5's placement report
-(``5_place_scan_chains.rpt``). In functional operation both test inputs are
-held at 0. The scan ports take 45% of their chain's period, in both modes.
+The lengths are those that the scan flush (``scripts/scan_shift.py``)
+traces in release 1.3's netlist. Release 1.2 had 1,487 in chain 6, and
+already 1,488 in chain 3. Revision 1.3 stitched its two new flip-flops into
+chain 6 (Metal-only revision 1.3, below). In functional operation both test
+inputs are held at 0. The scan ports take 45% of their chain's period, in
+both modes.
 
-The 178 spare flip-flops (``spare_*_dff_*`` and ``spare_*_sdff_*``) are in
-no chain. Their clock pins are tied low and their scan inputs and enables
-tied low, so a test program neither shifts nor captures them, and their
-state after power-up is unknown and unobserved. The chain table above
-counts only the block's own flip-flops.
+The other 176 spare flip-flops (``spare_*_dff_*`` and ``spare_*_sdff_*``)
+are in no chain. Their clock pins are tied low and their scan inputs and
+enables tied low, so a test program neither shifts nor captures them, and
+their state after power-up is unknown and unobserved.
 
 Spare cells and metal-only ECOs
 -------------------------------
@@ -329,6 +337,8 @@ of the released final database by ``make metal_eco``, from a change file in
    * - ``gate FUNCTION PIN=NET ...``
      - the nearest free spare of that function, its pins cut from their
        tie cells and put on the nets given
+   * - ``take SPARE PIN=NET ...``
+     - the free spare of that name, connected the same way
    * - ``connect INST/PIN NET``
      - a pin cut from its net and put on another
 
@@ -359,14 +369,155 @@ The target then runs three checks on the result:
   which together give the flat layers, so via cells and wires are left out
   and a moved cell is found.
 - ``scripts/check_spares.py --used`` holds the remaining spares to their
-  rules and checks the used ones for fixed status. Its reach is measured
-  to the free spares only, so it falls where an ECO has taken the last
-  spare of a function in a cluster.
+  rules, checks the used ones for fixed status and that each drives a
+  load. Its reach is measured to the free spares only, so it falls where an
+  ECO has taken the last spare of a function in a cluster. With
+  ``--revision`` it judges a revised block rather than a new base: the
+  reach of the spares left is reported and not held to 150 um, and the
+  spares taken may sit on clock nets and in scan chains.
 - ``scripts/check_rules.py`` checks the padding, the reserved Metal4 tracks
   and the clock trunk rule.
 
-Sign-off judges the result with ``signoff/pewee_wfr_trial.toml``, whose
-``[frozen]`` entry compares it with the release's final database.
+Sign-off judged the trial with ``signoff/pewee_wfr_trial.toml``, whose
+``[frozen]`` entry compares it with release 1.2's final database.
+
+Metal-only revision 1.3
+-----------------------
+
+Release 1.3 adds ``CLAMPED``, bit 3 of ``STATUS`` (*Pewee-WFR interface*,
+Address map), on release 1.2's base layers. ``make signoff`` builds release
+1.2's final database again from that commit's files in
+``build/release_1.2`` (``make base``, 8 threads) and requires its hashes to
+equal release 1.2's (``eco/release_1.2.sha256``). The metal ECO stage then
+applies ``eco/clamped.eco`` to a copy, which gives ``8_clamped``, the
+database that is signed off. ``make gds`` still builds a new layout of the
+changed RTL, the next base.
+
+The change was planned from release 1.2's final netlist. The clamp decision
+exists there as two single nets, the selects of the ``state_next``
+multiplexer, so no decision had to be rebuilt from spares. Each net below
+was identified by simulating its cone against the RTL's expression, over
+20,000 random sums and bounds or over every state of its leaf registers,
+with a scratch script that is not kept. Sign-off's ``equiv`` then proves the
+revised netlist against the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - net in release 1.2
+     - function
+     - driver and place (um)
+   * - ``_17766_``
+     - low when the sum lies below ``CLAMP_LO``
+     - ``_57873_`` o21ai_1, (1878, 1331), 3 loads
+   * - ``_17884_``
+     - low when the sum lies above ``CLAMP_HI``
+     - ``_57991_`` nand2_1, (1843, 1334), 2 loads
+   * - ``u_integrator.valid[6]``
+     - the cycle of an actuator's sum, one ahead of its write-back
+     - its own flip-flop, (2024, 1149)
+   * - ``_39444_``
+     - the ``STATUS`` read that clears the sticky bits
+     - ``_81382_`` nor4_1, (1841, 1383), 3 loads
+   * - ``_20422_``
+     - the register address is ``STATUS`` (``op_addr[4:0]`` = 1)
+     - ``_60811_`` nor2_1, (1872, 1285), 4 loads
+   * - ``_61399_``
+     - ``mb_rdata[3]_reg/D`` = (A1 and A2) or B1, with A1 the register
+       bit, A2 the register read for a group of addresses that contains
+       ``STATUS``, and B1 the memory read
+     - a21o_1, (1832, 1368)
+
+The change needs two flip-flops and seven gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - spare
+     - function
+     - use
+   * - ``spare_c091_inv_0``
+     - inverter
+     - ``update_valid_n``, the inverse of ``u_integrator.valid[6]``
+   * - ``spare_c091_aoi21_0``
+     - AOI21
+     - the clamp event, not (``_17766_`` and ``_17884_``) and ``valid[6]``
+   * - ``spare_c091_sdff_0``
+     - scan flip-flop
+     - ``stat_clamped``, the event registered beside the integrator
+   * - ``spare_c091_inv_1``
+     - inverter
+     - ``stat_clamped_n``
+   * - ``spare_c103_inv_0``
+     - inverter
+     - ``sticky_clamped_n``
+   * - ``spare_c103_oai21_0``
+     - OAI21
+     - the sticky bit's next state, ``stat_clamped`` or (``sticky_clamped``
+       and not ``_39444_``)
+   * - ``spare_c103_sdff_0``
+     - scan flip-flop
+     - ``u_config.sticky_clamped``, the sticky bit
+   * - ``spare_c103_aoi21_0``
+     - AOI21
+     - the inverse of the register bit or (``_20422_`` and the sticky bit)
+   * - ``spare_c103_inv_1``
+     - inverter
+     - ``status_bit3``, the new A1 of ``_61399_``
+
+Because A2 of ``_61399_`` already holds the register read for ``STATUS``,
+the sticky bit enters on A1 gated by the ``STATUS`` address alone, and the
+result is exactly the changed RTL's read data, in every state and not only
+the reachable ones. The two new registers take the output net names that
+synthesis gives the changed RTL (``stat_clamped`` and
+``u_config.sticky_clamped``), so the equivalence check pairs them by name.
+
+Clusters 90 (1740, 1285), 91 (1980, 1285) and 103 (1860, 1490) hold every
+function needed within 250 um of the nets above, and clusters 70 and 71
+(about 240 um away) hold a second set. The first plan took the sticky side
+from cluster 90. It gave ``_39444_`` two new loads 200 um from its weak
+NOR4, whose slew then read 2.65 ns at the slow corner against the 2.51 ns
+limit. The sticky side was moved to cluster 103, next to that driver, and
+the read path was recast to load ``_20422_`` instead, so ``_39444_`` takes
+one new load. That is a finding about the spare mix for the next base: a
+buffer of drive 2 or 4 near each cluster's gates would let a weak decision
+net be tapped without a detour.
+
+The flip-flops follow the rules of the block's own ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - pin
+     - ``spare_c091_sdff_0``
+     - ``spare_c103_sdff_0``
+   * - ``CLK``
+     - ``clknet_leaf_186_core_clk_regs``, ungated, 2 sinks before
+     - ``clknet_leaf_195_core_clk_regs``, ungated, 4 sinks before
+   * - ``RESET_B``
+     - ``net12077`` of the core reset's tree, 5 loads before
+     - ``net12043`` of the core reset's tree, 6 loads before
+   * - ``SCE``
+     - ``net17896`` of the ``scan_en`` tree, 4 loads before
+     - ``net17824`` of the ``scan_en`` tree, 4 loads before
+   * - chain
+     - between ``hold20815`` and ``u_integrator.fresh[2]_reg``
+     - between ``u_integrator.leak_part0[10]_reg`` and
+       ``u_integrator.leak_part0[9]_reg``
+
+Each new flip-flop shares its leaf net with the chain's next flip-flop, so
+the new shift paths see no skew, and the leaves were chosen so that the
+new functional paths keep their hold margin at the fast corner (leaf 186
+runs about 0.13 ns after leaf 195 and the ``mb_rdata`` clock gates at the
+fast corner).
+Every instance keeps its place and its fixed status, no cell is added,
+sized or removed and no filler is touched. The nets of the cells within two
+rows of each spare taken are routed again with the changed nets (88 nets
+moved aside), the clock trunks are held, and the rules check passes on the
+result.
 
 Timing views
 ------------
