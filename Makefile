@@ -114,7 +114,9 @@ $(FINAL).gds: $(STAMPS)/gds.sha
 # release 1.2, the base of the metal-only revision
 # Release 1.2's final database is built again from that commit's files, in a
 # folder of their own and at 8 threads, at which the flow repeats byte for
-# byte. Its hashes must equal those of the release run (release-5).
+# byte. Its database, DEF and netlist must hash as those of the release run
+# (release-5). The GDS carries the time it was written, so it is hashed with
+# those times set to zero.
 BASE_COMMIT := 0d2aca45ecfb2227bda5c5096eab5fbbe4e7d448
 BASE_ROOT := build/release_1.2
 BASE_FINAL := $(BASE_ROOT)/build/$(DESIGN)/7_eco
@@ -130,6 +132,7 @@ $(BASE_ROOT)/Makefile:
 base: $(BASE_ROOT)/Makefile
 	cd $(BASE_ROOT) && $(BASE_ENV) $(MAKE) gds THREADS=8
 	sha256sum -c eco/release_1.2.sha256
+	python3 scripts/gds_hash.py -c eco/release_1.2.gds.sha256
 
 $(BASE_FINAL).odb $(BASE_FINAL).gds: base
 
@@ -159,7 +162,8 @@ CHECK_DIR := $(BUILD_DIR)/reports/checks
 checks: $(SIGNED).gds
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
-	  sha256sum -c eco/release_1.2.sha256 | tee $(CHECK_DIR)/base_hash.log || status=1; \
+	  { sha256sum -c eco/release_1.2.sha256 && python3 scripts/gds_hash.py -c eco/release_1.2.gds.sha256; } \
+	    | tee $(CHECK_DIR)/base_hash.log || status=1; \
 	  $(PYTHON_EXE) scripts/compare_base_layers.py $(BASE_FINAL).gds $(SIGNED).gds --masks \
 	    | tee $(CHECK_DIR)/base_layers.log || status=1; \
 	  CLOCK_SKEW_ODB=$(SIGNED).odb CLOCK_SKEW_SPEF=$(SIGNED)_slow.spef \

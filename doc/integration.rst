@@ -387,8 +387,11 @@ Metal-only revision 1.3
 Release 1.3 adds ``CLAMPED``, bit 3 of ``STATUS`` (*Pewee-WFR interface*,
 Address map), on release 1.2's base layers. ``make signoff`` builds release
 1.2's final database again from that commit's files in
-``build/release_1.2`` (``make base``, 8 threads) and requires its hashes to
-equal release 1.2's (``eco/release_1.2.sha256``). The metal ECO stage then
+``build/release_1.2`` (``make base``, 8 threads) and requires its database,
+DEF and netlist to be byte-identical to release 1.2's
+(``eco/release_1.2.sha256``). The GDS holds the time it was written in its
+library and cell headers, so ``scripts/gds_hash.py`` hashes it with those
+times set to zero (``eco/release_1.2.gds.sha256``). The metal ECO stage then
 applies ``eco/clamped.eco`` to a copy, which gives ``8_clamped``, the
 database that is signed off. ``make gds`` still builds a new layout of the
 changed RTL, the next base.

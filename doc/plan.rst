@@ -545,6 +545,14 @@ sites between padded neighbours, and are named ``spare_cNNN_FUNCTION_K``
 ``views/pewee_wfr_spares.txt``. ``scripts/check_spares.py`` holds the final
 database to these rules, with the reach measured from every placed cell.
 
+Release 1.3 took nine of them (two scan flip-flops, four inverters, two
+AOI21 and one OAI21, in clusters 91 and 103) for the ``CLAMPED`` status bit
+(*Pewee-WFR integration notes*, Metal-only revision 1.3). Every gate it
+needed was of the mix. The one shortfall was drive: a decision net with a
+weak driver could take a new load only from the cluster beside it, so the
+next base should give each cluster a small buffer (drive 2 or 4) to
+repeat such a net.
+
 Power grid
 ----------
 
