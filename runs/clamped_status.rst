@@ -240,8 +240,10 @@ failures`` and CHECK four_state PASS.
 Not run
 -------
 
-``gatesim``, the equivalence check and the flow were not run, since no
-netlist of this RTL has been built. The bit is not judged on its own with
+``gatesim``, the equivalence check and the flow were not run here, since
+no netlist of this RTL had been built. They ran later on the revised
+netlist, in the dev run rev-1 and the release run release-7
+(*Metal-only revision 1.3*, the run record). The bit is not judged on its own with
 ``CLAMP_LO`` above ``CLAMP_HI``. ``test=integrator`` has two such settings,
 whose clamps reach only the part's first read, together with the others.
 The runs take 65 s in all, over the 40 s that sign-off aims at, as before.

@@ -313,6 +313,39 @@ included).
      - databases equal to release-4's; 41.2 mW; SIGNOFF PASS (30 checks,
        ``rebuilt`` 11 of 11, ``lock`` 2 of 2); own checks all pass
      - 2.83
+   * - rev-1
+     - 6f17b68
+     - release 1.2's final database with ``eco/clamped.eco``, sign-off's
+       figures
+     - +0.809
+     - 0
+     - +0.082
+     - 0
+     - 41.21 mW; 9 spares taken, 88 nets moved aside, base layers equal;
+       sign-off fails only ``record``; own checks all pass
+     - 2.83
+   * - release-6
+     - 6f17b68
+     - release 1.3: make signoff from a clean checkout
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - release 1.2's database, DEF and netlist rebuilt byte-identical to
+       release-5's; stopped at the base check, whose sha256 of the GDS
+       differed in the times of writing alone
+     - not reached
+   * - release-7
+     - 99291fe
+     - release 1.3: make signoff from a clean checkout, sign-off's figures
+     - +0.809
+     - 0
+     - +0.082
+     - 0
+     - revised database equal to rev-1's; 41.2 mW; SIGNOFF PASS (31
+       checks, ``frozen`` 8 of 8, ``rebuilt`` 11 of 11, ``lock`` 2 of 2);
+       own checks all pass
+     - 2.83
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies
@@ -338,9 +371,9 @@ Records:
 - ``trial_placement.rst``: the walk read path, from place-1 to place-4.
 - ``first_pass.rst``: scan, clock tree and routing of the frozen RTL.
 - ``second_pass.rst``: the first complete sign-off run, with the own checks.
-- ``signoff.csv``: the sign-off figures of release 1.2, written by
-  ``signoff run --record`` in release-4 and again, unchanged, in
-  release-5; release 1.1's, from power-3 and
+- ``signoff.csv``: the sign-off figures of release 1.3, written by
+  ``signoff run --record`` in release-7; release 1.2's, from release-4 and
+  release-5, are in the file at 0d2aca4, release 1.1's, from power-3 and
   release-3, are in the file at 4b95da5, and release 1.0's, from closure-5
   and release-1, at ebf1db0.
 - ``layout_routed.png``: the routed block of pass-2.
@@ -372,6 +405,13 @@ Records:
   highlighted, drawn by ``scripts/spare_picture.tcl``.
 - ``bench_tests.rst``: the test-mode core resets that kill the two mutants
   of release 1.1 and the ring reset swept across a mailbox write.
+- ``clamped_status.rst``: the testbench part for ``CLAMPED`` and the
+  function checks on the changed RTL.
+- ``revision.rst``: the metal-only revision 1.3, the dev run rev-1, the
+  masks, the fault runs of the new checks and the release run release-7,
+  with ``layout_revision.png``, the block around clusters 91 and 103 with
+  the spares taken and the changed nets highlighted, drawn by
+  ``scripts/eco_picture.tcl``.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,
   ``trunk_jog_before.png`` and ``trunk_jog_after.png``.
