@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 9.71,
-      "target_ns": 9.71
+      "period_ns": 8.70,
+      "target_ns": 8.70
     },
     {
       "port": "ring_clk",

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name core_clk -period 9.71 [get_ports core_clk]
+create_clock -name core_clk -period 8.70 [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks {core_clk ring_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk ring_clk}]
@@ -50,13 +50,13 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 # scan chains, 0 to 6 on core_clk and 7 on ring_clk
 # the scan ports take 45% of their chain's period, the share of the ring ports
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_outside -max 4.37 $core_scan_in
+set_input_delay {*}$core_outside -max 3.92 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_input_delay {*}$ring_outside -max 18.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
 
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_outside -max 4.37 $core_scan_out
+set_output_delay {*}$core_outside -max 3.92 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 set_output_delay {*}$ring_outside -max 18.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]

@@ -12,10 +12,11 @@ top_supply_layer = "TopMetal1"
 [timing]
 max_delay_ns = 9.71
 
+# speed grade 2.0: the core clock at 115 MHz (release 1.3 and earlier: 9.71 ns)
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 9.71
+period_ns = 8.70
 uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
