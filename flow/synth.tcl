@@ -22,6 +22,13 @@ foreach macro $::env(SRAM_MACROS) {
 read_slang --top $design -G LANES=$::env(LANES) --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# A register whose output wire is marked keep stays a register of its own.
+# Equal copies of one register, such as reset_edge's second stages, would
+# otherwise be merged back into one, since keep on a wire does not reach the
+# flip-flop that drives it.
+yosys proc
+setattr -set keep 1 w:* a:keep %i {%ci1:+[Q]} w:* %d
+
 synth -top $design -flatten -noabc -run :fine
 opt -purge
 synth -top $design -flatten -noabc -run fine:check

@@ -34,7 +34,17 @@ module pewee_wfr #(
   logic ring_rst_sync_n;
   logic core_rst_ring_n;
   logic ring_rst_core_n;
-  logic core_rst_edge_n;
+  // one copy of the core's clock-edge reset for each unit (reset_edge)
+  localparam int RESET_COPIES = 7 + LANES;
+  localparam int RST_FRONT_END = 0;
+  localparam int RST_CENTROID = 1;
+  localparam int RST_BROADCAST = 2;
+  localparam int RST_INTEGRATOR = 3;
+  localparam int RST_TIP_TILT = 4;
+  localparam int RST_STATE_MEMORY = 5;
+  localparam int RST_CONFIG = 6;
+  localparam int RST_LANE = 7;
+  logic [RESET_COPIES-1:0] core_rst_edge_n;
 
   reset_sync u_core_rst (
     .clk       (core_clk),
@@ -58,7 +68,7 @@ module pewee_wfr #(
   );
 
   // the core's registers take resets on clock edges, the outputs at once
-  reset_edge u_core_rst_edge (
+  reset_edge #(.COPIES(RESET_COPIES)) u_core_rst_edge (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
@@ -202,7 +212,7 @@ module pewee_wfr #(
 
   front_end u_front_end (
     .clk         (core_clk),
-    .rst_n       (core_rst_edge_n),
+    .rst_n       (core_rst_edge_n[RST_FRONT_END]),
     .scan_en     (scan_en),
     .px_valid    (px_valid),
     .px_sof      (px_sof),
@@ -232,7 +242,7 @@ module pewee_wfr #(
 
   centroid u_centroid (
     .clk           (core_clk),
-    .rst_n         (core_rst_edge_n),
+    .rst_n         (core_rst_edge_n[RST_CENTROID]),
     .scan_en       (scan_en),
     .sum_valid     (sum_valid),
     .sum_col       (sum_col),
@@ -269,7 +279,7 @@ module pewee_wfr #(
 
   pair_broadcast #(.LANES(LANES)) u_broadcast (
     .clk        (core_clk),
-    .rst_n      (core_rst_edge_n),
+    .rst_n      (core_rst_edge_n[RST_BROADCAST]),
     .scan_en    (scan_en),
     .pair_valid (pair_valid),
     .pair_sx    (pair_sx),
@@ -295,7 +305,7 @@ module pewee_wfr #(
       .LANES (LANES)
     ) u_lane (
       .clk        (core_clk),
-      .rst_n      (core_rst_edge_n),
+      .rst_n      (core_rst_edge_n[RST_LANE + l]),
       .scan_en    (scan_en),
       .bc_valid   (bc_valid),
       .bc_sx      (bc_sx),
@@ -324,7 +334,7 @@ module pewee_wfr #(
 
   integrator #(.LANES(LANES)) u_integrator (
     .clk              (core_clk),
-    .rst_n            (core_rst_edge_n),
+    .rst_n            (core_rst_edge_n[RST_INTEGRATOR]),
     .out_rst_n        (core_rst_sync_n),
     .walk_go          (walk_go),
     .tt_done          (tt_done),
@@ -355,7 +365,7 @@ module pewee_wfr #(
 
   tip_tilt u_tip_tilt (
     .clk         (core_clk),
-    .rst_n       (core_rst_edge_n),
+    .rst_n       (core_rst_edge_n[RST_TIP_TILT]),
     .scan_en     (scan_en),
     .out_rst_n   (core_rst_sync_n),
     .tt_start    (tt_start),
@@ -382,7 +392,7 @@ module pewee_wfr #(
 
   state_memory u_state_memory (
     .clk              (core_clk),
-    .rst_n            (core_rst_edge_n),
+    .rst_n            (core_rst_edge_n[RST_STATE_MEMORY]),
     .st_rd_req        (st_rd_req),
     .st_rd_addr       (st_rd_addr),
     .st_rd_data       (st_rd_data),
@@ -416,7 +426,7 @@ module pewee_wfr #(
     .LANES (LANES)
   ) u_config (
     .clk             (core_clk),
-    .rst_n           (core_rst_edge_n),
+    .rst_n           (core_rst_edge_n[RST_CONFIG]),
     .scan_en         (scan_en),
     .ring_rst_core_n (ring_rst_core_n),
     .mb_req_toggle   (mb_req_toggle),
