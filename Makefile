@@ -10,7 +10,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/$(DESIGN).func.sdc
 
 # combinational target for abc at the slow corner, in ps
-ABC_DELAY_PS ?= 8000
+ABC_DELAY_PS ?= 7200
 
 SRAM_MACROS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
@@ -58,7 +58,7 @@ $(eval $(call content_stamp,floorplan,$(COMMON) flow/floorplan.tcl $(BUILD_DIR)/
 $(eval $(call content_stamp,rules,$(COMMON) flow/rules.tcl $(BUILD_DIR)/2_floorplan.odb,))
 $(eval $(call content_stamp,pdn,$(COMMON) flow/pdn.tcl $(BUILD_DIR)/3_rules.odb,))
 $(eval $(call content_stamp,spares,flow/spares.py $(BUILD_DIR)/4_pdn.odb,))
-$(eval $(call content_stamp,place,$(COMMON) flow/place.tcl flow/scan.tcl $(BUILD_DIR)/4_spares.odb $(SDC_FILE),$(SDC_FILE)))
+$(eval $(call content_stamp,place,$(COMMON) flow/place.tcl flow/read_registers.tcl flow/scan.tcl $(BUILD_DIR)/4_spares.odb $(SDC_FILE),$(SDC_FILE)))
 $(eval $(call content_stamp,cts,$(COMMON) flow/cts.tcl $(BUILD_DIR)/5_place.odb $(SDC_FILE),$(SDC_FILE)))
 $(eval $(call content_stamp,grt,$(COMMON) flow/grt.tcl $(BUILD_DIR)/6_1_cts.odb $(SDC_FILE),$(SDC_FILE)))
 $(eval $(call content_stamp,route,$(COMMON) flow/route.tcl $(BUILD_DIR)/6_2_grt.odb $(SDC_FILE),$(SDC_FILE)))

@@ -10,6 +10,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # global placement
 global_placement -timing_driven -density $target_density -skip_io
 
+# read registers at the macros' data pins, ahead of scan stitching
+source [file dirname [info script]]/read_registers.tcl
+place_read_registers
+
 # scan chains by placement
 source [file dirname [info script]]/scan.tcl
 
@@ -26,6 +30,7 @@ repair_timing -setup -skip_last_gasp -max_passes 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_read_registers 40.0
 check_supplies
 check_constraints
 
