@@ -26,7 +26,7 @@ TIMED = /usr/bin/time -f "%e s, %M kB" -o $(BUILD_DIR)/logs/$(1).time
 STAMPS := $(BUILD_DIR)/stamps
 COMMON := flow/common.tcl
 
-.PHONY: all synth floorplan rules pdn spares place scan cts grt route gds final checks ci clean clean_floorplan FORCE views signoff eco metal_eco tree_power base revision
+.PHONY: all synth floorplan rules pdn spares place scan cts grt route gds final checks ci clean clean_floorplan FORCE views signoff eco metal_eco tree_power trial
 all: gds
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -111,49 +111,8 @@ $(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef: $(FINAL).odb
 $(FINAL).gds: $(STAMPS)/gds.sha
 	$(call TIMED,7_gds) $(PYTHON_EXE) flow/stream_gds.py $(FINAL).def $@ > $(BUILD_DIR)/logs/7_gds.log 2>&1
 
-# release 1.2, the base of the metal-only revision
-# Release 1.2's final database is built again from that commit's files, in a
-# folder of their own and at 8 threads, at which the flow repeats byte for
-# byte. Its database, DEF and netlist must hash as those of the release run
-# (release-5). The GDS carries the time it was written, so it is hashed with
-# those times set to zero.
-BASE_COMMIT := 0d2aca45ecfb2227bda5c5096eab5fbbe4e7d448
-BASE_ROOT := build/release_1.2
-BASE_FINAL := $(BASE_ROOT)/build/$(DESIGN)/7_eco
-BASE_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u DESIGN -u LANES -u THREADS -u BUILD_DIR -u RTL_FILES \
-  -u SDC_FILE -u ABC_DELAY_PS -u SRAM_MACROS -u ECO_NAME -u ECO_CHANGES -u ECO_START
-
-$(BASE_ROOT)/Makefile:
-	rm -rf $(BASE_ROOT)
-	mkdir -p $(BASE_ROOT)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_ROOT)
-
-# the base's own make decides what to rebuild; a finished base is left as it is
-base: $(BASE_ROOT)/Makefile
-	cd $(BASE_ROOT) && $(BASE_ENV) $(MAKE) gds THREADS=8
-	sha256sum -c eco/release_1.2.sha256
-	python3 scripts/gds_hash.py -c eco/release_1.2.gds.sha256
-
-$(BASE_FINAL).odb $(BASE_FINAL).gds: base
-
-# revision 1.3, the base's final database with the change file applied
-REVISION := clamped
-SIGNED := $(BUILD_DIR)/8_$(REVISION)
-
-$(eval $(call content_stamp,revision,$(COMMON) flow/metal_eco.tcl eco/$(REVISION).eco $(BASE_FINAL).odb $(SDC_FILE),$(SDC_FILE)))
-$(eval $(call content_stamp,revision_gds,flow/stream_gds.py $(SIGNED).def,$(SRAM_MACROS)))
-
-$(SIGNED).odb: $(STAMPS)/revision.sha
-	$(call TIMED,8_$(REVISION)) env ECO_NAME=$(REVISION) ECO_CHANGES=eco/$(REVISION).eco ECO_START=$(BASE_FINAL).odb \
-	  $(OPENROAD) -log $(BUILD_DIR)/logs/8_$(REVISION).log flow/metal_eco.tcl
-
-$(SIGNED).def $(SIGNED).v $(SIGNED)_slow.spef $(SIGNED)_fast.spef: $(SIGNED).odb
-
-$(SIGNED).gds: $(STAMPS)/revision_gds.sha
-	$(call TIMED,8_$(REVISION)_gds) $(PYTHON_EXE) flow/stream_gds.py $(SIGNED).def $@ \
-	  > $(BUILD_DIR)/logs/8_$(REVISION)_gds.log 2>&1
-
-revision: $(SIGNED).gds
+# the signed-off database: the closure ECO's
+SIGNED := $(FINAL)
 
 # own checks on the routed block
 CHECK_DIR := $(BUILD_DIR)/reports/checks
@@ -162,10 +121,6 @@ CHECK_DIR := $(BUILD_DIR)/reports/checks
 checks: $(SIGNED).gds
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
-	  { sha256sum -c eco/release_1.2.sha256 && python3 scripts/gds_hash.py -c eco/release_1.2.gds.sha256; } \
-	    | tee $(CHECK_DIR)/base_hash.log || status=1; \
-	  $(PYTHON_EXE) scripts/compare_base_layers.py $(BASE_FINAL).gds $(SIGNED).gds --masks \
-	    | tee $(CHECK_DIR)/base_layers.log || status=1; \
 	  CLOCK_SKEW_ODB=$(SIGNED).odb CLOCK_SKEW_SPEF=$(SIGNED)_slow.spef \
 	    CLOCK_SKEW_REPORT=$(CHECK_DIR)/core_clk_latency.rpt \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_skew.tcl \
@@ -176,8 +131,8 @@ checks: $(SIGNED).gds
 	    | tee $(CHECK_DIR)/scan_shift.log || status=1; \
 	  python3 scripts/check_macro_resets.py $(SIGNED).v --work $(CHECK_DIR)/macro_resets \
 	    | tee $(CHECK_DIR)/macro_resets.log || status=1; \
-	  openroad -python -no_splash -exit scripts/check_spares.py $(SIGNED).odb --revision \
-	    --used $(BUILD_DIR)/reports/8_$(REVISION)_spares.txt | tee $(CHECK_DIR)/spares.log || status=1; \
+	  openroad -python -no_splash -exit scripts/check_spares.py $(SIGNED).odb \
+	    | tee $(CHECK_DIR)/spares.log || status=1; \
 	  exit $$status
 
 # hand-off views
@@ -187,14 +142,14 @@ VIEW_DIR := $(BUILD_DIR)/views
 
 views: $(SIGNED).gds
 	@mkdir -p $(VIEW_DIR)
-	$(call TIMED,7_views) env VIEW_STAGE=8_$(REVISION) $(OPENROAD) -log $(BUILD_DIR)/logs/7_views.log flow/views.tcl
+	$(call TIMED,7_views) env VIEW_STAGE=7_eco $(OPENROAD) -log $(BUILD_DIR)/logs/7_views.log flow/views.tcl
 	openroad -python -no_splash -exit flow/lef_outline.py $(SIGNED).odb \
 	  $(VIEW_DIR)/work/$(DESIGN)_rect.lef $(VIEW_DIR)/$(DESIGN).lef
 	openroad -python -no_splash -exit flow/pin_order.py $(SIGNED).odb $(VIEW_DIR)/$(DESIGN)_pins.txt
 	openroad -python -no_splash -exit flow/spare_list.py $(SIGNED).odb $(VIEW_DIR)/$(DESIGN)_spares.txt
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    export VIEW_STAGE=8_$(REVISION) VIEW_MODE=$$mode VIEW_CORNER=$$corner; \
+	    export VIEW_STAGE=7_eco VIEW_MODE=$$mode VIEW_CORNER=$$corner; \
 	    $(call TIMED,7_views_$${mode}_$${corner}_lib) \
 	      $(OPENROAD) -log $(BUILD_DIR)/logs/7_views_$${mode}_$${corner}_lib.log flow/view_timing.tcl || exit 1; \
 	    $(call TIMED,7_views_$${mode}_$${corner}_sdc) \
@@ -213,8 +168,8 @@ views: $(SIGNED).gds
 # equal the release's on every base layer.
 ECO_NAME ?= trial
 ECO_CHANGES ?= eco/$(ECO_NAME).eco
-ECO_START ?= $(BASE_FINAL).odb
-ECO_REFERENCE ?= $(BASE_FINAL).gds
+ECO_START ?= $(FINAL).odb
+ECO_REFERENCE ?= $(FINAL).gds
 ECO_STEM := $(BUILD_DIR)/8_$(ECO_NAME)
 export ECO_NAME ECO_CHANGES ECO_START
 
@@ -235,6 +190,14 @@ metal_eco:
 	  openroad -python -no_splash -exit scripts/check_rules.py $(ECO_STEM).odb \
 	    | tee $(CHECK_DIR)/8_$(ECO_NAME)_rules.log || status=1; \
 	  exit $$status
+
+# the trial change file on the final database, signed off in full with its
+# own configuration (bench included) in a folder of its own
+TRIAL_DIR := build/signoff/trial
+
+trial: $(FINAL).gds
+	$(MAKE) --no-print-directory metal_eco ECO_NAME=trial
+	signoff run signoff/$(DESIGN)_trial.toml --out $(TRIAL_DIR) -j $(THREADS)
 
 # pre-route power of the tree stage, for judging clock-tree trials
 # Sign-off's power check writes the workload's activity and then fails at

@@ -1,14 +1,12 @@
 include = ["signoff/pewee_wfr.limits.toml", "signoff/pewee_wfr.power.toml"]
 design = "design.json"
 
-# Release 1.3 is a metal-only revision of release 1.2: release 1.2's final
-# database, built again from that release's files under build/release_1.2,
-# with the change file eco/clamped.eco applied by the metal ECO stage. An
-# earlier stage's database can stand in while the flow is still running
-# (-D stage=... -D gds_stage=...).
+# Release 2.0 is a new base, built by the whole flow from the RTL; its final
+# database is the closure ECO's 7_eco. An earlier stage's database can stand
+# in while the flow is still running (-D stage=... -D gds_stage=...).
 [vars]
-stage = "8_clamped"
-gds_stage = "8_clamped"
+stage = "7_eco"
+gds_stage = "7_eco"
 
 [files]
 synth = "build/pewee_wfr/1_synth.v"
@@ -97,7 +95,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into chains during layout"
 
 # Hand-off views committed in views/, each written by make views from the
-# revised database (flow/lef_outline.py, flow/pin_order.py, flow/spare_list.py,
+# final database (flow/lef_outline.py, flow/pin_order.py, flow/spare_list.py,
 # flow/view_timing.tcl, flow/view_sdc.tcl); sign-off compares them with the
 # ones the run has just built.
 [[rebuilt]]
@@ -119,13 +117,3 @@ built = "build/pewee_wfr/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/pewee_wfr/views/*.sdc"
-
-# The base layers, the cells and their places are release 1.2's. Left out:
-# netlist and logic, which the change alters by design (STATUS bit 3); the
-# two spare scan flip-flops taken join the core_clk tree as new sinks, which
-# the clock-tree item would count.
-[frozen]
-start = "build/release_1.2/build/pewee_wfr/7_eco.odb"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-except = ["spare_c091_sdff_0", "spare_c103_sdff_0"]
-reason = "metal-only revision of release 1.2 on its spare cells; the two spare flip-flops taken are clocked from core_clk leaf nets"

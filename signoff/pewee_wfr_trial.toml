@@ -1,6 +1,6 @@
-# The trial metal-only ECO on a copy of release 1.2's final database, judged
-# against that database and release 1.2's netlist. make metal_eco builds it
-# after make base; run with its own output folder:
+# The trial metal-only ECO on a copy of the final database (release 2.0's),
+# judged against that database and its netlist. make trial builds it with
+# make metal_eco and runs this configuration in its own output folder:
 #   signoff run signoff/pewee_wfr_trial.toml --out build/signoff/trial
 include = ["signoff/pewee_wfr.limits.toml", "signoff/pewee_wfr.power.toml"]
 name = "pewee_wfr-trial"
@@ -11,7 +11,7 @@ stage = "8_trial"
 gds_stage = "8_trial"
 
 [files]
-synth = "build/release_1.2/build/pewee_wfr/1_synth.v"
+synth = "build/pewee_wfr/1_synth.v"
 odb = "build/pewee_wfr/$stage.odb"
 gds = "build/pewee_wfr/$gds_stage.gds"
 
@@ -99,6 +99,6 @@ reason = "scan flops are swapped in and stitched into chains during layout"
 # A metal-only change keeps the cells, their places and the netlist's logic
 # but for the inverter pair of the trial, and redraws no base layer.
 [frozen]
-start = "build/release_1.2/build/pewee_wfr/7_eco.odb"
+start = "build/pewee_wfr/7_eco.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only ECO on spare cells after the base layers are on masks"
