@@ -1,9 +1,11 @@
 source [file dirname [info script]]/common.tcl
 
-# Release 1.2 holds func setup at the slow corner at +0.7 ns or more. The
-# flow's scaled extraction reads the SRAM read paths about 0.05 ns below
-# sign-off, so the ECO repairs every endpoint under 0.75 ns.
-set setup_margin 0.75
+# Release 2.0 (8.70 ns) holds func setup at the slow corner at +0.1 ns or
+# more. The flow's scaled extraction reads the SRAM read paths about 0.05 ns
+# below sign-off, and 0.1 ns more is kept for the difference on other paths,
+# so the ECO repairs every endpoint under 0.2 ns. Release 1.2's bar of
+# +0.7 ns at 9.71 ns had it at 0.75 ns.
+set setup_margin 0.2
 set hold_margin 0.05
 
 # The pins over a slew or capacitance limit, by OpenSTA's report at every
