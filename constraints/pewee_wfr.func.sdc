@@ -63,7 +63,8 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 # both reset ports are asynchronous and reach only the reset synchronizers, so
-# bound their wires to one core period and drop the hold check against the clocks
+# bound their wires to 9.71 ns, the specification's longest bound and release
+# 1.3's core period, and drop the hold check against the clocks
 set_max_delay 9.71 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
@@ -74,8 +75,9 @@ set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
 
 # mailbox between core_clk and ring_clk
 # the toggles cross through two-flop synchronizers and the held words are read
-# only once the synchronized toggle has moved, so bound each crossing to one core
-# period to keep the words settled ahead of the toggle and drop the hold check
+# only once the synchronized toggle has moved, at least two core periods (17.4
+# ns) later, so bound each crossing to 9.71 ns to keep the words settled ahead
+# of the toggle and drop the hold check
 set_max_delay 9.71 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 9.71 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -62,7 +62,7 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 # with test_mode high both reset ports reach the flops directly and change
-# between shifts only, so bound their wires to one core period and drop the hold check
+# between shifts only, so bound their wires to 9.71 ns and drop the hold check
 set_max_delay 9.71 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
@@ -74,7 +74,7 @@ set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
 # mailbox between core_clk and ring_clk
 # the two clocks stay asynchronous while the chains shift, and the toggles and
 # held words still reach the other domain only through the mailbox, so keep the
-# functional bound of one core period on each crossing and drop the hold check
+# functional bound of 9.71 ns on each crossing and drop the hold check
 set_max_delay 9.71 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 9.71 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
