@@ -117,11 +117,27 @@ module tip_tilt (
   end
 
   // the output clears as soon as the reset arrives
+  // The pair is registered at the ports, zero between pulses, so that only a
+  // register's clock-to-output and the wire take the 3.5 ns that the output
+  // delay leaves at 8.70 ns. Each register loads the pair register's next
+  // value, so it holds what the pair register holds once tt_valid is high.
+  logic        valid_next;
+  logic [13:0] cmd_x_next;
+  logic [13:0] cmd_y_next;
+
+  assign valid_next = busy & advance & (step == WRITE) & axis;
+  assign cmd_x_next = (busy & (step == COMMAND) & ~axis) ? cmd : cmd_x;
+  assign cmd_y_next = (busy & (step == COMMAND) & axis) ? cmd : cmd_y;
+
   always_ff @(posedge clk or negedge out_rst_n) begin
     if (!out_rst_n) begin
       tt_valid <= 1'b0;
+      tt_x     <= '0;
+      tt_y     <= '0;
     end else begin
-      tt_valid <= busy & advance & (step == WRITE) & axis;
+      tt_valid <= valid_next;
+      tt_x     <= valid_next ? cmd_x_next : 14'h0000;
+      tt_y     <= valid_next ? cmd_y_next : 14'h0000;
     end
   end
 
@@ -321,8 +337,5 @@ module tip_tilt (
 
   assign tt_wr_data = {{8{new_state[23]}}, new_state};
 
-  // outputs are zero between pulses
-  assign tt_x = tt_valid ? cmd_x : 14'h0000;
-  assign tt_y = tt_valid ? cmd_y : 14'h0000;
 
 endmodule
