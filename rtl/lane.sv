@@ -169,7 +169,7 @@ module lane #(
   logic         tag2_clear, tag3_clear, tag4_clear, tag5_clear;
   logic         tag2_first, tag3_first, tag4_first;
   logic [4:0]   tag2_slot, tag3_slot, tag4_slot;
-  logic         tag2_bank, tag3_bank, tag4_bank;
+  logic         tag2_bank, tag3_bank;
   logic [S-1:0] pick;
   logic [S-1:0] touch;
   logic [S-1:0] entry_enable;
@@ -211,7 +211,6 @@ module lane #(
     tag4_slot  <= tag3_slot;
     tag2_bank  <= bank_now;
     tag3_bank  <= tag2_bank;
-    tag4_bank  <= tag3_bank;
   end
 
   // slopes for the multipliers, taken as slot 0's word arrives
@@ -228,7 +227,6 @@ module lane #(
   );
 
   // products in two halves of the slope
-  logic [31:0]        word;
   logic signed [15:0] cx;
   logic signed [15:0] cy;
   logic signed [21:0] part_x_low;
@@ -236,9 +234,25 @@ module lane #(
   logic signed [21:0] part_y_low;
   logic signed [21:0] part_y_high;
 
-  assign word = bank_rdata[BANKS == 2 ? tag4_bank : 1'b0];
-  assign cx   = word[15:0];
-  assign cy   = word[31:16];
+  // The bank select drives a 32-bit mux ahead of the multipliers. Each byte
+  // of the word takes its own copy of the fourth-stage select, loaded from
+  // tag3_bank, so that no select bit drives more than eight bits of the mux
+  // (doc/plan.rst, The 115 MHz grade).
+  logic [31:0] word;
+
+  for (genvar q = 0; q < 4; q++) begin : g_select
+    (* keep *) logic bank_copy;
+
+    always_ff @(posedge clk) begin
+      bank_copy <= tag3_bank;
+    end
+
+    assign word[8*q +: 8] = (BANKS == 2 && bank_copy) ? bank_rdata[BANKS - 1][8*q +: 8]
+                                                     : bank_rdata[0][8*q +: 8];
+  end
+
+  assign cx = word[15:0];
+  assign cy = word[31:16];
 
   always_ff @(posedge clk) begin
     part_x_low  <= cx * $signed({1'b0, op_sx[5:0]});
