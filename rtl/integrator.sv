@@ -140,14 +140,14 @@ module integrator #(
 
   // the first walk after a reset reads states nobody has written, so it takes them as zero
   logic       states_live;
-  logic [3:1] fresh;
+  logic [2:1] fresh;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       states_live <= 1'b0;
       fresh <= '0;
     end else begin
-      fresh <= {fresh[2:1], walking & ~states_live};
+      fresh <= {fresh[1], walking & ~states_live};
       if (walking && walk_index == LAST) begin
         states_live <= 1'b1;
       end
@@ -155,7 +155,22 @@ module integrator #(
   end
 
   // read data come back three cycles after the request
-  assign state = fresh[3] ? 24'sd0 : st_rd_data[23:0];
+  // Each byte of the state takes its own copy of the third fresh stage, loaded
+  // from fresh[2], so that no select bit drives more than one of the three
+  // leak products (doc/plan.rst, The 115 MHz grade).
+  for (genvar q = 0; q < 3; q++) begin : g_fresh
+    (* keep *) logic fresh_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fresh_copy <= 1'b0;
+      end else begin
+        fresh_copy <= fresh[2];
+      end
+    end
+
+    assign state[8*q +: 8] = fresh_copy ? 8'd0 : st_rd_data[8*q +: 8];
+  end
 
   always_ff @(posedge clk) begin
     leak_part0 <= $signed({1'b0, leak}) * $signed({1'b0, state[7:0]});
