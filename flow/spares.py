@@ -35,6 +35,7 @@ masters = {
     "mux2": "sg13g2_mux2_1",
     "xnor2": "sg13g2_xnor2_1",
     "buf": "sg13g2_buf_8",
+    "buf2": "sg13g2_buf_2",
     "dff": "sg13g2_dfrbpq_1",
     "sdff": "sg13g2_sdfrbpq_1",
     "icg": "sg13g2_slgcp_1",
@@ -43,8 +44,8 @@ masters = {
 }
 gates = ["inv", "nand2", "nor2", "aoi21", "tielo", "tielo", "oai21", "nor2", "nand2", "inv"]
 templates = {
-    "full": [gates, ["xnor2", "mux2", "tielo", "icg", "buf"], ["tielo", "dff", "sdff", "tiehi"]],
-    "logic": [gates, ["xnor2", "mux2", "tielo", "buf"]],
+    "full": [gates, ["xnor2", "mux2", "tielo", "icg", "buf", "buf2"], ["tielo", "dff", "sdff", "tiehi"]],
+    "logic": [gates, ["xnor2", "mux2", "tielo", "buf", "buf2"]],
 }
 functions = [name for name in masters if not name.startswith("tie")]
 

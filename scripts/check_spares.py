@@ -24,6 +24,7 @@ FUNCTIONS = {
     "mux2": "sg13g2_mux2_1",
     "xnor2": "sg13g2_xnor2_1",
     "buf": "sg13g2_buf_8",
+    "buf2": "sg13g2_buf_2",
     "dff": "sg13g2_dfrbpq_1",
     "sdff": "sg13g2_sdfrbpq_1",
     "icg": "sg13g2_slgcp_1",
