@@ -43,25 +43,12 @@ repair_clock_nets -max_wire_length 400
 
 # SRAM clock pins
 # The SRAM clock pins hang on the tree of the clock gates and so arrive about
-# a gate delay before the registers. A second buffer in front of each pin
-# brings it back among the registers that capture its read data.
-set sram_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_masters} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
-      set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name sram_clock_$sram_buffers -net_name sram_clock_$sram_buffers
-      incr sram_buffers
-    }
-  }
-}
-puts "clock tree: $sram_buffers SRAM clock pins behind a second buffer"
+# a gate delay before the registers. Release 1.3 put a second buffer in front
+# of each pin to bring it back among the registers; at 8.70 ns the macros'
+# reads need that gate delay, since each read register's clock otherwise
+# arrived up to 0.2 ns before its macro's (dev run g1: a bank read +0.083 ns
+# routed), while the macros' inputs keep 5.5 ns of setup. The pins are left
+# on the tree as it builds them.
 
 # clock fanout
 # The tree builder can leave more loads on a clock net than the kit's fanout
