@@ -26,7 +26,7 @@ TIMED = /usr/bin/time -f "%e s, %M kB" -o $(BUILD_DIR)/logs/$(1).time
 STAMPS := $(BUILD_DIR)/stamps
 COMMON := flow/common.tcl
 
-.PHONY: all synth floorplan rules pdn spares place scan cts grt route gds final checks ci clean clean_floorplan FORCE views signoff eco metal_eco tree_power trial
+.PHONY: all synth floorplan rules pdn spares place scan cts grt route gds final checks ci clean clean_floorplan FORCE views signoff eco metal_eco tree_power trial function_probe
 all: gds
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -198,6 +198,14 @@ TRIAL_DIR := build/signoff/trial
 trial: $(FINAL).gds
 	$(MAKE) --no-print-directory metal_eco ECO_NAME=trial
 	signoff run signoff/$(DESIGN)_trial.toml --out $(TRIAL_DIR) -j $(THREADS)
+
+# coverage and mutants over the bench runs that pass, while a locked run
+# fails and stands in tb/pending; a stand-in, not a sign-off of either check
+FUNCTION_DIR := build/function
+
+function_probe:
+	python3 scripts/function_probe.py design.json tb/pending $(FUNCTION_DIR)/design.json
+	signoff run signoff/$(DESIGN)_function.toml --only coverage,mutants --out $(FUNCTION_DIR)/signoff -j $(THREADS)
 
 # pre-route power of the tree stage, for judging clock-tree trials
 # Sign-off's power check writes the workload's activity and then fails at
