@@ -321,3 +321,107 @@ layers with spare cells and metal only.
        ``mutants`` on the changed RTL and the revised netlist
        (runs/clamped_status.rst, runs/revision.rst)
 
+
+Timing changes for the 115 MHz grade
+------------------------------------
+
+Release 2.0 runs the core clock at 8.70 ns (*Pewee-WFR implementation
+plan*, The 115 MHz grade). Each change below closes a path group that
+release 1.3's RTL, placed at the new period, left short or within about
+0.5 ns, and none changes a cycle at the ports. The locked testbench is
+run on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The core's clock-edge reset comes from one second-stage register,
+       whose net reaches every unit and, through the wrappers' synchronous
+       clear, the macros' strobe registers. At 8.70 ns it arrived 8.4 ns
+       after the clock edge through 15 buffers and missed setup at
+       placement by 0.491 ns.
+     - high
+     - ``reset_edge`` builds its second stage once for each unit that the
+       reset drives, eleven registers that each load the first stage, with
+       a test-mode mux each. Every copy holds the same value in every
+       cycle, so each unit sees its reset at the same edges as before.
+       Synthesis keeps each register whose output wire is marked keep,
+       since equal registers are otherwise merged.
+     - the locked bench (every case but the one listed in
+       ``tb/pending``, which fails alike on release 1.3's RTL),
+       ``test=reset_core`` and ``test=reset_traffic`` among them;
+       ``scripts/check_macro_resets.py`` on the netlist; sign-off's
+       ``equiv``, ``gatesim`` and ``crossings``
+   * - T2
+     - The plan placed each macro's read register at its pins, but the
+       flow left it to the placer: release 1.3's background-map read of
+       bit 10 had 0.47 ns of wire and two repeaters and would read
+       -0.20 ns at 8.70 ns.
+     - high
+     - After global placement the flow moves each register whose D pin is
+       on a macro's read-data net under its pin, outside the pin edge, and
+       fails placement if one stays more than 40 um away
+       (``flow/read_registers.tcl``). No RTL change.
+     - the placement check in every run (352 registers within 38.7 um in
+       g1, 38.6 um in g2); sign-off's ``slack`` on the read paths
+   * - T3
+     - ``tt_x`` and ``tt_y`` were ``tt_valid`` and the held pair through
+       an AND gate, so the 3.5 ns that the output delay leaves at 8.70 ns
+       held a register, the gate's fan-out of 28 and the wire; +0.004 ns
+       at placement.
+     - medium
+     - The pair is registered at the ports: each port register loads the
+       pair register's next value when ``tt_valid`` rises and zero
+       otherwise, and clears with ``tt_valid`` on the output reset.
+     - the locked bench, whose checker compares every ``tt_*`` port in
+       every cycle with the model; sign-off's ``equiv`` and ``gatesim``
+   * - T4
+     - The lane's bank select drives the 32-bit bank mux ahead of the
+       multipliers; at 8.70 ns its groups into ``part_x_low``,
+       ``part_y_high`` and ``part_y_low`` read -0.059 to -0.094 ns at
+       placement.
+     - medium
+     - Four registers load the fourth-stage select, each for one byte of
+       the word, in place of one.
+     - the locked bench (``test=workload``, ``test=random`` and the matrix
+       cases compare every command); ``equiv``, ``gatesim``
+   * - T5
+     - The integrator zeroes the state read of the first walk after a
+       reset with one select over 24 bits into three leak products; at
+       8.70 ns ``fresh`` -> ``leak_part1`` read -0.147 ns at placement.
+     - medium
+     - Three registers load ``fresh[2]``, each zeroing one byte ahead of
+       one product, in place of ``fresh[3]``.
+     - the locked bench (``test=reset_core`` and ``test=integrator`` walk
+       after a reset); ``equiv``, ``gatesim``
+   * - S1
+     - Release 1.3's change found no spare of enough drive beside a
+       weakly driven decision net, and had to move its logic to another
+       cluster.
+     - low
+     - Each spare cluster holds a ``sg13g2_buf_2`` beside its ``buf_8``
+       (121 more spare cells).
+     - ``scripts/check_spares.py``: every function, the small buffer
+       among them, within 150 um of every cell
+   * - P2
+     - Sign-off's power figure counts the ten SRAM macros at 0.08 mW on
+       the workload. Its timer evaluates each of the Liberty's ``when``
+       conditions on the clock pin (``A_MEN & !A_WEN & A_REN`` for a read)
+       as a product of independent pins, while the wrapper raises
+       ``A_REN`` only inside ``A_MEN``, so a read counts at about the
+       enable's high fraction (3.8% on a busy bank) times its true rate.
+     - medium
+     - ``scripts/macro_power.py`` gives each macro port its reads and
+       writes from the workload's activity times the Liberty's energy per
+       access, and the README gives every power figure with the macros
+       counted that way. On release 1.3's database the access power is
+       1.53 mW, of which sign-off counts 0.057 mW, so release 1.3 draws
+       42.7 mW with the macros counted against sign-off's 41.2 mW.
+     - the script on release 1.3's database and on release 2.0's (README,
+       runs/speed_grade.rst); the pending list's row marked ``tool:``

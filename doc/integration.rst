@@ -231,9 +231,10 @@ block's share.
 Clocks and resets
 -----------------
 
-``core_clk`` (103 MHz, 9.71 ns) and ``ring_clk`` (25 MHz, 40 ns) are
-asynchronous to each other, and the block times every crossing between them
-against one core period. Port budgets count from the mean clock arrival at
+``core_clk`` (115 MHz, 8.70 ns, from release 2.0; 103 MHz, 9.71 ns in
+releases 1.0 to 1.3) and ``ring_clk`` (25 MHz, 40 ns) are asynchronous to
+each other, and the block times every crossing between them against 9.71
+ns, less than the two core periods that a synchronized toggle takes. Port budgets count from the mean clock arrival at
 the block's registers: pixel inputs 3.4 ns, mirror and tip-tilt outputs
 4.9 ns, ring inputs and outputs 18 ns, with a ``sg13g2_buf_4`` driver and a
 20 fF load. Both resets are asynchronous and may be asserted at any time.
@@ -287,23 +288,18 @@ In scan shift both clocks run at 40 ns with ``scan_en`` and ``test_mode`` at
    * - chains
      - clock
      - flip-flops per chain
-   * - 0 to 2, 4 and 5
+   * - 0 to 6
      - ``core_clk``
-     - 1,487
-   * - 3
-     - ``core_clk``
-     - 1,488
-   * - 6
-     - ``core_clk``
-     - 1,489
+     - 1,497
    * - 7
      - ``ring_clk``
      - 82
 
-The lengths are those that the scan flush (``scripts/scan_shift.py``)
-traces in release 1.3's netlist. Release 1.2 had 1,487 in chain 6, and
-already 1,488 in chain 3. Revision 1.3 stitched its two new flip-flops into
-chain 6 (Metal-only revision 1.3, below). In functional operation both test
+The lengths are those that the flow's stitching reports and the scan flush
+(``scripts/scan_shift.py``) traces in release 2.0's netlist (10,479
+``core_clk`` flip-flops, split evenly). Release 1.3 had 1,487 to 1,489 in
+chains 0 to 6; release 2.0 adds 67 flip-flops (*Pewee-WFR implementation
+plan*, The 115 MHz grade). In functional operation both test
 inputs are held at 0. The scan ports take 45% of their chain's period, in
 both modes.
 
@@ -315,8 +311,9 @@ their state after power-up is unknown and unobserved.
 Spare cells and metal-only ECOs
 -------------------------------
 
-The block holds 2,139 spare cells in 121 clusters (*Pewee-WFR
-implementation plan*, Spare cells), listed in ``pewee_wfr_spares.txt``
+The block holds 2,260 spare cells in 121 clusters (*Pewee-WFR
+implementation plan*, Spare cells; 2,139 up to release 1.3, before each
+cluster gained an ``sg13g2_buf_2``), listed in ``pewee_wfr_spares.txt``
 with their places. Every standard cell of the block has a free spare of
 each function within 150 um. Their inputs are on tie cells of their own and
 their outputs are open, so they draw leakage only, and they appear in both
@@ -379,7 +376,8 @@ The target then runs three checks on the result:
   and the clock trunk rule.
 
 Sign-off judged the trial with ``signoff/pewee_wfr_trial.toml``, whose
-``[frozen]`` entry compares it with release 1.2's final database.
+``[frozen]`` entry compares it with the final database it was made on:
+release 1.2's in trial-1, release 2.0's in trial-2 (``make trial``).
 
 Metal-only revision 1.3
 -----------------------

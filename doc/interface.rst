@@ -22,7 +22,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - core clock, 103 MHz (9.71 ns)
+     - core clock, 115 MHz (8.70 ns); release 1.3 and earlier: 103 MHz (9.71 ns)
    * - ``core_rst_n``
      - in
      - async

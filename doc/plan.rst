@@ -250,7 +250,9 @@ the 5% late derate takes 0.37 ns and the capture register's setup about
 and for clock skew between the macro and that register. The read register is
 therefore placed at the pins and loads every cycle, with no enable in front
 of it, since the macro holds its output between reads. The macro's clock pin
-is balanced with it.
+is balanced with it. These were the figures at 9.71 ns; the 115 MHz grade
+below gives them again at 8.70 ns, with the register's setup as the Liberty
+gives it, and has the flow put each read register at its pin.
 The state memory's 5.25 to 5.39 ns leaves about 3.6 ns.
 
 The macros' inputs need 0.31 to 0.85 ns of hold at the slow corner, more than
@@ -600,7 +602,8 @@ the last cell before the registers, a buffer or a clock gate, and every other
 clock net is part of the trunk. The trunk runs on Metal4 and Metal5 at double
 spacing. Skew is held within 0.6 ns and insertion delay within 3.0 ns at the
 slow corner. The SRAM clock pins are balanced with the registers that
-capture their read data.
+capture their read data; from release 2.0 they stand on the clock gates'
+tree ahead of those registers (The 115 MHz grade).
 
 Each level of the tree is sized for its load. A leaf buffer that drives
 registers only is an ``sg13g2_buf_4``, which drives a cluster of at most
@@ -620,8 +623,9 @@ sit beside their own logic, up to 500 um apart, which gave a gate alone
 perimeter of their box; 29 of the 1,274) gets an ``sg13g2_buf_8`` instead,
 since an x4 buffer gave 153 ps of slew on a slice of 530 um, over the
 150 ps that the clock check allows at the typical corner. That buffer
-switches only while its gate is open. Each SRAM clock pin has a second
-``sg13g2_buf_4`` in front of it, and clock wires over 400 um are repeated.
+switches only while its gate is open. Up to release 1.3 each SRAM clock pin
+had a second ``sg13g2_buf_4`` in front of it; release 2.0 drops it (The
+115 MHz grade). Clock wires over 400 um are repeated.
 
 The builder's tree reaches its sinks over 0.8 ns, the far north-east
 branch of the register tree last and the SRAM clock pins and the earliest
@@ -714,3 +718,357 @@ The flow applies three rules from the installed kit, as tightenings only:
   track phase.
 
 A script of the flow checks each rule on the routed database.
+
+The 115 MHz grade
+-----------------
+
+Release 2.0 runs the same block at 115 MHz, a core period of 8.70 ns in
+place of 9.71 ns, with the same function, pins, pin order and outline. The
+ring and shift clocks stay at 40 ns, the reset and mailbox bounds at 9.71
+ns, and every other limit is as before. At the 397 cycles that the
+testbench measures (Latency and throughput) the time from a frame's last
+pixel pair to its last command falls from 3.85 us to 3.45 us, and 3.74 us at
+the specification's bound of 430 cycles. No change of this grade adds a
+pipeline stage, so the latency stays at 397 cycles.
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+A macro's read has to reach its register in one cycle. At the slow corner
+the kit's Liberty gives a clock-to-output over its tables of 7.25 to 7.55 ns
+for a matrix bank (1024x32), 7.27 to 7.58 ns for the background map
+(1024x64) and 5.25 to 5.57 ns for the state memory (2-port 256x32). On top
+come sign-off's 5% late derate, the capture register's setup on the D pin of
+``sg13g2_sdfrbpq_1`` (0.27 to 0.33 ns by its clock slew, not the 0.15 ns
+that the Memories section once used), 0.3 ns of uncertainty, the wire, and
+the derates on the parts of the macro's and the register's clock paths that
+are not shared. ``scripts/sram_read_budget.tcl`` times each macro into a
+register at its pin with no wire, at an ideal clock of 8.70 ns with the
+sign-off derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - macro, clock slew 0.10 to 0.20 ns
+     - clock to output, derated
+     - register setup
+     - slack
+     - release 1.3's worst, at 9.71 ns
+   * - matrix bank, 1024x32
+     - 7.66 to 7.68 ns
+     - 0.29 to 0.31 ns
+     - +0.42 to +0.43 ns
+     - +0.78 ns (bank 1)
+   * - background map, 1024x64
+     - 7.69 to 7.71 ns
+     - 0.29 to 0.31 ns
+     - +0.40 ns
+     - +0.76 ns (bit 10, sign-off +0.809)
+   * - state memory, 2-port 256x32
+     - 5.56 to 5.59 ns
+     - 0.29 to 0.31 ns
+     - +2.52 ns
+     - over 1.5 ns
+
+The background map needs 7.70 to 7.73 ns derated at a usual clock slew, and
+so about 8.3 ns with setup and uncertainty before any wire. Release 1.3's
+worst path, the background map's read of bit 10 (+0.809 ns at 9.71 ns in
+sign-off), had 0.47 ns of wire and two repeaters between the pin and the
+register, and at 8.70 ns it would be -0.20 ns. So every read register now
+stands at its macro's read-data pin with nothing between them: after global
+placement the flow puts each register whose D pin is on a macro's read-data
+net under its pin, just outside the pin edge, in two rows by bit, and
+placement fails if one ends more than 40 um from its pin
+(``flow/read_registers.tcl``). In the dev runs g1 and g2 the 352 read
+registers lie within 38.7 um of their pins, and the read paths at placement
+(ideal clocks) read +0.413 ns for the background map and +0.428 and
++0.435 ns for the banks, above the +0.25 ns that the tree's slew and the
+clock-path derates will take 0.1 to 0.15 ns from.
+
+The clock tree then takes its share. In release 1.3 each macro's clock pin
+had a second buffer in front of it (Clock tree) to bring it back among the
+registers, and with the read registers now at the pins that left each bank
+read of the dev run g1 with its macro's clock up to 0.17 ns after its
+register's, plus the 5% derates on the 2 ns of tree that the two do not
+share (about 0.2 ns): the worst bank read lost 0.35 ns from placement and
+ended at +0.083 ns routed, in the flow's extraction. The macros' inputs, in
+the same run, keep at least 5.5 ns of setup, so the macro clock can come
+earlier at no cost that matters (their Liberty setup, up to about 0.97 ns
+on ``A_MEN`` and ``A_WEN``, is inside that figure), and an earlier capture eases
+the macros' input hold. The second buffer is therefore dropped, which gives
+the reads back about one buffer delay (0.13 ns). Dev run g3 took g2's
+placement with the buffer dropped: its macros' clock pins are the earliest
+sinks (2.045 to 2.209 ns at the slow corner), the skew over every register
+and macro clock pin is 0.500 ns (``scripts/clock_skew.tcl``), and the worst
+read, the background map's bit 53, ends at +0.118 ns in the flow's
+extraction after the closure ECO and +0.159 ns in sign-off's timing (g2,
+with the buffer: +0.012 and +0.054 ns).
+
+The fallback of a two-cycle read with a multicycle path, which would need
+every access to a macro, ring reads and writes included, to stay out of the
+second cycle of an open window, and the ring's wait cycles in the
+specification to change, is not used. The constraints hold no multicycle
+path.
+
+Path groups
+~~~~~~~~~~~
+
+Release 1.3's routed database (rebuilt from 99291fe; its revised database
+equals release-7's) gives 23 pairs of start and end unit with under 1.5 ns
+of func setup slack at the slow corner and 9.71 ns, read with
+``scripts/path_groups.tcl`` on the flow's extraction (which reads the
+worst read path 0.045 ns under sign-off). At 8.70 ns each loses 1.01 ns.
+The table gives each group, its change for this grade, its cost, and its
+slack in the dev runs at placement (ideal clocks, estimated wires) at
+8.70 ns: g0 is release 1.3's RTL with the new period, g2 the RTL of this
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 36 10 7 7
+
+   * - start unit -> end unit (endpoints)
+     - 1.3 at 9.71
+     - change, and its cost
+     - group id
+     - g0
+     - g2
+   * - background map read -> ``u_front_end.ram_rdata`` (64)
+     - +0.764
+     - read registers at the macro's pins; no flip-flop, no cycle
+     - T2
+     - +0.021
+     - +0.411
+   * - matrix bank 1 read -> bank 1 ``rdata`` (112)
+     - +0.775
+     - as above
+     - T2
+     - +0.127
+     - +0.428
+   * - matrix bank 0 read -> bank 0 ``rdata`` (128)
+     - +0.786
+     - as above
+     - T2
+     - +0.016
+     - +0.431
+   * - lane bank select (``tag4_bank``) -> ``part_x_low`` (4)
+     - +0.786
+     - a registered copy of the select for each byte of the word; 3 flip-flops a lane, no cycle
+     - T4
+     - -0.059
+     - +0.337
+   * - lane bank select -> ``part_x_high`` (15)
+     - +1.064
+     - as above
+     - T4
+     - +0.436
+     - +0.430
+   * - lane bank select -> ``part_y_high`` (5)
+     - +1.281
+     - as above
+     - T4
+     - -0.036
+     - +0.153
+   * - lane bank select -> ``part_y_low`` (3)
+     - +1.377
+     - as above
+     - T4
+     - -0.094
+     - +0.487
+   * - front end ``active`` -> row count ``u_row`` (10)
+     - +0.794
+     - repair
+     - --
+     - over 1.5
+     - +0.233
+   * - centroid ``col_hot`` -> ``u_slope`` (19)
+     - +0.963
+     - repair
+     - --
+     - -0.008
+     - -0.117
+   * - centroid ``col_hot`` -> ``u_divisor`` (4)
+     - +1.154
+     - repair
+     - --
+     - -0.008
+     - +0.267
+   * - front end ``s5_use`` -> column sums (120)
+     - +1.011
+     - repair
+     - --
+     - +0.022
+     - -0.036
+   * - front end ``s5_use`` -> ``u_hand_off`` (8)
+     - +1.027
+     - repair
+     - --
+     - +0.204
+     - +0.407
+   * - configuration ``u_operation`` -> ``mb_rdata`` (16)
+     - +1.029
+     - repair
+     - --
+     - +0.109
+     - +0.343
+   * - configuration ``u_gain`` -> ``gain_part2`` (1)
+     - +1.141
+     - repair
+     - --
+     - -0.017
+     - +1.199
+   * - configuration ``u_gain`` -> ``gain_part0`` (1)
+     - +1.379
+     - repair
+     - --
+     - +0.401
+     - +0.677
+   * - state memory read (``ref_rdata``) -> ``leak_part1`` (5)
+     - +1.161
+     - a registered copy of the fresh-state select for each byte of the state; 2 flip-flops, no cycle
+     - T5
+     - over 1.5
+     - +0.661
+   * - state memory read -> ``leak_part0`` (1)
+     - +1.177
+     - as above
+     - T5
+     - +0.729
+     - -0.105
+   * - state memory read -> ``leak_part2`` (3)
+     - +1.268
+     - as above
+     - T5
+     - +0.080
+     - over 1.5
+   * - centroid ``head`` -> ``count`` (1)
+     - +1.385
+     - repair
+     - --
+     - +0.556
+     - +0.214
+   * - lane ``in_slope`` -> ``mx_req`` (2)
+     - +1.418
+     - repair
+     - --
+     - +0.572
+     - over 1.5 (``u_matrix_request`` -> ``mx_req`` -0.028)
+   * - front end ``s3_take`` -> ``s4_w_even`` (4)
+     - +1.445
+     - repair
+     - --
+     - over 1.5
+     - over 1.5
+   * - lane ``term`` -> partial sums (15)
+     - +1.466
+     - repair
+     - --
+     - -0.001
+     - -0.148
+   * - lane ``in_slope`` -> ``bg_req`` (1)
+     - +1.489
+     - repair
+     - --
+     - +0.655
+     - over 1.5
+   * - core reset's second stage -> every unit's reset, the macros' strobe registers among them
+     - over 1.5
+     - a copy of the second stage for each unit; 10 flip-flops, no cycle
+     - T1
+     - -0.491
+     - over 1.5 (g1: +0.863)
+   * - ``tt_valid`` -> ``tt_x`` and ``tt_y`` ports
+     - over 1.5
+     - the pair registered at the ports; 28 flip-flops, no cycle
+     - T3
+     - +0.004
+     - +1.323 (``tt_x`` registers)
+   * - integrator ``fresh`` -> ``leak_part1``
+     - over 1.5
+     - as T5
+     - T5
+     - -0.089
+     - over 1.5
+   * - configuration ``u_leak`` -> ``leak_part0`` and ``leak_part1``
+     - over 1.5
+     - repair
+     - --
+     - -0.199
+     - -0.176
+   * - centroid ``quo_x`` -> ``u_quotient``
+     - over 1.5
+     - repair
+     - --
+     - +0.386
+     - +0.196
+
+The last five rows were over 1.5 ns in release 1.3 and fell under it at
+8.70 ns. The changes' ids are the design review's (Timing changes for the
+115 MHz grade). In all they add 52 flip-flops and no cycle: the latency
+stays at 397 cycles. Synthesis adds 15 more, since five registers of the
+lanes' pipeline that it shared between the four lanes (``in_valid`` and
+the clear tags) now take each lane's own reset copy: the netlist has
+10,561 flip-flops against 10,494 for release 1.3's RTL at the same
+synthesis target, and 57,771 cells at synthesis against 57,862 (54,250
+for release 1.3 at its 8.0 ns target). Placement moves a group's slack by up to 0.3 ns from
+run to run where nothing in it changed (the state memory's read into
+``leak_part0``: +0.729 ns in g0, -0.105 ns in g2), so a figure of one run
+is a guide, not a bound.
+
+Groups whose change reads "repair" get none of their own: synthesis maps
+the block for a 7.2 ns target (8.0 ns before), and placement, the tree
+stage and the closure ECO repair them to the +0.1 ns bar. They do not reach
+the 0.4 ns to spare at placement that a change of their own would be held
+to, which stays open.
+
+Shift mode
+~~~~~~~~~~
+
+The shift mode keeps its clocks at 40 ns and its reset bound at 9.71 ns.
+Its worst path in release 1.3 is ``core_rst_n`` through the reset tree with
+``test_mode`` high (+1.330 ns against the 9.71 ns bound), where the port
+reaches every reset pin through the test-mode muxes. The eleven copies of
+the second reset stage (T1) each carry their own test-mode mux, so the port
+now fans out to eleven muxes, each driving one unit's reset pins, and the
+tip-tilt port registers (T3) add 28 reset pins on the output reset. In g3
+sign-off gives the shift mode +1.293 ns at the slow corner, ``core_rst_n``
+to a lane's ``pick`` register, against release 1.3's +1.330 ns.
+
+Floorplan
+~~~~~~~~~
+
+The outline, the pins and their order are release 1.3's
+(``views/pewee_wfr_pins.txt`` is written again by every run and compared by
+sign-off's ``rebuilt``). The macros keep their places. The only change
+inside is the read registers at the macros' pins (SRAM read paths). The
+port registers already stand at their pins: ``dm_*`` leave registers of
+the integrator, and ``tt_*`` now leave registers of their own (T3), so that
+the 3.5 ns that 4.9 ns of output delay and 0.3 ns of uncertainty leave at
+8.70 ns hold only a clock-to-output, the wire and the output buffer. The
+pixel inputs go into the front end's input registers, within the 4.7 ns
+that 3.4 ns of input delay, uncertainty and setup leave. Port budgets count
+from the mean clock arrival, and sign-off holds the port registers within
+300 ps of it. In g3 sign-off gives the ``tt_*`` outputs +1.629 ns, the
+``dm_*`` outputs +2.034 ns and the ``px_*`` inputs +2.869 ns at the slow
+corner.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells are release 1.2's (Spare cells), with the drive that
+release 1.3's change lacked: each cluster, full or logic, gains one
+``sg13g2_buf_2`` beside its ``buf_8``, so that a net with a weak driver can
+be repeated from the nearest cluster. ``scripts/check_spares.py`` holds a
+new base to every function, the small buffer among them, within 150 um of
+every standard cell. In g3 each of the 80,652 standard cells has a free
+spare of each function within 143.9 um.
+
+Closure ECO
+~~~~~~~~~~~
+
+The closure ECO repaired every endpoint under 0.75 ns, a setting chosen for
+release 1.2's bar of +0.7 ns at 9.71 ns. Release 2.0's bar is +0.1 ns at
+8.70 ns; the flow's extraction reads the macro reads about 0.05 ns under
+sign-off, and 0.1 ns more is kept for other paths, so the ECO now repairs
+every endpoint under 0.2 ns (``flow/eco.tcl``).
