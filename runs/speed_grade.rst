@@ -1,0 +1,145 @@
+Release 2.0: the 115 MHz grade
+==============================
+
+Release 2.0 runs the core clock at 8.70 ns (doc/plan.rst, The 115 MHz
+grade). This record gives each run of the job, in order, with what it
+showed and what the next one changed. Every layout run ran the flow at 8
+threads unless named otherwise, at the slow corner with the func SDC; the
+figures "placed" are the flow's at detailed placement with ideal clocks and
+estimated wires, read with ``scripts/path_groups.tcl``.
+
+Release 1.3 rebuilt
+-------------------
+
+Release 1.3's commit 99291fe was built again from a clean clone with
+``make revision THREADS=8`` (its base, release 1.2, rebuilt first and
+checked against its hashes). The revised database ``8_clamped.odb`` hashes
+as release-7's (sha256 3ca17d32...). On it:
+
+- ``scripts/path_groups.tcl`` at 9.71 ns with the flow's extraction gave
+  542 endpoints under 1.5 ns in 23 pairs of start and end unit, the worst
+  the background map's read at +0.764 ns (sign-off: +0.809 ns). They are
+  the rows of the plan's path-group table.
+- Sign-off's ``power`` (``--only power``) gave 41.208 mW, as release-7.
+  ``scripts/macro_power.py`` on the same run's activity gave the ten
+  macros' accesses 1.530 mW at the typical corner, where sign-off's figure
+  for the macros is 0.078 mW in all, every pin and leakage (the Power
+  section below).
+- The kit's extra DRC decks on its GDS (``signoff/pewee_wfr_extra.toml
+  --only drc -D stage=8_clamped -D gds_stage=8_clamped``, 3 threads):
+  PASS, 3 of 3 items, in 4,097 s (extra-4; runs/extra_decks.rst).
+
+The locked testbench at 8.70 ns
+-------------------------------
+
+With design.json's first clock at 8.70 ns the bench runs the core clock at
+that period. On release 1.3's RTL (g0's checkout) and on every RTL of this
+job, 15 of the 16 bench items pass and ``run/test=integrator`` fails::
+
+    BENCH FAIL test=integrator time=731207000 core_cycle=84047 ring_cycle=18280:
+    the status reads did not meet the clamp event on both sides, after:
+    status reads around a clamp: 16 returned it first, 0 second
+
+The case's ``CLAMPED`` sweep starts the camera 0 to 15 core cycles late and
+sends the first ``STATUS`` read 54 ring cycles from the start, which at
+9.71 ns put the read from 7 cycles after the registered clamp to 7 cycles
+before it (tests/gen_cases.py, ``build_clamp_status``). At 8.70 ns the walk
+and its clamp come about 10% earlier in time against the ring, and every
+first read comes after the clamp. The case is locked, so it is not tuned
+again: the run stays in and is listed in ``tb/pending``. It ends the run at
+731 us, so the case's later steps (a core reset among them) do not run at
+8.70 ns. Sign-off's ``coverage`` and ``mutants`` need every run to pass,
+and ``gatesim`` runs the case on both netlists, so their items stand in the
+pending list too, and ``make function_probe`` measures coverage and judges
+mutants over the other eleven runs (below). The latency figure,
+``bench_latency_cycles``, reads 397 cycles in every run.
+
+
+Function probe
+--------------
+
+``make function_probe`` (``THREADS=3``) on the RTL of g2 and g3 (the
+release's RTL) ran sign-off's ``coverage`` and ``mutants`` over the eleven
+runs that pass:
+
+- coverage: 99.07% of lines (959 of 968) and 98.60% of branches (422 of
+  428); not reached: ``rtl/centroid.sv`` 542, 560 and 561,
+  ``rtl/core_config.sv`` 192 and 193, ``rtl/integrator.sv`` 259 and a few
+  more (sign-off's ``coverage/uncovered.txt``).
+- mutants: 30 of 30 caught over all modules (1 other proved equivalent),
+  19 of 20 in control logic (2 proved equivalent, 1 set aside). The
+  survivor is mutant 111: ``rtl/reset_edge.sv:31``, the test-mode select of
+  ``test_mode ? rst_in_n : stage2`` stuck at 0 in the logic of
+  ``u_core_rst_edge.rst_out_n``, so that in test mode a unit takes its
+  reset from the second stage instead of the port. The bench's test-mode
+  resets hold the port low for several clock edges, which the second stage
+  follows two edges later with the same effect. A test that holds
+  ``core_rst_n`` low in test mode with the core clock stopped, or for
+  fewer than two ``core_clk`` edges, and then checks that the registers
+  were cleared, would catch it; the bench is locked for this job, so it was
+  not added.
+
+Dev runs
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 13 13 13 13
+
+   * - run
+     - what changed
+     - placed
+     - tree
+     - global route
+     - routed; after the ECO
+   * - g0
+     - release 1.3's RTL at 8.70 ns, synthesis target 7.2 ns (8 threads to
+       placement, 4 after; stopped in detailed routing)
+     - -0.491
+     - -0.318
+     - -0.413
+     - not reached
+   * - g1
+     - the core reset's second stage once per unit (T1); the read
+       registers at the macros' pins (T2); the ECO margin at 0.2 ns
+     - -0.149
+     - -0.016
+     - -0.417
+     - +0.083; +0.083
+   * - g2
+     - the tip-tilt port registers (T3), the lane's bank select per byte
+       (T4), the integrator's fresh select per byte (T5), a small buffer in
+       each spare cluster (S1)
+     - -0.176
+     - -0.079
+     - -0.698
+     - -0.052; +0.012
+   * - g3
+     - g2's placement, the macros' clock pins without their second buffer
+     - (g2's)
+     - -0.080
+     - -0.645
+     - +0.086; +0.118
+
+The figures are the flow's worst func setup slack at the slow corner, in
+ns. Global route reads 0.5 to 0.7 ns worse than routing here, on the lanes'
+read registers into the multiplier parts, which the read registers at the
+macros' pins moved 200 to 400 um from the multipliers; detailed routing and
+the ECO close them. The paths left are the macro reads, which no repair
+reaches. On g1's routed database (flow extraction) the worst bank read had
+its macro's clock 0.17 ns after its register's, plus about 0.2 ns of
+derate on the 2 ns of tree that the two do not share, which led to g3.
+
+Sign-off's timing (``--only slack``) on g2: func setup +0.054 ns at the slow
+corner (the background map's read of bit 53), under the +0.1 ns bar; on
+g3: func setup +0.159 ns (the same read), shift +1.293 ns, hold +0.070 ns
+(fast corner). Sign-off's ``power`` on g2: 46.49 mW, of which
+``scripts/macro_power.py`` finds 1.549 mW of access power where sign-off
+counts 0.054 mW, so 47.99 mW with the macros counted.
+
+The own checks on g3 (``make checks``) all passed: clock skew 0.500 ns and
+insertion 2.545 ns over 10,479 register and 11 SRAM clock pins, the rules
+(1,794 trunk nets), the scan flush of the 8 chains, the macro resets, and
+the spares (2,260, every standard cell within 143.9 um of each function).
+The views written from g3 keep release 1.3's pin order and abstract but for
+the abstract's antenna figures.
