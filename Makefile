@@ -165,7 +165,10 @@ views: $(SIGNED).gds
 # metal-only ECO on spare cells
 # Works on the final database as released and writes 8_$(ECO_NAME): cells
 # stay as they are, only the changed nets are routed again, and the GDS must
-# equal the release's on every base layer.
+# equal the release's on every base layer. The spare check judges the result
+# as a revision: the spares taken must drive loads, and the reach of the
+# spares left is reported, not held to a new base's 150 um, since taking the
+# last spare of a function in a cluster moves the nearest free one away.
 ECO_NAME ?= trial
 ECO_CHANGES ?= eco/$(ECO_NAME).eco
 ECO_START ?= $(FINAL).odb
@@ -185,7 +188,7 @@ metal_eco:
 	@status=0; \
 	  $(PYTHON_EXE) scripts/compare_base_layers.py $(ECO_REFERENCE) $(ECO_STEM).gds \
 	    | tee $(CHECK_DIR)/8_$(ECO_NAME)_base_layers.log || status=1; \
-	  openroad -python -no_splash -exit scripts/check_spares.py $(ECO_STEM).odb \
+	  openroad -python -no_splash -exit scripts/check_spares.py $(ECO_STEM).odb --revision \
 	    --used $(BUILD_DIR)/reports/8_$(ECO_NAME)_spares.txt | tee $(CHECK_DIR)/8_$(ECO_NAME)_spares.log || status=1; \
 	  openroad -python -no_splash -exit scripts/check_rules.py $(ECO_STEM).odb \
 	    | tee $(CHECK_DIR)/8_$(ECO_NAME)_rules.log || status=1; \

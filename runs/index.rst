@@ -346,6 +346,42 @@ included).
        checks, ``frozen`` 8 of 8, ``rebuilt`` 11 of 11, ``lock`` 2 of 2);
        own checks all pass
      - 2.83
+   * - g0
+     - 13570b4
+     - release 1.3's RTL at 8.70 ns: placement, tree, global route (stopped in routing)
+     - -0.491 placed, -0.318 tree, -0.413 global route
+     - -1.254 placed
+     - not routed
+     - not measured
+     - not run
+     - --
+   * - g1
+     - 99115cb
+     - reset copies (T1), read registers at the pins (T2): full flow
+     - +0.083 routed and after the ECO (flow)
+     - 0
+     - not measured
+     - 0
+     - not run
+     - --
+   * - g2
+     - 79688a6 with the RTL of a5ef839 to d9ed118
+     - T3 to T5 and the spare buffer (S1): full flow
+     - +0.012 after the ECO (flow); +0.054 sign-off
+     - 0
+     - sign-off +0.076
+     - 0
+     - not run
+     - --
+   * - g3
+     - e750a38 (g2's placement)
+     - the macros' clock pins without their second buffer: tree to GDS
+     - +0.118 after the ECO (flow); +0.159 sign-off
+     - 0
+     - sign-off +0.070
+     - 0
+     - not run
+     - own checks all pass; skew 0.500 ns
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies
@@ -392,8 +428,9 @@ Records:
 - ``release.rst``: the release run release-1 at ebf1db0 (SIGNOFF PASS,
   views rebuilt equal to the committed ones, figures equal to closure-5's).
 - ``extra_decks.rst``: the kit's extra DRC decks on release 1.0's final
-  GDS (extra-1, clean) and on release 1.1's (extra-2, clean), and the
-  density rules (density-1) on release 1.0's.
+  GDS (extra-1, clean), on release 1.1's (extra-2, clean), on release
+  1.2's (extra-3, clean), on release 1.3's (extra-4, clean) and on release
+  2.0's (extra-5), and the density rules (density-1) on release 1.0's.
 - ``power.rst``: the power recovery of release 1.1, its attempts judged at
   the clock tree stage, the routed runs power-1 to power-3 and the release
   runs release-2 and release-3, with
@@ -412,6 +449,11 @@ Records:
   with ``layout_revision.png``, the block around clusters 91 and 103 with
   the spares taken and the changed nets highlighted, drawn by
   ``scripts/eco_picture.tcl``.
+- ``speed_grade.rst``: release 2.0, the 115 MHz grade: release 1.3 built
+  again and measured (path groups, power, the macros' access power), the
+  locked bench at 8.70 ns, the function probe, the dev runs g0 to g3 and
+  the release run release-8, with ``layout_release_2_0.png``, the final
+  database drawn by ``scripts/layout_pictures.tcl``.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,
   ``trunk_jog_before.png`` and ``trunk_jog_after.png``.
