@@ -34,17 +34,7 @@ module pewee_wfr #(
   logic ring_rst_sync_n;
   logic core_rst_ring_n;
   logic ring_rst_core_n;
-  // one copy of the core's clock-edge reset for each unit (reset_edge)
-  localparam int RESET_COPIES = 7 + LANES;
-  localparam int RST_FRONT_END = 0;
-  localparam int RST_CENTROID = 1;
-  localparam int RST_BROADCAST = 2;
-  localparam int RST_INTEGRATOR = 3;
-  localparam int RST_TIP_TILT = 4;
-  localparam int RST_STATE_MEMORY = 5;
-  localparam int RST_CONFIG = 6;
-  localparam int RST_LANE = 7;
-  logic [RESET_COPIES-1:0] core_rst_edge_n;
+  logic core_rst_edge_n;
 
   reset_sync u_core_rst (
     .clk       (core_clk),
@@ -68,7 +58,7 @@ module pewee_wfr #(
   );
 
   // the core's registers take resets on clock edges, the outputs at once
-  reset_edge #(.COPIES(RESET_COPIES)) u_core_rst_edge (
+  reset_edge u_core_rst_edge (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
@@ -212,7 +202,7 @@ module pewee_wfr #(
 
   front_end u_front_end (
     .clk         (core_clk),
-    .rst_n       (core_rst_edge_n[RST_FRONT_END]),
+    .rst_n       (core_rst_edge_n),
     .scan_en     (scan_en),
     .px_valid    (px_valid),
     .px_sof      (px_sof),
@@ -242,7 +232,7 @@ module pewee_wfr #(
 
   centroid u_centroid (
     .clk           (core_clk),
-    .rst_n         (core_rst_edge_n[RST_CENTROID]),
+    .rst_n         (core_rst_edge_n),
     .scan_en       (scan_en),
     .sum_valid     (sum_valid),
     .sum_col       (sum_col),
@@ -279,7 +269,7 @@ module pewee_wfr #(
 
   pair_broadcast #(.LANES(LANES)) u_broadcast (
     .clk        (core_clk),
-    .rst_n      (core_rst_edge_n[RST_BROADCAST]),
+    .rst_n      (core_rst_edge_n),
     .scan_en    (scan_en),
     .pair_valid (pair_valid),
     .pair_sx    (pair_sx),
@@ -305,7 +295,7 @@ module pewee_wfr #(
       .LANES (LANES)
     ) u_lane (
       .clk        (core_clk),
-      .rst_n      (core_rst_edge_n[RST_LANE + l]),
+      .rst_n      (core_rst_edge_n),
       .scan_en    (scan_en),
       .bc_valid   (bc_valid),
       .bc_sx      (bc_sx),
@@ -334,7 +324,7 @@ module pewee_wfr #(
 
   integrator #(.LANES(LANES)) u_integrator (
     .clk              (core_clk),
-    .rst_n            (core_rst_edge_n[RST_INTEGRATOR]),
+    .rst_n            (core_rst_edge_n),
     .out_rst_n        (core_rst_sync_n),
     .walk_go          (walk_go),
     .tt_done          (tt_done),
@@ -365,7 +355,7 @@ module pewee_wfr #(
 
   tip_tilt u_tip_tilt (
     .clk         (core_clk),
-    .rst_n       (core_rst_edge_n[RST_TIP_TILT]),
+    .rst_n       (core_rst_edge_n),
     .scan_en     (scan_en),
     .out_rst_n   (core_rst_sync_n),
     .tt_start    (tt_start),
@@ -392,7 +382,7 @@ module pewee_wfr #(
 
   state_memory u_state_memory (
     .clk              (core_clk),
-    .rst_n            (core_rst_edge_n[RST_STATE_MEMORY]),
+    .rst_n            (core_rst_edge_n),
     .st_rd_req        (st_rd_req),
     .st_rd_addr       (st_rd_addr),
     .st_rd_data       (st_rd_data),
@@ -426,7 +416,7 @@ module pewee_wfr #(
     .LANES (LANES)
   ) u_config (
     .clk             (core_clk),
-    .rst_n           (core_rst_edge_n[RST_CONFIG]),
+    .rst_n           (core_rst_edge_n),
     .scan_en         (scan_en),
     .ring_rst_core_n (ring_rst_core_n),
     .mb_req_toggle   (mb_req_toggle),
