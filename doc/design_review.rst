@@ -329,7 +329,7 @@ Release 2.0 runs the core clock at 8.70 ns (*Pewee-WFR implementation
 plan*, The 115 MHz grade). Each change below closes a path group that
 release 1.3's RTL, placed at the new period, left short or within about
 0.5 ns, and none changes a cycle at the ports. The locked testbench is
-run on each.
+run on each. T1 was made and withdrawn.
 
 .. list-table::
    :header-rows: 1
@@ -343,21 +343,25 @@ run on each.
    * - T1
      - The core's clock-edge reset comes from one second-stage register,
        whose net reaches every unit and, through the wrappers' synchronous
-       clear, the macros' strobe registers. At 8.70 ns it arrived 8.4 ns
-       after the clock edge through 15 buffers and missed setup at
-       placement by 0.491 ns.
+       clear, the macros' strobe registers. At 8.70 ns, with release 1.3's
+       RTL placed (g0), it arrived 8.4 ns after the clock edge through 15
+       buffers and missed setup at placement by 0.491 ns.
      - high
-     - ``reset_edge`` builds its second stage once for each unit that the
-       reset drives, eleven registers that each load the first stage, with
-       a test-mode mux each. Every copy holds the same value in every
-       cycle, so each unit sees its reset at the same edges as before.
-       Synthesis keeps each register whose output wire is marked keep,
-       since equal registers are otherwise merged.
-     - the locked bench (every case but the one listed in
-       ``tb/pending``, which fails alike on release 1.3's RTL),
-       ``test=reset_core`` and ``test=reset_traffic`` among them;
-       ``scripts/check_macro_resets.py`` on the netlist; sign-off's
-       ``equiv``, ``gatesim`` and ``crossings``
+     - First fix (51eae24), withdrawn: ``reset_edge`` built its second
+       stage once for each unit, eleven registers loading the first stage.
+       That broke the synchronizer's rule that its first stage feed one
+       flip-flop alone: a first stage that goes metastable at the port's
+       edge can resolve differently in the eleven copies, so units could
+       leave reset on different edges. Sign-off's ``crossings`` failed on
+       it in trial-2 and in the release run release-8. The RTL is back to
+       release 1.3's one second stage, and the flow's repair buffers its
+       fan-out: in g0 the reset paths were the worst at the clock tree
+       stage (-0.318 ns) and had left the worst four by global route
+       (-0.236 ns and better); in g4, the head's RTL, the reset's worst group
+       (to a bank's ``wen_q``) reads +0.391 ns at placement, the block's
+       worst -0.239 ns elsewhere
+     - sign-off's ``crossings`` (its failure in release-8 and trial-2);
+       ``scripts/check_macro_resets.py``; the locked bench
    * - T2
      - The plan placed each macro's read register at its pins, but the
        flow left it to the placer: release 1.3's background-map read of

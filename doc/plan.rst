@@ -974,10 +974,10 @@ release.
      - over 1.5
    * - core reset's second stage -> every unit's reset, the macros' strobe registers among them
      - over 1.5
-     - a copy of the second stage for each unit; 10 flip-flops, no cycle
+     - repair (a copy of the second stage for each unit, T1, closed it, +0.863 ns in g1, but broke the synchronizer rule and was withdrawn)
      - T1
      - -0.491
-     - over 1.5 (g1: +0.863)
+     - +0.391 (g4, without T1)
    * - ``tt_valid`` -> ``tt_x`` and ``tt_y`` ports
      - over 1.5
      - the pair registered at the ports; 28 flip-flops, no cycle
@@ -1004,14 +1004,17 @@ release.
      - +0.196
 
 The last five rows were over 1.5 ns in release 1.3 and fell under it at
-8.70 ns. The changes' ids are the design review's (Timing changes for the
-115 MHz grade). In all they add 52 flip-flops and no cycle: the latency
-stays at 397 cycles. Synthesis adds 15 more, since five registers of the
-lanes' pipeline that it shared between the four lanes (``in_valid`` and
-the clear tags) now take each lane's own reset copy: the netlist has
-10,561 flip-flops against 10,494 for release 1.3's RTL at the same
-synthesis target, and 57,771 cells at synthesis against 57,862 (54,250
-for release 1.3 at its 8.0 ns target). Placement moves a group's slack by up to 0.3 ns from
+8.70 ns. Dev run g4 is the head's RTL, without T1: its worst group at
+placement is the centroid's quotient into ``quo_y`` at -0.239 ns, within the
+5% of the period that placement is judged by. The changes' ids are the design review's (Timing changes for the
+115 MHz grade). T3, T4 and T5 add 42 flip-flops and no cycle: the
+latency stays at 397 cycles. The netlist of the head's RTL (g4) has 10,536
+flip-flops against 10,494 for release 1.3's RTL at the same synthesis
+target, and 57,129 cells at synthesis against 57,862 (54,250 for release
+1.3 at its 8.0 ns target). With T1, as in g2, g3 and release-8, it had
+10,561: T1's ten copies, and 15 registers of the lanes' pipeline that
+synthesis had shared between the four lanes and that each lane's own
+reset copy kept apart. Placement moves a group's slack by up to 0.3 ns from
 run to run where nothing in it changed (the state memory's read into
 ``leak_part0``: +0.729 ns in g0, -0.105 ns in g2), so a figure of one run
 is a guide, not a bound.
@@ -1028,12 +1031,12 @@ Shift mode
 The shift mode keeps its clocks at 40 ns and its reset bound at 9.71 ns.
 Its worst path in release 1.3 is ``core_rst_n`` through the reset tree with
 ``test_mode`` high (+1.330 ns against the 9.71 ns bound), where the port
-reaches every reset pin through the test-mode muxes. The eleven copies of
-the second reset stage (T1) each carry their own test-mode mux, so the port
-now fans out to eleven muxes, each driving one unit's reset pins, and the
-tip-tilt port registers (T3) add 28 reset pins on the output reset. In g3
-sign-off gives the shift mode +1.293 ns at the slow corner, ``core_rst_n``
-to a lane's ``pick`` register, against release 1.3's +1.330 ns.
+reaches every reset pin through the test-mode mux. The tip-tilt port
+registers (T3) add 28 reset pins on the output reset. In g3, with T1's
+eleven copies and their muxes, sign-off gave the shift mode +1.293 ns at
+the slow corner, ``core_rst_n`` to a lane's ``pick`` register, against
+release 1.3's +1.330 ns. With T1 withdrawn the reset tree is release 1.3's
+again, with T3's pins more; no complete run has timed it yet.
 
 Floorplan
 ~~~~~~~~~

@@ -206,6 +206,45 @@ release run::
 Release 1.2, with its 2,139 spare cells, is clean under the kit's extra
 rules as well. The density rules were not run on it.
 
+Extra decks on release 1.3 (extra-4)
+------------------------------------
+
+Release 1.3's nine redrawn metal and via masks had not been through the
+extra decks. extra-4 ran the same configuration on release 1.3's GDS,
+built again from 99291fe with ``make revision THREADS=8`` (its revised
+database hashes as release-7's), on 22 December 2026 from 21:11 to 22:19
+UTC on 3 threads::
+
+    signoff run signoff/pewee_wfr_extra.toml --only drc -D stage=8_clamped -D gds_stage=8_clamped --out /var/cache/pewee_dev/so_extra_r13 -j 3
+
+::
+
+    PASS  drc          3 of 3 items passed, 4097 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Release 1.3 is clean under the kit's extra rules as well.
+
+Extra decks on the 8.70 ns layout (extra-5)
+-------------------------------------------
+
+extra-5 ran the same configuration on the final GDS of the dev run g3
+(e750a38's design, with the withdrawn reset copies T1; runs/speed_grade.rst),
+on 22 December 2026 from 22:59 to 00:00 UTC on 3 threads::
+
+    signoff run signoff/pewee_wfr_extra.toml --only drc --out /var/cache/pewee_dev/so_extra_g3 -j 3
+
+::
+
+    PASS  drc          3 of 3 items passed, 3644 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The layout of the 115 MHz grade as g3 built it is clean under the kit's
+extra rules. The head's design (T1 withdrawn) is laid out again and has not
+been through them; release 2.0's GDS, when a release run makes it, needs
+them again.
+
 Not checked
 -----------
 

@@ -382,6 +382,42 @@ included).
      - 0
      - not run
      - own checks all pass; skew 0.500 ns
+   * - release-8
+     - e750a38
+     - make signoff from a clean checkout; stopped in the closure ECO
+     - +0.086 routed (flow), as g3
+     - 0
+     - not measured
+     - 0
+     - not run
+     - placed and routed databases byte-identical to g2's and g3's
+   * - trial-2
+     - bdb0875 on g3's final database
+     - eco/trial.eco by make trial, then signoff/pewee_wfr_trial.toml in full
+     - +0.159 sign-off
+     - 0
+     - +0.070 sign-off
+     - 0
+     - clean (main decks), LVS clean
+     - SIGNOFF FAIL: crossings (T1), rtl, the locked integrator case's checks, record; 46.35 mW
+   * - extra-4, extra-5
+     - 99291fe; e750a38
+     - the kit's extra DRC decks on release 1.3's GDS and on g3's
+     - --
+     - --
+     - --
+     - --
+     - clean (4,097 s; 3,644 s)
+     - --
+   * - g4
+     - d008dee
+     - the head's design (T1 withdrawn): full flow
+     - -0.239 placed, -0.206 tree; G4_ROW
+     - --
+     - --
+     - --
+     - --
+     - --
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies

@@ -143,3 +143,72 @@ insertion 2.545 ns over 10,479 register and 11 SRAM clock pins, the rules
 the spares (2,260, every standard cell within 143.9 um of each function).
 The views written from g3 keep release 1.3's pin order and abstract but for
 the abstract's antenna figures.
+
+Extra decks
+-----------
+
+The kit's extra DRC decks ran clean on release 1.3's GDS (extra-4,
+4,097 s) and on g3's (extra-5, 3,644 s), 3 threads each
+(runs/extra_decks.rst).
+
+Release run release-8, stopped
+------------------------------
+
+release-8 started ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a
+clean clone of e750a38 (views from g3 committed) at 23:11 UTC. Its
+placement database was byte-identical to g2's and its routed database
+(``6_final.odb``, sha256 ed923222...) to g3's, with the same figures at
+every stage (placed -0.176, tree -0.080, global route -0.645, routed
++0.086 ns). It was stopped at 00:13 in the closure ECO, because trial-2 had
+by then failed sign-off's ``crossings`` on the same design (below), which
+release-8 would have failed too.
+
+Trial on the 8.70 ns layout (trial-2)
+-------------------------------------
+
+``make trial THREADS=4`` on g3's final database applied ``eco/trial.eco``
+(two spare inverters ahead of ``u_ring_node.word[0]_reg/D``): it took
+``spare_c091_inv_0`` and ``spare_c091_inv_1``, routed 4 changed nets and
+15 beside the spares again, and its base layers equal g3's. The first
+attempt stopped on the spare check, which held the revised block to a new
+base's 150 um reach and found the nearest free inverter 186.2 um from some
+cells once both of cluster 91's were taken; the stage now runs the check
+with ``--revision`` (bdb0875) and the second attempt passed it, the rules
+and the base-layer comparison. Then ``signoff/pewee_wfr_trial.toml`` in
+full::
+
+    SIGNOFF FAIL pewee_wfr-trial (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, rtl, crossings, record; not applicable: rebuilt, levels, faults
+
+- ``crossings``: ``reset/core_rst_n``: "stage 1 of 2
+  (u_core_rst_edge.stage1_reg) must feed one flip-flop of its own clock
+  and nothing else, and feeds u_core_rst_edge.g_copy[0].stage2_reg, ... and
+  8 more". T1's copies broke the synchronizer rule; withdrawn in d008dee
+  (doc/design_review.rst, T1).
+- ``rtl``: 6 of 11,004 registers' next states differ from the RTL
+  (``bg_write``, ``mb_ack_toggle``, ``u_config.read_live``,
+  ``u_ring_node.mb_cmd[0]`` and ``[1]`` and one more) and 288 of 1,858
+  macro inputs (the state memory's ``B_BM`` among them). The cause was not
+  traced: the registers lie next to the reset copies of T1, which sign-off's
+  ``equiv`` passed, but whether the trial's inverter pair or T1 leads to it
+  was not separated. Open until a run at the head.
+- ``bench``, ``coverage``, ``mutants``, ``gatesim``: the locked integrator
+  case, as in every run at 8.70 ns; the pending rows name ``pewee_wfr``,
+  which does not cover the trial's name ``pewee_wfr-trial``, so they fail
+  here rather than stand open.
+- ``record``: ``runs/signoff.csv`` has no row for ``pewee_wfr-trial``; a
+  run with ``--record`` must write it.
+- Passed: lock, design, size, structure, equiv, antenna, grid, placement,
+  frozen (8 of 8: no cell added, removed, resized or moved), parasitics,
+  electrical, slack (func setup +0.159 ns, hold +0.070 ns), corners,
+  constrained, clocks, exceptions, sdc, routing, power (46.354 mW; with
+  the macros' accesses counted, +1.496 mW: 47.85 mW), lvs, drc, macros,
+  ir (VDD 0.24%, VSS 0.35%), goals (latency 397 cycles, die area).
+
+Dev run g4: the head's design
+-----------------------------
+
+g4 runs the full flow at 8 threads on d008dee (T1 withdrawn; T3 to T5, S1,
+the read registers at the pins and the macro clocks without their second
+buffer kept). Synthesis: 57,129 cells, 10,536 flip-flops. Placement: worst
+-0.239 ns (the centroid's quotient into ``quo_y``); the reset's worst group
++0.391 ns. Tree: -0.206 ns. G4_RUN

@@ -5,11 +5,92 @@ controller chip. It takes an 80 x 80 camera frame at two pixels a cycle,
 computes the slopes of up to 72 valid subapertures, multiplies them by a
 112 x 144 reconstruction matrix held in eight on-die SRAM banks, and runs a
 leaky integrator with anti-windup clamps for each of the 112 mirror actuators
-and for tip-tilt. It is one flat block on IHP SG13G2 at 103 MHz, with ten SRAM
-macros, loaded and read back over a 16-bit register ring on its own 25 MHz
-clock.
+and for tip-tilt. It is one flat block on IHP SG13G2 with ten SRAM macros,
+loaded and read back over a 16-bit register ring on its own 25 MHz clock.
+Releases 1.0 to 1.3 are the 103 MHz grade (a core period of 9.71 ns), and
+release 1.3 (99291fe) is the signed-off release. Release 2.0, the 115 MHz
+grade (8.70 ns), is in work and not signed off.
 
-![release 1.3 around its two spare clusters taken: the nine spares and the nets that the change altered, highlighted (dev run rev-1, whose database equals release-7's)](runs/layout_revision.png)
+![dev run g3's final database at 8.70 ns, the design of the stopped release run release-8 (its placed and routed databases equal g3's), drawn by scripts/layout_pictures.tcl](runs/layout_release_2_0.png)
+
+## Release 2.0 (not signed off)
+
+Release 2.0, the 115 MHz grade, is not yet released: no complete run of
+`make signoff` at the head has been made, and the one release run of this
+job, release-8 at e750a38, was stopped in its closure ECO once the trial
+run on the same design had found a fault that sign-off's `crossings`
+check fails. Release 1.3 (99291fe) stays the signed-off release, at 103
+MHz. What follows is what this job built and measured
+(runs/speed_grade.rst); figures name their run.
+
+Release 2.0 is release 1.3's RTL, with `CLAMPED` in the RTL, laid out again
+from synthesis at a core period of 8.70 ns in the same outline, with the
+same pins and pin order, for the same function. The plan is
+doc/plan.rst, The 115 MHz grade; the changes are rows T1 to T5, S1 and P2
+of doc/design_review.rst.
+
+The fault. The first fix of the core reset's fan-out (T1, 51eae24) built
+the reset synchronizer's second stage once per unit, eleven registers on
+one first stage. Sign-off's `crossings` then failed in trial-2: a
+synchronizer's first stage must feed one flip-flop alone, since a first
+stage gone metastable can resolve differently in each copy and release the
+units on different edges. It was withdrawn in d008dee; the reset is
+release 1.3's again and the flow's repair buffers its fan-out. The dev run
+g4 builds the head's design: at placement the reset's worst group reads
++0.391 ns (g0, release 1.3's RTL: -0.491 ns) and the block's worst -0.239
+ns (G4_MORE). The same trial run failed
+sign-off's `rtl` check on six registers at the edge of the configuration
+and ring units and on the state memory's port-B mask pins, next to the
+reset copies; whether the head's design passes it is open until a
+complete run at the head.
+
+| dev run g3 (e750a38's design, with T1), sign-off on g3 and on trial-2 | limit | measured |
+|---|---|---|
+| func setup, slow corner | at least +0.1 ns | +0.159 ns, the background map's read of bit 53 (banks +0.182 and +0.297 ns, state memory +2.263 ns) |
+| shift setup, slow corner | positive | +1.293 ns, `core_rst_n` to a lane's `pick` register (release 1.3: +1.330 ns) |
+| hold, every mode and corner | positive | +0.070 ns (fast corner) |
+| clock skew / insertion, every register and macro clock pin | 0.6 ns / 3.0 ns | 0.500 / 2.545 ns over 10,479 register and 11 SRAM clock pins (`scripts/clock_skew.tcl`) |
+| power on the workload, typical corner | release 1.3 with the macros counted x 9.71/8.70 + 8%: 51.45 mW | sign-off 46.35 mW on trial-2 (clock 21.12, sequential 17.82, combinational 7.34, macros 0.07; g2: 46.49 mW); with the macros' accesses counted (`scripts/macro_power.py` on trial-2's run: +1.496 mW) 47.85 mW, 0.416 mW per MHz |
+| IR drop per rail | 3% | VDD 0.24%, VSS 0.35% (trial-2) |
+| DRC (main decks), LVS, antenna, routing | clean | clean on trial-2 |
+| extra DRC decks | clean | clean on g3's GDS (extra-5, 3,644 s) and on release 1.3's (extra-4, 4,097 s); not run on the head's layout |
+| latency | 430 cycles | 397 cycles, 3.45 us at 8.70 ns (3.85 us at 9.71 ns) |
+| cells at synthesis | 64,000 | 57,761 with T1 (trial-2); 57,129 at the head (g4); release 1.3: 54,250 at its 8.0 ns target |
+| outline, pins and pin order | release 1.3's | unchanged: the pin order view differs from release 1.3's in its header alone, the abstract in its antenna figures alone |
+| scan flush, rules, macro resets, spares, floorplan | pass | pass on g3 (`make checks`): 8 chains (7 of 1,497, 1 of 82); 2,260 spares, every cell within 143.9 um of each function |
+
+The SRAM reads set the grade. At the slow corner a 1024-word macro's
+clock-to-output, derated, with the read register's setup and 0.3 ns of
+uncertainty, leaves +0.40 ns (background map) to +0.43 ns (matrix banks) at
+8.70 ns before any wire (`scripts/sram_read_budget.tcl`). So every read
+register now stands at its macro's data pin (T2), and the macros' clock
+pins lose the second buffer that release 1.3 put in front of them, which
+made each read register's clock arrive before its macro's (g2: +0.054 ns
+in sign-off; g3 without the buffer: +0.159 ns). The reads stay one cycle,
+with no multicycle path.
+
+The RTL changes at the head close the path groups that release 1.3's RTL
+left short at 8.70 ns with 42 flip-flops and no cycle, so the latency
+stays at 397 cycles:
+
+| change | path group | placed slack at 8.70 ns, release 1.3's RTL (g0) and with the change (g2) |
+|---|---|---|
+| T3: the tip-tilt pair registered at its ports | `tt_valid` -> `tt_x`, `tt_y` | +0.004 ns -> +1.323 ns |
+| T4: the lane's bank select copied for each byte of the word | bank select -> the four multiplier parts | -0.094 to +0.436 ns -> +0.153 to +0.487 ns |
+| T5: the integrator's fresh-state select copied for each byte | `fresh` and the state read -> the leak products | -0.089 ns -> over 1.5 ns (`fresh`); the state read into `leak_part0` -0.105 ns, repaired later |
+| T1, withdrawn: the core reset's second stage once per unit | core reset -> every unit | -0.491 ns -> +0.863 ns (g1); at the head, repair |
+
+The floorplan is release 1.3's but for the read registers at the macros'
+pins; each spare cluster gains an `sg13g2_buf_2` (S1, 2,260 spare cells);
+synthesis maps for a 7.2 ns target (8.0 ns before); the closure ECO
+repairs every endpoint under 0.2 ns (0.75 ns before).
+
+Power. Sign-off counts the SRAM macros' accesses as a product of
+independent pin probabilities, a small fraction of their Liberty energy
+(P2; the pending list's `tool:` row), so every power figure here is also
+given with the macros counted by `scripts/macro_power.py`. The bar for
+release 2.0 is release 1.3's 42.68 mW with the macros counted, scaled to
+115 MHz and plus 8%: 51.45 mW.
 
 ## Release 1.3
 
@@ -57,10 +138,27 @@ stays available as `make gds`; it was not run for this release.
 | equal | every base layer (Activ 1/0, GatPoly 5/0, Cont 6/0, pSD 14/0, DigiBnd 16/0, SRAM 25/0, NWell 31/0, TEXT 63/0, Recog.diode 99/31, prBoundary 189/4), TopVia1 125/0 and TopMetal1 126/0, and the pin and label datatypes of Metal1 to Metal4 |
 | redrawn, to be made again | Metal1 8/0, Via1 19/0, Metal2 10/0, Via2 29/0, Metal3 30/0, Via3 49/0, Metal4 50/0, Via4 66/0, Metal5 67/0 |
 
+Release 1.3's power figure, 41.2 mW from sign-off, leaves out almost all
+of the SRAM macros' access energy: sign-off counts the ten macros at
+0.078 mW, since its timer takes each clock-pin `when` condition of their
+Liberty as a product of independent pins. Counted from the workload's
+accesses and the Liberty's energy per access (`scripts/macro_power.py`,
+doc/design_review.rst, P2), the accesses draw 1.53 mW, and release 1.3
+draws 42.7 mW with the macros counted (41.208 - 0.057 + 1.530 mW, on its
+database built again; runs/speed_grade.rst). The same holds for the
+figures of releases 1.0 to 1.2 below, which count the macros at about
+0.08 mW too; they were not measured again.
+
 To build it, in a clean checkout with an empty build folder:
 
     git checkout 99291fe
     make signoff THREADS=8
+
+Built so today, its sign-off compares the project with a lock of another
+grade: the locked limits now give `core_clk` at most 8.70 ns, so `lock`
+fails and its checks judge a 9.71 ns design against the 8.70 ns lock.
+Release 1.3 was signed off against the 9.71 ns lock that its commit
+holds; the same is true of releases 1.2, 1.1 and 1.0.
 
 ## Release 1.2
 
@@ -173,9 +271,9 @@ The thread count is part of each recipe: the router and the placer give
 the same database again only at the same count. The repository keeps no
 tags, so a release is always named by its commit.
 
-## Targets and results
+## Targets and results of release 1.3
 
-Release 1.3, from its release run release-7 (commit 99291fe); the
+Release 1.3, at 9.71 ns, from its release run release-7 (commit 99291fe); the
 dev run rev-1 built the same revised database and gave the same figures.
 Slow corner (1.08 V, 125 C) unless stated. Release 1.2's figures are in
 runs/spare_cells.rst (release-5), release 1.1's in runs/power.rst
@@ -207,67 +305,65 @@ runs/spare_cells.rst (release-5), release 1.1's in runs/power.rst
 
 ## Status
 
-Release 1.3 (99291fe) is the signed-off release: its release run
-release-7 gave SIGNOFF PASS (31 checks) on the revised database (`8_clamped`),
-and every own script passed. Releases 1.2 (0d2aca4), 1.1 (4b95da5) and 1.0
-(ebf1db0) stay buildable from their own commits, and release 1.3's own
-`make signoff` builds release 1.2's database again as its base.
-`signoff/pending` is empty and there is no `tb/pending`, so there is no
-pending row and no 'tool:' row.
+Release 2.0, the 115 MHz grade, is not signed off: no complete run of
+`make signoff` at the head was made (Release 2.0 above).
+Release 1.3 (99291fe) stays the release of the 103 MHz grade, and releases
+1.2 (0d2aca4), 1.1 (4b95da5) and 1.0 (ebf1db0) stay buildable from their
+own commits; each was signed off against the 9.71 ns lock of its commit.
+
+Pending rows (`tb/pending`, the one list of open items):
+
+- `pewee_wfr:bench:run/test=integrator`: the locked case's `CLAMPED` sweep
+  is placed in ring-clock time for the 9.71 ns core period; at 8.70 ns all
+  16 status read pairs return the clamp in the first read (16 first, 0
+  second), the check fails and the run ends at 731 us, before the case's
+  later steps. Release 1.3's RTL fails it alike at 8.70 ns. The case is
+  locked for this job, so it was not tuned again (runs/speed_grade.rst).
+- `pewee_wfr:coverage:run`, `pewee_wfr:mutants:run`,
+  `pewee_wfr:gatesim:synth/test=integrator` and
+  `pewee_wfr:gatesim:final/test=integrator`: coverage and mutants need
+  every run to pass, and gatesim runs the same case on both netlists. In
+  their place `make function_probe` ran coverage and mutants over the
+  other eleven runs: 99.07% of lines, 98.60% of branches, 30 of 30 mutants
+  and 19 of 20 in control logic caught. The survivor, mutant 111, sticks
+  the test-mode select of a core reset copy (`rtl/reset_edge.sv:31`) at 0;
+  a bench test that holds `core_rst_n` low in test mode for fewer than two
+  `core_clk` edges, or with the clock stopped, and checks that the
+  registers cleared would catch it. The bench is locked for this job, so
+  it was not added.
+- `macro-access-power` (a row of the project's own, marked `tool:`):
+  sign-off's `power` passes but counts the macros' accesses as a product of
+  independent pin probabilities; `scripts/macro_power.py` stands in, and
+  every power figure above is also given with the macros counted that way.
 
 Open or not checked:
 
-- Sign-off's mutant draw put no mutant in the new logic (`stat_clamped` and
-  `sticky_clamped`). The bench's new part was shown to fail on 13 scratch
-  changes of that logic, made by hand and not kept (runs/clamped_status.rst).
-  Its sweep lands a `STATUS` read in the clamp's cycle only at the present
-  clock phases; after a change of the core's timing the scratch probe must
-  be run again. The bench's runs take 65 s together, against sign-off's
-  advice of 40 s (59 s before the new part).
-- The metal ECO routed 88 nets of the cells beside the spares taken besides
-  the 33 nets that the change alters, and used Metal2 to Metal5, so nine
-  masks (Metal1 to Metal5, Via1 to Via4) must be made again. A change held
-  to fewer layers was not tried (runs/revision.rst).
-- After the revision the nearest free inverter, AOI21, OAI21 or scan
-  flip-flop is up to 241 um from some cells; the 150 um reach holds for a
-  new base only.
-- The full flow from the changed RTL (`make gds`, the next base) was not
-  run for release 1.3.
-- `make views` writes the revised netlists (`pewee_wfr.v` and
-  `pewee_wfr_physical.v`) with the other views, but netlists are not
-  committed, so sign-off's `rebuilt` compares the abstract, pin order,
-  spare list, Liberty and SDC views only.
-- The kit's extra DRC decks are left out of every complete run, since they take about an hour. They were run on release 1.2's final GDS (extra-3, on spare-2's GDS, which equals release-4's by `strmcmp`: 862 rules, no marker, 60 minutes on 3 threads), as on releases 1.0 and 1.1 (extra-1 and extra-2, clean; [runs/extra_decks.rst](runs/extra_decks.rst)), and not on release 1.3's. The density rules were run once, for
-  information, on release 1.0 (density-1) and fail every minimum, as
-  expected of a block without fill; the fill the chip must add is in
-  doc/integration.rst (Density and fill). They were not run on releases
-  1.1 to 1.3.
-- The trial of release 1.2 (trial-1) left out the RTL-only checks, so its
-  latency goal stopped for want of the bench's figure. Its configuration,
-  `signoff/pewee_wfr_trial.toml`, now reads release 1.2's database and
-  netlist under `build/release_1.2`, but the bench there is release 1.3's,
-  which expects `CLAMPED`, so its function checks would fail on the trial;
-  it was not run again.
-- The two mutants that survived in release 1.1 are caught by core resets
-  shorter than one `core_clk` cycle in test mode, where the interface
-  specification (Test mode) lets the resets pass straight through. A
-  functional reset reaches both registers only on a clock edge, when
-  everything that reads them is in reset too, so no functional sequence
-  tells them apart (runs/bench_tests.rst). If the Resets section's three
-  edges bound test mode as well, they cannot be told apart at all. The
-  specification does not say how the core reset flag behaves in test mode,
-  and the bench follows the RTL there. The overflow kill depends on the
-  pulse falling within 4 cycles of the overflow, so a change of the core's
-  timing can leave that mutant alive again while the test still passes.
+- No change of its own gives the path groups marked "repair" in the plan's
+  table (doc/plan.rst, The 115 MHz grade) the 0.4 ns to spare at
+  placement that the plan asks of a change; the flow's repair and the
+  closure ECO close them to the +0.1 ns bar. The worst func path is the
+  background map's read, which no repair reaches.
+- The locked integrator case no longer reaches its later steps at 8.70 ns,
+  so the core reset after the `CLAMPED` sweep is not exercised; and the
+  locked cases whose windows are tuned to release 1.3's pipeline (the
+  test-mode reset near an overflow among them) were not probed again for
+  whether they still hit their windows.
+- The bench's runs take 75 to 90 s together, against sign-off's advice of
+  40 s.
+- `make views` writes the netlists with the other views, but netlists are
+  not committed, so `rebuilt` compares the abstract, pin order, spare list,
+  Liberty and SDC views only.
+- The density rules were run once, for information, on release 1.0
+  (density-1), and not on releases 1.1 to 2.0.
 - The spare reach is measured from each cell's centre to the centre of the
   nearest free spare of each function, in a straight line.
-- The cell count (54,250 at synthesis for the changed RTL, 54,077 for
-  release 1.2's, whose layout release 1.3 keeps) is within the planned 64,000 and
-  well above the requirements' first estimate of about 32,000
-  (doc/plan.rst, Size). The spare cells are placed after synthesis and are
-  not in that count.
-- The power figure leaves out glitch power, since sign-off's activity
-  comes from a run without cell delays (its note).
+- The power figures leave out glitch power, since sign-off's activity
+  comes from a run without cell delays (its note), and the macros' energy
+  on pins other than the clock (address, data, mask) is counted as sign-off
+  counts it.
+- The workload is mostly ring traffic loading the macros, so the macros are
+  read in about 3.5% of its cycles (a busy bank); a camera-bound workload
+  would draw more macro power than the figures here.
 
 History. The RTL was frozen at commit 406f56f with the outline at 3,075 x
 1,875 um. Since then it has changed only for reasons found in review, in
@@ -280,7 +376,11 @@ copies of each lane's walk slot count after pass-2's setup miss (f011f3c,
 review L1), the walk slice select from a six-bit column of the partial sums
 (7b529e5, review L2), and the clock gating of the held registers (229f95a
 to d0cade3, review P1). Release 1.3 changed the function once, for the
-`CLAMPED` status bit (2017a3f, review F1), on release 1.2's base layers.
+`CLAMPED` status bit (2017a3f, review F1), on release 1.2's base layers. Release 2.0 changed the RTL for timing
+only, at the same function: the core reset's second stage once per unit
+(51eae24, review T1), the tip-tilt port registers (a5ef839, T3), the
+lane's bank select per byte (d2f2224, T4) and the integrator's fresh
+select per byte (d9ed118, T5).
 The outline stays. Closure-5 (3cc63c1) was the
 first complete `make signoff` on the released RTL of 1.0 to pass.
 
@@ -304,12 +404,12 @@ clean (runs/power.rst).
 | `model/` | bit-exact reference model in Python |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `eco/` | change files for the metal-only ECO stage, and the hashes of release 1.2's database |
+| `eco/` | change files for the metal-only ECO stage (`trial.eco`); release 1.3's change file and release 1.2's hashes stay at 99291fe |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table (`design_review.rst`) and integration notes (`integration.rst`) |
 | `runs/` | run table, run records and layout pictures |
-| `views/` | hand-off views of the revised database: abstract, pin order, spare cells with the spares taken, Liberty and SDC for each mode and corner (doc/integration.rst) |
+| `views/` | hand-off views of the final database: abstract, pin order, spare cells, Liberty and SDC for each mode and corner (doc/integration.rst) |
 
 ## Tools
 
@@ -330,29 +430,27 @@ SIGNOFF PASS counts as signed off.
     make eco         # closure ECO on the routed block, timed on its own extraction
                      # scaled as sign-off scales it; 7_eco.odb, the final database
     make gds         # the final database's GDS; with the steps above, the full flow
-                     # from the changed RTL, the next base
-    make base        # release 1.2's final database built again from 0d2aca4's files in
-                     # build/release_1.2 (8 threads), its hashes checked
-    make revision    # eco/clamped.eco applied to a copy of it: 8_clamped, release 1.3's
-                     # database, with its GDS and extraction
-    make checks      # the own checks on the revised database
-    make views       # hand-off views from the revised database into build/pewee_wfr/views
-    make signoff     # base, revision, synthesis of the changed RTL, views, every
-                     # sign-off check, then the own checks (1 hour 30 minutes on 8 threads
-                     # in release-7; SIGNOFF_ARGS=--record renews runs/signoff.csv)
+    make checks      # the own checks on the final database
+    make views       # hand-off views from the final database into build/pewee_wfr/views
+    make signoff     # the full flow, views, every sign-off check, then the own checks
+                     # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 
-Two targets serve later jobs and are not part of `make signoff`:
+Three targets serve later jobs and are not part of `make signoff`:
 
-    make metal_eco ECO_NAME=trial     # metal-only ECO from eco/trial.eco on release 1.2's database:
-                                      # 8_trial.odb and its GDS, then the base-layer, spare and rule checks
+    make trial                        # eco/trial.eco on the final database (make metal_eco
+                                      # ECO_NAME=trial: 8_trial.odb and its GDS, then the base-layer,
+                                      # spare and rule checks), then signoff/pewee_wfr_trial.toml in full
+    make function_probe               # coverage and mutants over the bench runs that pass, while a
+                                      # locked run fails (scripts/function_probe.py); a stand-in
     make tree_power LABEL=name        # power estimate of the clock tree stage, before routing
 
 The metal ECO stage takes the spares that the change file names, or the
 nearest free one of a function, cuts their inputs from their tie cells,
 routes the changed nets with every cell where it stands, and the checks
-fail if the GDS differs from release 1.2's on any base layer
-(doc/integration.rst, Spare cells and metal-only ECOs, and Metal-only
-revision 1.3).
+fail if the GDS differs from the final database's on any base layer
+(doc/integration.rst, Spare cells and metal-only ECOs). Release 1.3 was
+made with it on release 1.2's database (its commit 99291fe builds it with
+`make signoff`).
 
 `make tree_power` judges a clock tree before routing. Sign-off's power
 check simulates the workload on the tree stage's netlist for the activity
@@ -388,8 +486,11 @@ deliberately broken input and failed as it should.
 | `flow/check_view_sdc.tcl` (in `make views`) | every port's slack with the self-contained view SDC within 2 ps of the sign-off SDC's | a first writer that took the early clock arrival for output `-max` delays (154 ports, 0.307 ns) |
 | `flow/pin_order.py` (in `make views`) | every pin lies on an edge of the outline | `px_valid` moved 5 um inward in a copy of the placed database |
 | `scripts/check_spares.py` | spare cells by function, every standard cell within 150 um of a free spare of each function, every input on a spare tie cell at its level, outputs open, tie fanout, fixed and do-not-touch, none on a clock net or in a scan chain; with `--revision --used`, each spare taken drives a load, the others keep every rule, and the reach of those left is reported | a cluster removed (dff, sdff and icg 204 to 206 um away), a spare NAND2 input left floating; a spare taken left out of the list, a free one put in it |
-| `scripts/compare_base_layers.py` (in `make checks` and `make metal_eco`) | a GDS equal to release 1.2's on every layer outside the metal stack; with `--masks`, every layer listed as equal or redrawn | `u_ring_node.commit_reg` moved one site (0.48 um) in a copy of release 1.1's final database, streamed again |
-| `eco/release_1.2.sha256` (in `make base` and `make checks`) | release 1.2's final database, DEF and netlist, built again, byte-identical to release-5's | one digit of the database's hash changed |
-| `scripts/gds_hash.py -c eco/release_1.2.gds.sha256` (in `make base` and `make checks`) | release 1.2's GDS, built again, equal to release-5's but for the times of writing in its library and cell headers | one coordinate byte changed in a copy of release-5's GDS; the first release run of 1.3, whose `sha256sum` of the GDS failed on the times alone, showed why the times are set aside |
+| `scripts/compare_base_layers.py` (in `make metal_eco`) | a GDS equal to the final database's on every layer outside the metal stack; with `--masks`, every layer listed as equal or redrawn | `u_ring_node.commit_reg` moved one site (0.48 um) in a copy of release 1.1's final database, streamed again |
+| `eco/release_1.2.sha256` (in release 1.3's `make base` and `make checks`, at 99291fe) | release 1.2's final database, DEF and netlist, built again, byte-identical to release-5's | one digit of the database's hash changed |
+| `scripts/gds_hash.py -c eco/release_1.2.gds.sha256` (in release 1.3's `make base` and `make checks`, at 99291fe) | release 1.2's GDS, built again, equal to release-5's but for the times of writing in its library and cell headers | one coordinate byte changed in a copy of release-5's GDS; the first release run of 1.3, whose `sha256sum` of the GDS failed on the times alone, showed why the times are set aside |
+| `scripts/macro_power.py` | the SRAM macros' access power from sign-off's workload activity and the Liberty's energy per access (P2); fails unless each port's read enable is high exactly while the enable is and the write enable is not, and the clock toggles twice a period | `A_REN`'s high fraction of one bank changed from 0.0352 to 0.0400 in a copy of release 1.3's activity |
+| `scripts/function_probe.py` (in `make function_probe`) | design.json without the bench runs that the pending list names | a pending row naming a run that design.json lacks; a pending list naming no run |
+| `flow/read_registers.tcl` (in placement) | every register that takes a macro's read data within 40 um of its pin | `u_front_end.ram_rdata[10]_reg` moved 200 um from its pin in a copy of g3's placed database (219.7 um found) |
 | `scripts/compare_slack.py` | the worst endpoints of sign-off's timing found in the flow's list, with the difference | an endpoint missing from the flow's list |
 
