@@ -412,7 +412,7 @@ included).
    * - g4
      - d008dee
      - the head's design (T1 withdrawn): full flow
-     - -0.239 placed, -0.206 tree; G4_ROW
+     - -0.239 placed, -0.206 tree, -0.271 global route, +0.112 routed (flow; ECO not finished)
      - --
      - --
      - --

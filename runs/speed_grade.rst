@@ -211,4 +211,9 @@ g4 runs the full flow at 8 threads on d008dee (T1 withdrawn; T3 to T5, S1,
 the read registers at the pins and the macro clocks without their second
 buffer kept). Synthesis: 57,129 cells, 10,536 flip-flops. Placement: worst
 -0.239 ns (the centroid's quotient into ``quo_y``); the reset's worst group
-+0.391 ns. Tree: -0.206 ns. G4_RUN
++0.391 ns. Tree: -0.206 ns. Global route: -0.271 ns (g3: -0.645 ns).
+Routed: +0.112 ns in the flow's extraction before the closure ECO (g3:
++0.086 ns), after three detailed routes (43, then 3, then 1 antenna
+violation left for the ECO's repair). The ECO, the views and a sign-off
+run on g4 did not finish in this session, so the head's design has no
+sign-off figure yet; its views in ``views/`` are still g3's.

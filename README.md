@@ -38,7 +38,11 @@ units on different edges. It was withdrawn in d008dee; the reset is
 release 1.3's again and the flow's repair buffers its fan-out. The dev run
 g4 builds the head's design: at placement the reset's worst group reads
 +0.391 ns (g0, release 1.3's RTL: -0.491 ns) and the block's worst -0.239
-ns (G4_MORE). The same trial run failed
+ns; routed, its worst func setup reads +0.112 ns in the flow's extraction
+before the closure ECO (g3: +0.086 ns). Its ECO, views and sign-off were
+not finished in this session. The committed views are still g3's
+(e750a38), so `make signoff` at the head would fail `rebuilt` until they
+are written again from the head's final database and committed. The same trial run failed
 sign-off's `rtl` check on six registers at the edge of the configuration
 and ring units and on the state memory's port-B mask pins, next to the
 reset copies; whether the head's design passes it is open until a
