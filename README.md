@@ -329,8 +329,10 @@ Pending rows (`tb/pending`, the one list of open items):
   every run to pass, and gatesim runs the same case on both netlists. In
   their place `make function_probe` ran coverage and mutants over the
   other eleven runs: 99.07% of lines, 98.60% of branches, 30 of 30 mutants
-  and 19 of 20 in control logic caught. The survivor, mutant 111, sticks
-  the test-mode select of a core reset copy (`rtl/reset_edge.sv:31`) at 0;
+  and 19 of 20 in control logic caught, on the RTL of g2 and g3 (with
+  T1); it was not run again on the head's RTL. The survivor, mutant 111,
+  sticks the test-mode select of a core reset copy of T1
+  (`rtl/reset_edge.sv:31`, since withdrawn) at 0;
   a bench test that holds `core_rst_n` low in test mode for fewer than two
   `core_clk` edges, or with the clock stopped, and checks that the
   registers cleared would catch it. The bench is locked for this job, so
