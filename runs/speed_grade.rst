@@ -214,6 +214,10 @@ buffer kept). Synthesis: 57,129 cells, 10,536 flip-flops. Placement: worst
 +0.391 ns. Tree: -0.206 ns. Global route: -0.271 ns (g3: -0.645 ns).
 Routed: +0.112 ns in the flow's extraction before the closure ECO (g3:
 +0.086 ns), after three detailed routes (43, then 3, then 1 antenna
-violation left for the ECO's repair). The ECO, the views and a sign-off
-run on g4 did not finish in this session, so the head's design has no
+violation left for the ECO's repair). Its closure ECO found the worst
+endpoint a matrix bank's read (``u_lane_gen[3]`` bank 0 ``rdata[13]``,
++0.112 ns), which no repair reaches, took hold to +0.050 ns with 3 cells
+resized, and was still repairing the one antenna net when the session
+ended. The ECO, the views and a sign-off run on g4 did not finish in
+this session, so the head's design has no
 sign-off figure yet; its views in ``views/`` are still g3's.
