@@ -23,7 +23,8 @@ def main():
         sys.exit(__doc__)
     design_path, pending_path, out_path = map(Path, sys.argv[1:])
     design = json.loads(design_path.read_text())
-    failing = re.findall(r"^\S+:bench:run/(\S+)", pending_path.read_text(), re.M)
+    # a run may stand under several configurations' names
+    failing = sorted(set(re.findall(r"^\S+:bench:run/(\S+)", pending_path.read_text(), re.M)))
     if not failing:
         sys.exit("function_probe: FAIL the pending list names no bench run")
     plusargs = design["bench"]["plusargs"]
