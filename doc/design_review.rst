@@ -353,14 +353,16 @@ run on each. T1 was made and withdrawn.
        flip-flop alone: a first stage that goes metastable at the port's
        edge can resolve differently in the eleven copies, so units could
        leave reset on different edges. Sign-off's ``crossings`` failed on
-       it in trial-2 and in the release run release-8. The RTL is back to
+       it in trial-2; the release run release-8, on the same design, was
+       stopped in its closure ECO before its sign-off. The RTL is back to
        release 1.3's one second stage, and the flow's repair buffers its
        fan-out: in g0 the reset paths were the worst at the clock tree
        stage (-0.318 ns) and had left the worst four by global route
        (-0.236 ns and better); in g4, the head's RTL, the reset's worst group
        (to a bank's ``wen_q``) reads +0.391 ns at placement, the block's
        worst -0.239 ns elsewhere
-     - sign-off's ``crossings`` (its failure in release-8 and trial-2);
+     - sign-off's ``crossings`` (its failure in trial-2; it passed on g4
+       and on the release run of the head);
        ``scripts/check_macro_resets.py``; the locked bench
    * - T2
      - The plan placed each macro's read register at its pins, but the

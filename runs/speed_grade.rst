@@ -214,10 +214,98 @@ buffer kept). Synthesis: 57,129 cells, 10,536 flip-flops. Placement: worst
 +0.391 ns. Tree: -0.206 ns. Global route: -0.271 ns (g3: -0.645 ns).
 Routed: +0.112 ns in the flow's extraction before the closure ECO (g3:
 +0.086 ns), after three detailed routes (43, then 3, then 1 antenna
-violation left for the ECO's repair). Its closure ECO found the worst
-endpoint a matrix bank's read (``u_lane_gen[3]`` bank 0 ``rdata[13]``,
-+0.112 ns), which no repair reaches, took hold to +0.050 ns with 3 cells
-resized, and was still repairing the one antenna net when the session
-ended. The ECO, the views and a sign-off run on g4 did not finish in
-this session, so the head's design has no
-sign-off figure yet; its views in ``views/`` are still g3's.
+violation left for the ECO's repair). Its closure ECO, started again in the
+next session on the same routed database (the first attempt had been
+stopped while writing its results), found the worst endpoint a matrix
+bank's read (``u_lane_gen[3]`` bank 0 ``rdata[13]``, +0.112 ns), which no
+repair reaches, inserted 3 hold buffers (hold +0.045 to +0.050 ns), routed
+6 nets again with no antenna violation left, and ended at +0.112 ns in
+1,096 s. ``make views`` then wrote the views from its ``7_eco``: the pin
+order and the spare list equal g3's and release 1.3's but for the header,
+the abstract differs from release 1.3's in its header and antenna figures
+alone. They are committed in d630661.
+
+The rtl check on the head's design
+----------------------------------
+
+Sign-off's ``rtl`` check (``--only rtl,equiv,crossings -D stage=6_final``
+on g4) failed as on trial-2, so T1 was not its cause::
+
+    FAIL  rtl  4 of 6 items passed, 135 s
+      fail registers: 6 of 10997 registers' next states differ from the RTL:
+        bg_write, mb_ack_toggle, u_config.read_live, u_ring_node.mb_cmd[0],
+        u_ring_node.mb_cmd[1] and 1 more
+      fail macros: 288 of 1858 macro inputs differ from the RTL:
+        u_state_memory.u_state.u_macro/B_BM[0], ...
+      note: 288 registers of the RTL have no partner:
+        u_lane_gen[3].u_lane.g_banks.u_bank1.bm_q[31], ...
+
+equiv and crossings passed in the same run. The check's list of points that
+are not proved also holds 113 undecided registers: the front end's ``s5_x``
+and ``s5_y`` (13 bits each) and the lanes' ``term`` and partial products.
+Sign-off's manual says that an undecided point rests on 64 random runs; the
+six registers named are the ring mailbox's command and its handshake, far
+from any multiplier, and the 288 macro pins are the matrix banks' and the
+state memory's write masks, whose RTL registers load the constant all-ones
+mask with an access and which synthesis ties high.
+
+What was run to find the cause (all with ``--only rtl``, signoff 1.6d):
+
+- Release 1.3's revised database (``8_clamped``): PASS, nothing undecided.
+- g0 (release 1.3's RTL at 8.70 ns, synthesis target 7.2 ns), placed
+  database: PASS.
+- g4's own placed database (``5_place``, the head's design at 8 threads):
+  PASS, 6 of 6 items, nothing undecided; ``equiv`` on the same placed
+  database: PASS, 6 of 6 items.
+- The head's RTL with one change undone at a time (T4's lane select, T5's
+  fresh copies, T3's tip-tilt registers) or without the synthesis rule that
+  keeps registers with a ``keep`` output, each built to placement at 2
+  threads: PASS without T5, without T3 and without the rule; FAIL without
+  T4 (release 1.3's lane), with the same six registers, the same 288 pins
+  and 111 undecided registers of the same multipliers.
+- On the synthesized netlist before scan (``2_floorplan``) the check fails
+  on most registers for every variant, so placement's databases were used.
+- ``patience = 4`` on g4's routed database: the same failure.
+
+So the failure follows whether the proof of the multiplier registers ends
+within its limit on a given netlist, not an RTL change, and every time a
+proof is left undecided the random runs report the same mailbox registers
+and mask pins. On g4, where it fails, the chain of sign-off's own proofs
+still reaches the RTL register by register: ``rtl`` proves the placed
+netlist equal to the RTL, ``equiv`` proves the placed netlist and the final
+netlist each equal to the synthesized one. That chain is the stand-in:
+``make placed_proof`` runs ``rtl`` and ``equiv`` on the placed database
+within every ``make signoff``, and the ``rtl`` items stand in tb/pending
+with reasons that start with ``tool:``. It is seen to fail on a bad input:
+with ``read_taken <= 1'b0`` in place of ``1'b1`` in ``rtl/ring_node.sv``
+against g4's placed database, ``make placed_proof`` failed (``rtl`` 4 of 6
+items). What it printed is a warning about the tool row too: the planted
+difference gave the same six registers, the same 288 mask pins and the same
+113 undecided multiplier registers as the routed database does unplanted.
+So the pattern alone does not tell a real difference in the mailbox from
+an artefact of the check; the row rests on the chain of proofs above, and
+on the bench's ring, reset and memory cases passing on the final netlist in
+``gatesim``, not on the pattern.
+
+Function probe at the head
+--------------------------
+
+``make function_probe THREADS=4`` on the head's RTL (d630661's, T1
+withdrawn), eleven runs without the locked integrator case:
+
+- coverage: lines 99.069% (958 of 967), branches 98.598% (422 of 428);
+  not reached: ``rtl/centroid.sv`` 542, 560 and 561, ``rtl/core_config.sv``
+  192 and 193, ``rtl/integrator.sv`` 259 and a few more
+  (``build/function/signoff/coverage/uncovered.txt``).
+- mutants: 30 of 30 caught (1 other proved equivalent); control logic 20 of
+  20 caught (2 proved equivalent, 1 set aside by rule). No mutant survives;
+  the survivor of the RTL with T1 (mutant 111) was drawn in T1's copies,
+  which are gone.
+
+The macros' power, tried again
+------------------------------
+
+The tool row for the macros' access power was tried again with signoff
+1.6d: ``--only power`` on g3's final database gave 46.354 mW, the figure of
+trial-2, so the accesses are still counted at a fraction of their rate and
+the row stays.
