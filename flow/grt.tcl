@@ -59,10 +59,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # only nets with guides, so the guides of the other nets are set aside
 # meanwhile (hiding them as special nets stops the router on their guides).
 # The nets of the two clock ports are routed here too, since both ports stand
-# under open Metal4 tracks (floorplan stage). The pass ends after five
-# iterations, since later ones only repeat on the few pins left off the open
-# tracks. The routing stage holds these wires while it routes the rest around
-# them (hold_trunk_wires), but on nets this pass left in a violation.
+# under open Metal4 tracks (floorplan stage). The pass ran five iterations
+# until the layouts of release 2.0's design left two to four trunk nets in a
+# Metal5 spacing or short against a VDD strap; the signal router, which then
+# mends them in the routing stage, took Metal2 and Metal3 for 33 to 56 of
+# their shapes, against the trunk rule. It now runs eleven, so that the
+# router's later iterations, which rip up and reroute whole regions with
+# higher costs on violations, can mend them here on Metal4 and Metal5. The
+# routing stage holds these wires while it routes the rest around them
+# (hold_trunk_wires), but on nets this pass left in a violation.
 set block [ord::get_db_block]
 set trunk_count 0
 set guides {}
@@ -79,7 +84,7 @@ foreach net [$block getNets] {
   }
 }
 set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
-detailed_route -output_drc $report_dir/6_2_grt_trunk_drc.rpt -droute_end_iter 4 -verbose 1
+detailed_route -output_drc $report_dir/6_2_grt_trunk_drc.rpt -droute_end_iter 10 -verbose 1
 foreach entry $guides {
   lassign $entry net layer via_layer box congested jumper connected
   set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]

@@ -27,8 +27,11 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -max_passes 20
 
 # legalization
+# No optimize_mirroring: from one legalized database it gave one of two
+# results in repeated runs at 8 threads (one register's orientation, R0 or
+# MY), so the flow did not repeat itself; the legalized database itself was
+# the same in every run (runs/speed_grade.rst).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_read_registers 40.0
 check_supplies
