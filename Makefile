@@ -238,11 +238,14 @@ signoff: views $(BUILD_DIR)/1_synth.v
 	    --netlist $(BUILD_DIR)/1_synth.v || status=1; \
 	  exit $$status
 
-# stand-in for sign-off's rtl check on the final database (tb/pending, rtl
-# rows): its proof there leaves multiplier registers undecided and its random
-# runs then differ on mailbox registers. On the placed database the same check
-# proves every register; equiv proves the placed netlist equal to the
-# synthesized one, and the main run's equiv the final one.
+# sign-off's rtl check on the placed database too, beside its run on the
+# final one: whether its proof of the same RTL completes depends on the
+# netlist (on g4's and trial-2's routed databases it left multiplier
+# registers undecided, and its random runs then reported mailbox registers
+# and the SRAM mask pins; on their placed databases and on release-9's
+# routed one it proved every register). With equiv from the placed to the
+# synthesized netlist, and the main run's equiv from the final one, the
+# final netlist is then proved to the RTL through the placed one.
 PLACED_PROOF_DIR := build/signoff/placed_proof
 
 placed_proof: $(BUILD_DIR)/5_place.odb

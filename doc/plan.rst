@@ -1036,7 +1036,9 @@ registers (T3) add 28 reset pins on the output reset. In g3, with T1's
 eleven copies and their muxes, sign-off gave the shift mode +1.293 ns at
 the slow corner, ``core_rst_n`` to a lane's ``pick`` register, against
 release 1.3's +1.330 ns. With T1 withdrawn the reset tree is release 1.3's
-again, with T3's pins more; no complete run has timed it yet.
+again, with T3's pins more: in the release runs release-9 and release-10
+sign-off gives the shift mode +1.458 ns at the slow corner, ``core_rst_n``
+to a reset pin of the centroid (recovery), and +1.778 ns on setup proper.
 
 Floorplan
 ~~~~~~~~~
@@ -1054,7 +1056,7 @@ that 3.4 ns of input delay, uncertainty and setup leave. Port budgets count
 from the mean clock arrival, and sign-off holds the port registers within
 300 ps of it. In g3 sign-off gives the ``tt_*`` outputs +1.629 ns, the
 ``dm_*`` outputs +2.034 ns and the ``px_*`` inputs +2.869 ns at the slow
-corner.
+corner. In release-10 the ``tt_*`` outputs read +1.506 ns.
 
 Spare cells
 ~~~~~~~~~~~

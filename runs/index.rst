@@ -411,12 +411,57 @@ included).
      - --
    * - g4
      - d008dee
-     - the head's design (T1 withdrawn): full flow
-     - -0.239 placed, -0.206 tree, -0.271 global route, +0.112 routed (flow; ECO not finished)
+     - the head's design (T1 withdrawn): full flow, closure ECO finished in the next session, views (d630661)
+     - -0.239 placed, -0.206 tree, -0.271 global route, +0.112 after the ECO (flow); +0.153 sign-off
+     - 0
+     - +0.077 sign-off
+     - 0
+     - clean (main decks), LVS clean
+     - sign-off with g4's views: all but record pass or stand open; 45.76 mW; rtl fails on the routed database (tool row), passes on the placed one; rule check fails (56 trunk shapes)
+   * - release-9
+     - d630661
+     - make signoff from a clean checkout
+     - +0.115 routed (flow); +0.156 sign-off
+     - 0
+     - +0.076 sign-off
+     - 0
+     - clean (main decks), LVS clean
+     - SIGNOFF FAIL on rebuilt alone (g4's views); placed database 3 bytes off g4's; rule check fails (33 trunk shapes); 45.77 mW
+   * - rel22
+     - d630661
+     - a second clean build beside release-9, stopped after the tree stage
+     - as release-9
      - --
      - --
      - --
      - --
+     - databases equal to release-9's through the tree stage
+   * - release-10
+     - 5bef068
+     - make signoff from a clean checkout; stopped in detailed routing
+     - --
+     - --
+     - --
+     - --
+     - --
+     - placed, tree and global-route databases equal to g4's, not to release-9's, whose views the commit held; stopped
+   * - trial-3
+     - d630661 on release-9's final database
+     - eco/trial.eco by make metal_eco, then signoff/pewee_wfr_trial.toml in full with --record
+     - +0.156 sign-off
+     - 0
+     - +0.076 sign-off
+     - 0
+     - clean (main decks), LVS clean
+     - SIGNOFF OPEN: 26 passed, open the locked integrator case's four checks; frozen 8 of 8, 11 nets rerouted; rule check fails on the base's trunk shapes
+   * - extra-6
+     - d630661 (release-9's GDS)
+     - the kit's extra DRC decks on release 2.0's GDS
+     - --
+     - --
+     - --
+     - --
+     - running
      - --
    * - place-5a
      - f011f3c with e8d7805
@@ -443,8 +488,10 @@ Records:
 - ``trial_placement.rst``: the walk read path, from place-1 to place-4.
 - ``first_pass.rst``: scan, clock tree and routing of the frozen RTL.
 - ``second_pass.rst``: the first complete sign-off run, with the own checks.
-- ``signoff.csv``: the sign-off figures of release 1.3, written by
-  ``signoff run --record`` in release-7; release 1.2's, from release-4 and
+- ``signoff.csv``: the sign-off figures of the release run release-9
+  (``pewee_wfr``) and of the trial run trial-3 (``pewee_wfr-trial``),
+  written by ``signoff run --record``; release 1.3's, from release-7, are
+  in the file at 99291fe; release 1.2's, from release-4 and
   release-5, are in the file at 0d2aca4, release 1.1's, from power-3 and
   release-3, are in the file at 4b95da5, and release 1.0's, from closure-5
   and release-1, at ebf1db0.
@@ -465,8 +512,9 @@ Records:
   views rebuilt equal to the committed ones, figures equal to closure-5's).
 - ``extra_decks.rst``: the kit's extra DRC decks on release 1.0's final
   GDS (extra-1, clean), on release 1.1's (extra-2, clean), on release
-  1.2's (extra-3, clean), on release 1.3's (extra-4, clean) and on release
-  2.0's (extra-5), and the density rules (density-1) on release 1.0's.
+  1.2's (extra-3, clean), on release 1.3's (extra-4, clean), on g3's
+  (extra-5, clean) and on release 2.0's candidate (extra-6), and the
+  density rules (density-1) on release 1.0's.
 - ``power.rst``: the power recovery of release 1.1, its attempts judged at
   the clock tree stage, the routed runs power-1 to power-3 and the release
   runs release-2 and release-3, with
@@ -487,9 +535,11 @@ Records:
   ``scripts/eco_picture.tcl``.
 - ``speed_grade.rst``: release 2.0, the 115 MHz grade: release 1.3 built
   again and measured (path groups, power, the macros' access power), the
-  locked bench at 8.70 ns, the function probe, the dev runs g0 to g3 and
-  the release run release-8, with ``layout_release_2_0.png``, the final
-  database drawn by ``scripts/layout_pictures.tcl``.
+  locked bench at 8.70 ns, the function probe, the dev runs g0 to g4, the
+  rtl check's failure and its stand-in, the release runs release-8 to
+  release-10 and the trial run trial-3, with ``layout_release_2_0.png``,
+  release-9's final database, drawn by
+  ``scripts/layout_pictures.tcl``.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,
   ``trunk_jog_before.png`` and ``trunk_jog_after.png``.

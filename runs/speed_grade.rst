@@ -309,3 +309,120 @@ The tool row for the macros' access power was tried again with signoff
 1.6d: ``--only power`` on g3's final database gave 46.354 mW, the figure of
 trial-2, so the accesses are still counted at a fraction of their rate and
 the row stays.
+
+Release run release-9 (d630661)
+-------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+d630661 with an empty build folder, from 02:38 UTC. Synthesis equals g4's
+netlist (sha256 ccb06539...), and so do the floorplan, rules, grid and
+spare databases; the placed database differs from g4's in three bytes of
+the record of one centroid register (``u_centroid.g_row[3].u_entry``), and
+every later database differs. A second clean clone of the same commit
+(rel22, ``make views THREADS=8``, started 24 minutes later beside it) gave
+databases equal to release-9's through the tree stage (5_place 0d1ec95a...,
+6_1_cts e7b49380...) and was stopped there. So the flow repeated itself at
+8 threads between the two builds of this session, and g4, built at 8
+threads in the session before, is the odd one; why was not found.
+
+Routed, release-9 read +0.115 ns in the flow's extraction before its
+closure ECO, with no antenna net. Sign-off::
+
+    SIGNOFF FAIL pewee_wfr (not signed off): 25 passed; failed: rebuilt; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults, record
+
+- ``rebuilt``: 2 of 11 items; the views committed in d630661 were g4's,
+  and the abstract's antenna figures, the Liberty tables (1 to 2% on the
+  clock arcs) and the SDC views differ. The pin order and spare list are
+  equal.
+- ``rtl``: PASS, 6 of 6 items, with notes that nothing fails under the two
+  ``rtl`` rows of the pending list.
+- Figures: func setup +0.156 ns at the slow corner (a matrix bank's read,
+  ``u_lane_gen[3]`` bank 1 ``A_DOUT[5]``), shift +1.458 ns (recovery,
+  ``core_rst_n``), hold +0.076 ns (fast), power 45.771 mW (clock 20.649,
+  sequential 17.702, combinational 7.348, macros 0.072), IR drop VDD
+  0.20%, VSS 0.21%, latency 397 cycles, 57,119 cells at synthesis, 10,536
+  flip-flops, wire 4.552 m.
+- ``scripts/macro_power.py`` on the run: the ten macros' accesses 1.549 mW,
+  of which sign-off counts 0.054 mW; 47.27 mW with the macros counted,
+  0.411 mW per MHz, against the bar of 51.45 mW.
+- Own checks: ``clock_skew`` PASS (0.524 ns, insertion 2.402 ns, earliest
+  a bank's ``A_CLK`` at 1.878 ns); ``check_rules`` FAIL on
+  ``clock/trunk_layers``: 33 shapes of ``clknet_leaf_97_core_clk`` on
+  Metal2 and Metal3 away from its pins, the rest of the rule check passing;
+  scan flush PASS (8 chains, 0 mismatches), macro resets PASS, spares PASS
+  (2,260, reach 143.9 um), ``make placed_proof`` PASS, four-state PASS
+  (RTL and netlist), floorplan PASS.
+
+The trunk failure. The global-route stage's trunk pass routes the 1,787
+clock trunk nets on Metal4 and Metal5; its report
+(``6_2_grt_trunk_drc.rpt``) left two of them in violation, a Metal5 short
+to VDD on ``u_broadcast.u_pair.g_slice[2].gated_clk`` and a Metal5 spacing
+to VDD on ``clknet_leaf_97_core_clk`` at (2909.5, 1122.3) um. The routing
+stage holds every other trunk wire fixed and leaves those two to the
+signal router, which mended them; for the leaf net it used Metal2 and
+Metal3 away from the pins. g3 had no such net; g4 had four, and
+``scripts/check_rules.py`` on g4's final database (run in this session)
+fails the same way, with 56 shapes on ``clknet_7_113_0_core_clk_regs``
+near (2602, 1044) um. The trunk pass ends after four iterations of the
+router (``-droute_end_iter 4``), and both violations lie where a trunk
+wire on Metal5 runs beside a VDD strap east of the lanes. A fix (routing such nets
+again on Metal4 and Metal5 alone before the signal route, or moving the
+trunk off the strap) needs a run from the global-route stage, then views
+and a release run, which did not fit in this session.
+
+The views of release-9's final database were committed in 5bef068.
+
+Release run release-10 (5bef068), stopped
+-----------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+5bef068 (release-9's views), from 03:40 UTC. Its placed database hashed as
+g4's (0e1c1436...), not as release-9's (0d1ec95a...), and so did its tree
+and global-route databases; the views it would write were g4's, which the
+commit no longer held, so it was stopped in detailed routing at 04:29.
+
+Why the flow did not repeat itself
+----------------------------------
+
+An instance dump of release-9's and release-10's placed databases differs
+in one line: ``u_centroid.g_row[3].u_entry.g_slice[1].bits[5]_reg`` at the
+same place, R0 in one and MY in the other. Three runs of the placement
+stage (det-1 to det-3) at 8 threads, started together from release-9's
+spare database, with the legalized database written before
+``optimize_mirroring``: the legalized database hashed the same in all
+three (84d0ccb2...), and after ``optimize_mirroring`` det-1 gave
+release-9's placed database and det-2 and det-3 gave g4's. So the mirroring
+step chooses one of two orientations for that register from run to run;
+the step was taken out of the flow (aef182d). The dev run g5 at aef182d
+gave the same placed database, 84d0ccb2..., a fourth time; its worst
+setup at placement is -0.264 ns (-0.239 ns with the mirroring).
+
+The trunk pass with eleven iterations (trunk-1)
+-----------------------------------------------
+
+The global-route stage of aef182d (the trunk pass with
+``-droute_end_iter 10``) on release-9's tree database, at 8 threads: the
+router counted 2,123, 48, 5, 4 and 4 violations after its first five
+iterations, as in release-9, and 0 after the sixth (its first "stubborn
+tiles" iteration), where it stopped; the trunk report is empty, so the
+routing stage would hold all 1,787 trunk wires. That database was not
+routed further.
+
+Trial run trial-3
+-----------------
+
+``make metal_eco ECO_NAME=trial THREADS=6`` on release-9's final database,
+then ``signoff run signoff/pewee_wfr_trial.toml --out build/signoff/trial
+-j 6 --record`` (the trial configuration's first ``--record``). The stage
+took ``spare_c103_inv_0`` and ``spare_c103_inv_1``, routed the changed nets
+and 6 nets beside the spares again in 527 s; base layers PASS (196 cells
+drawing base layers, 8,875 shapes); spares PASS as a revision (2 taken,
+each driving a load; farthest free inverter 228.8 um); the rule check
+FAIL, on the base's 33 trunk shapes alone. Sign-off::
+
+    SIGNOFF OPEN pewee_wfr-trial (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+
+``frozen`` 8 of 8 (0 cells added, removed, resized or moved, 11 nets
+rerouted), ``rtl`` 6 of 6 (10,634 registers proved), setup +0.156 ns, hold
++0.076 ns, 45.77 mW, DRC and LVS clean. ``record`` wrote the trial's 16
+figures to runs/signoff.csv.

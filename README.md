@@ -9,59 +9,64 @@ and for tip-tilt. It is one flat block on IHP SG13G2 with ten SRAM macros,
 loaded and read back over a 16-bit register ring on its own 25 MHz clock.
 Releases 1.0 to 1.3 are the 103 MHz grade (a core period of 9.71 ns), and
 release 1.3 (99291fe) is the signed-off release. Release 2.0, the 115 MHz
-grade (8.70 ns), is in work and not signed off.
+grade (8.70 ns), is not signed off: its design went through a complete
+`make signoff` in the release run release-9 (d630661), with every check
+but `rebuilt` passed or standing open, and two faults of the flow that
+this run and its neighbours showed are fixed in aef182d but not yet
+through a release run.
 
-![dev run g3's final database at 8.70 ns, the design of the stopped release run release-8 (its placed and routed databases equal g3's), drawn by scripts/layout_pictures.tcl](runs/layout_release_2_0.png)
+![release-9's final database at 8.70 ns, drawn by scripts/layout_pictures.tcl](runs/layout_release_2_0.png)
 
 ## Release 2.0 (not signed off)
 
-Release 2.0, the 115 MHz grade, is not yet released: no complete run of
-`make signoff` at the head has been made, and the one release run of this
-job, release-8 at e750a38, was stopped in its closure ECO once the trial
-run on the same design had found a fault that sign-off's `crossings`
-check fails. Release 1.3 (99291fe) stays the signed-off release, at 103
-MHz. What follows is what this job built and measured
-(runs/speed_grade.rst); figures name their run.
-
-Release 2.0 is release 1.3's RTL, with `CLAMPED` in the RTL, laid out again
-from synthesis at a core period of 8.70 ns in the same outline, with the
-same pins and pin order, for the same function. The plan is
+Release 2.0 is release 1.3's RTL, with `CLAMPED` in the RTL, laid out
+again from synthesis at a core period of 8.70 ns in the same outline, with
+the same pins and pin order, for the same function. The plan is
 doc/plan.rst, The 115 MHz grade; the changes are rows T1 to T5, S1 and P2
-of doc/design_review.rst.
+of doc/design_review.rst. It has no release commit yet, for three reasons:
 
-The fault. The first fix of the core reset's fan-out (T1, 51eae24) built
-the reset synchronizer's second stage once per unit, eleven registers on
-one first stage. Sign-off's `crossings` then failed in trial-2: a
-synchronizer's first stage must feed one flip-flop alone, since a first
-stage gone metastable can resolve differently in each copy and release the
-units on different edges. It was withdrawn in d008dee; the reset is
-release 1.3's again and the flow's repair buffers its fan-out. The dev run
-g4 builds the head's design: at placement the reset's worst group reads
-+0.391 ns (g0, release 1.3's RTL: -0.491 ns) and the block's worst -0.239
-ns; routed, its worst func setup reads +0.112 ns in the flow's extraction
-before the closure ECO (g3: +0.086 ns). Its ECO, views and sign-off were
-not finished in this session. The committed views are still g3's
-(e750a38), so `make signoff` at the head would fail `rebuilt` until they
-are written again from the head's final database and committed. The same trial run failed
-sign-off's `rtl` check on six registers at the edge of the configuration
-and ring units and on the state memory's port-B mask pins, next to the
-reset copies; whether the head's design passes it is open until a
-complete run at the head.
+- Sign-off's verdict can at best be SIGNOFF OPEN, not PASS. The locked
+  bench's `test=integrator` case fails at 8.70 ns on every RTL, release
+  1.3's included: its `CLAMPED` sweep is placed in ring-clock time for the
+  9.71 ns period, and at 8.70 ns all 16 status read pairs return the clamp
+  in the first read. The run stays in and stands in `tb/pending` with the
+  checks that need every run to pass (coverage, mutants, gatesim's two
+  integrator items). With the case locked, PASS cannot be reached in this
+  job.
+- The flow did not repeat itself. From one legalized database,
+  `optimize_mirroring` gave one of two results in repeated runs at 8
+  threads (one register R0 or MY), so of four clean builds of the same
+  files, two (g4, release-10) gave one placed database and two (release-9,
+  rel22) the other, and the committed views could match only one. The
+  release run release-10 at 5bef068, whose views were release-9's, built
+  g4's placement and was stopped. The flow no longer mirrors (aef182d).
+- The own rule check failed on one clock leaf net in release-9:
+  `clknet_leaf_97_core_clk` had 33 shapes on Metal2 and Metal3 away from
+  its pins, where clock trunk wires stay on Metal4 and Metal5 (g4: 56 on
+  another net). The trunk pass left it against a VDD strap on Metal5, and
+  the signal router that then mended it went below Metal4. The trunk pass
+  now runs eleven router iterations in place of five (aef182d).
 
-| dev run g3 (e750a38's design, with T1), sign-off on g3 and on trial-2 | limit | measured |
+The dev run g5 builds aef182d in full; its figures are in runs/speed_grade.rst as far as it has run. Release 1.3 (99291fe)
+stays the signed-off release.
+
+| release-9 (commit d630661), sign-off unless named | limit | measured |
 |---|---|---|
-| func setup, slow corner | at least +0.1 ns | +0.159 ns, the background map's read of bit 53 (banks +0.182 and +0.297 ns, state memory +2.263 ns) |
-| shift setup, slow corner | positive | +1.293 ns, `core_rst_n` to a lane's `pick` register (release 1.3: +1.330 ns) |
-| hold, every mode and corner | positive | +0.070 ns (fast corner) |
-| clock skew / insertion, every register and macro clock pin | 0.6 ns / 3.0 ns | 0.500 / 2.545 ns over 10,479 register and 11 SRAM clock pins (`scripts/clock_skew.tcl`) |
-| power on the workload, typical corner | release 1.3 with the macros counted x 9.71/8.70 + 8%: 51.45 mW | sign-off 46.35 mW on trial-2 (clock 21.12, sequential 17.82, combinational 7.34, macros 0.07; g2: 46.49 mW); with the macros' accesses counted (`scripts/macro_power.py` on trial-2's run: +1.496 mW) 47.85 mW, 0.416 mW per MHz |
-| IR drop per rail | 3% | VDD 0.24%, VSS 0.35% (trial-2) |
-| DRC (main decks), LVS, antenna, routing | clean | clean on trial-2 |
-| extra DRC decks | clean | clean on g3's GDS (extra-5, 3,644 s) and on release 1.3's (extra-4, 4,097 s); not run on the head's layout |
+| func setup, slow corner | at least +0.1 ns | +0.156 ns, a matrix bank's read (`u_lane_gen[3]` bank 1, `A_DOUT[5]` into `rdata[5]_reg`); tip-tilt outputs +1.506 ns |
+| shift setup, slow corner | positive | +1.458 ns, `core_rst_n` to a reset pin of the centroid (recovery; release 1.3: +1.330 ns) |
+| hold, every mode and corner | positive | +0.076 ns (func and shift, fast corner); the macros' inputs +0.259 ns and more at the slow corner |
+| clock skew / insertion, every register and macro clock pin | 0.6 ns / 3.0 ns | 0.524 / 2.402 ns over 10,454 register and 11 SRAM clock pins (`scripts/clock_skew.tcl`) |
+| power on the workload, typical corner | release 1.3 with the macros counted x 9.71/8.70 + 8%: 51.45 mW | sign-off 45.77 mW (clock 20.65, sequential 17.70, combinational 7.35, macros 0.07); with the macros' accesses counted (`scripts/macro_power.py`: +1.496 mW) 47.27 mW, 0.411 mW per MHz |
+| IR drop per rail | 3% | VDD 0.20%, VSS 0.21% |
+| DRC (main decks), LVS, antenna, routing | clean | clean |
+| extra DRC decks | clean | running on release-9's GDS (extra-6); clean on g3's (extra-5) and on release 1.3's (extra-4) |
 | latency | 430 cycles | 397 cycles, 3.45 us at 8.70 ns (3.85 us at 9.71 ns) |
-| cells at synthesis | 64,000 | 57,761 with T1 (trial-2); 57,129 at the head (g4); release 1.3: 54,250 at its 8.0 ns target |
-| outline, pins and pin order | release 1.3's | unchanged: the pin order view differs from release 1.3's in its header alone, the abstract in its antenna figures alone |
-| scan flush, rules, macro resets, spares, floorplan | pass | pass on g3 (`make checks`): 8 chains (7 of 1,497, 1 of 82); 2,260 spares, every cell within 143.9 um of each function |
+| cells at synthesis | 64,000 | 57,119 (release 1.3: 54,250 at its 8.0 ns target); 10,536 flip-flops |
+| outline, pins and pin order | release 1.3's | unchanged: the pin order view differs from release 1.3's in its header alone, the abstract in its header and antenna figures alone |
+| scan flush, macro resets, spares, floorplan, four-state, `make placed_proof` | pass | pass: 8 chains (7 of 1,493 or 1,494, 1 of 82); 2,260 spares, every cell within 143.9 um of each function |
+| rule check (`scripts/check_rules.py`) | pass | FAIL: 33 trunk shapes below Metal4 on `clknet_leaf_97_core_clk`; padding and reserved tracks pass |
+| metal ECO on the new base (trial-3: `eco/trial.eco` on release-9's final database) | SIGNOFF PASS, base layers equal | SIGNOFF OPEN (26 passed; open: the locked integrator case's four checks); `frozen` 8 of 8 (0 cells added, removed, resized or moved, 11 nets rerouted); base layers equal; spares pass as a revision; the rule check fails on the base's trunk shapes alone |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on `rebuilt` alone (the committed views were g4's); open: bench, coverage, mutants, gatesim; 25 passed |
 
 The SRAM reads set the grade. At the slow corner a 1024-word macro's
 clock-to-output, derated, with the read register's setup and 0.3 ns of
@@ -70,8 +75,8 @@ uncertainty, leaves +0.40 ns (background map) to +0.43 ns (matrix banks) at
 register now stands at its macro's data pin (T2), and the macros' clock
 pins lose the second buffer that release 1.3 put in front of them, which
 made each read register's clock arrive before its macro's (g2: +0.054 ns
-in sign-off; g3 without the buffer: +0.159 ns). The reads stay one cycle,
-with no multicycle path.
+in sign-off; g3 without the buffer: +0.159 ns; +0.156 ns, a
+bank's read, in release-9). The reads stay one cycle, with no multicycle path.
 
 The RTL changes at the head close the path groups that release 1.3's RTL
 left short at 8.70 ns with 42 flip-flops and no cycle, so the latency
@@ -95,6 +100,26 @@ independent pin probabilities, a small fraction of their Liberty energy
 given with the macros counted by `scripts/macro_power.py`. The bar for
 release 2.0 is release 1.3's 42.68 mW with the macros counted, scaled to
 115 MHz and plus 8%: 51.45 mW.
+
+The way there. The first fix of the core reset's fan-out (T1, 51eae24)
+built the reset synchronizer's second stage once per unit, eleven
+registers on one first stage; sign-off's `crossings` failed on it in the
+trial run trial-2, since a first stage gone metastable can resolve
+differently in each copy and release the units on different edges. It was
+withdrawn in d008dee, and the first release run, release-8, on the design
+with T1, was stopped in its closure ECO. The dev run g4 built the head's
+design and its views were committed (d630661); release-9 on that commit
+then built a placement that differed from g4's in one register's
+orientation, so `rebuilt` failed; its views were committed (5bef068), and
+release-10 on that commit built g4's placement again and was stopped
+(runs/speed_grade.rst). Sign-off's `rtl` check failed on g4's and
+trial-2's routed databases, with six mailbox registers and the 288 SRAM
+mask pins reported by its random runs once the proof of some multiplier
+registers stayed undecided, and passed on g4's placed database and on
+release-9's and trial-3's routed ones (runs/speed_grade.rst, The rtl check
+on the head's design). `make signoff` therefore also runs
+`make placed_proof`, sign-off's `rtl` and `equiv` on the placed database;
+it passed in release-9.
 
 ## Release 1.3
 
@@ -309,11 +334,14 @@ runs/spare_cells.rst (release-5), release 1.1's in runs/power.rst
 
 ## Status
 
-Release 2.0, the 115 MHz grade, is not signed off: no complete run of
-`make signoff` at the head was made (Release 2.0 above).
-Release 1.3 (99291fe) stays the release of the 103 MHz grade, and releases
-1.2 (0d2aca4), 1.1 (4b95da5) and 1.0 (ebf1db0) stay buildable from their
-own commits; each was signed off against the 9.71 ns lock of its commit.
+Release 2.0, the 115 MHz grade, is not signed off (Release 2.0 above):
+its last complete release run, release-9 at d630661, gave SIGNOFF FAIL on
+`rebuilt` alone, with the locked integrator case's checks open, and the
+own rule check failed on one clock leaf net; the flow's fixes for both
+faults (aef182d) have had no release run. Release 1.3 (99291fe) stays the
+release of the 103 MHz grade, and releases 1.2 (0d2aca4), 1.1 (4b95da5)
+and 1.0 (ebf1db0) stay buildable from their own commits; each was signed
+off against the 9.71 ns lock of its commit.
 
 Pending rows (`tb/pending`, the one list of open items):
 
@@ -328,33 +356,52 @@ Pending rows (`tb/pending`, the one list of open items):
   `pewee_wfr:gatesim:final/test=integrator`: coverage and mutants need
   every run to pass, and gatesim runs the same case on both netlists. In
   their place `make function_probe` ran coverage and mutants over the
-  other eleven runs: 99.07% of lines, 98.60% of branches, 30 of 30 mutants
-  and 19 of 20 in control logic caught, on the RTL of g2 and g3 (with
-  T1); it was not run again on the head's RTL. The survivor, mutant 111,
-  sticks the test-mode select of a core reset copy of T1
-  (`rtl/reset_edge.sv:31`, since withdrawn) at 0;
-  a bench test that holds `core_rst_n` low in test mode for fewer than two
-  `core_clk` edges, or with the clock stopped, and checks that the
-  registers cleared would catch it. The bench is locked for this job, so
-  it was not added.
+  other eleven runs on the head's RTL: 99.07% of lines, 98.60% of
+  branches, 30 of 30 mutants and 20 of 20 in control logic caught, no
+  survivor. On the RTL with T1 (g2, g3) it had caught 19 of 20 in control
+  logic; the survivor, mutant 111, was drawn in T1's copies, which are
+  withdrawn.
+- The same five rows under `pewee_wfr-trial`, the trial configuration's
+  name, which runs the same bench.
 - `macro-access-power` (a row of the project's own, marked `tool:`):
   sign-off's `power` passes but counts the macros' accesses as a product of
   independent pin probabilities; `scripts/macro_power.py` stands in, and
   every power figure above is also given with the macros counted that way.
+  Tried again with signoff 1.6d: unchanged.
+- The rows for sign-off's `rtl` check (d630661) were removed once
+  nothing failed under them on release-9 and trial-3; the check's outcome
+  still depends on the netlist (Open below).
 
 Open or not checked:
 
+- The clock trunk rule on `clknet_leaf_97_core_clk` (33 shapes below
+  Metal4, `scripts/check_rules.py` in release-9): a trunk net that the
+  trunk pass leaves in a violation is routed again by the signal router,
+  which is not kept to Metal4 and Metal5 for it. The trunk pass's eleven
+  iterations (aef182d) left none on release-9's tree database (trunk-1); no
+  layout has yet been routed with them to the rule check.
+- SIGNOFF PASS is out of reach with the locked integrator case at 8.70 ns;
+  a release of the 115 MHz grade needs that case tuned again for the new
+  period, which the job's lock did not allow.
 - No change of its own gives the path groups marked "repair" in the plan's
   table (doc/plan.rst, The 115 MHz grade) the 0.4 ns to spare at
   placement that the plan asks of a change; the flow's repair and the
-  closure ECO close them to the +0.1 ns bar. The worst func path is the
-  background map's read, which no repair reaches.
+  closure ECO close them to the +0.1 ns bar. The worst func paths are the
+  macros' reads, which no repair reaches.
+- Sign-off's `rtl` check proves or fails the same RTL depending on the
+  netlist (it failed on g4's and trial-2's routed databases, as on
+  closure-2-base's in release 1.0's work); `make placed_proof` guards the
+  release with the placed database's proof.
+- That the flow now repeats itself rests on the cause found
+  (`optimize_mirroring`, three placement runs) and on g5's placed database
+  equalling their legalized one; no
+  release run has yet rebuilt a committed set of views since the change.
 - The locked integrator case no longer reaches its later steps at 8.70 ns,
   so the core reset after the `CLAMPED` sweep is not exercised; and the
   locked cases whose windows are tuned to release 1.3's pipeline (the
   test-mode reset near an overflow among them) were not probed again for
   whether they still hit their windows.
-- The bench's runs take 75 to 90 s together, against sign-off's advice of
+- The bench's runs take 64 to 90 s together, against sign-off's advice of
   40 s.
 - `make views` writes the netlists with the other views, but netlists are
   not committed, so `rebuilt` compares the abstract, pin order, spare list,
@@ -383,10 +430,10 @@ review L1), the walk slice select from a six-bit column of the partial sums
 (7b529e5, review L2), and the clock gating of the held registers (229f95a
 to d0cade3, review P1). Release 1.3 changed the function once, for the
 `CLAMPED` status bit (2017a3f, review F1), on release 1.2's base layers. Release 2.0 changed the RTL for timing
-only, at the same function: the core reset's second stage once per unit
-(51eae24, review T1), the tip-tilt port registers (a5ef839, T3), the
+only, at the same function: the tip-tilt port registers (a5ef839, T3), the
 lane's bank select per byte (d2f2224, T4) and the integrator's fresh
-select per byte (d9ed118, T5).
+select per byte (d9ed118, T5); the core reset's second stage once per unit
+(51eae24, review T1) was withdrawn in d008dee.
 The outline stays. Closure-5 (3cc63c1) was the
 first complete `make signoff` on the released RTL of 1.0 to pass.
 
@@ -439,7 +486,9 @@ SIGNOFF PASS counts as signed off.
     make checks      # the own checks on the final database
     make views       # hand-off views from the final database into build/pewee_wfr/views
     make signoff     # the full flow, views, every sign-off check, then the own checks
-                     # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+                     # and make placed_proof (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+    make placed_proof  # sign-off's rtl and equiv on the placed database, whose proof of the
+                       # RTL does not hang on the routed netlist's multipliers
 
 Three targets serve later jobs and are not part of `make signoff`:
 
@@ -497,6 +546,7 @@ deliberately broken input and failed as it should.
 | `scripts/gds_hash.py -c eco/release_1.2.gds.sha256` (in release 1.3's `make base` and `make checks`, at 99291fe) | release 1.2's GDS, built again, equal to release-5's but for the times of writing in its library and cell headers | one coordinate byte changed in a copy of release-5's GDS; the first release run of 1.3, whose `sha256sum` of the GDS failed on the times alone, showed why the times are set aside |
 | `scripts/macro_power.py` | the SRAM macros' access power from sign-off's workload activity and the Liberty's energy per access (P2); fails unless each port's read enable is high exactly while the enable is and the write enable is not, and the clock toggles twice a period | `A_REN`'s high fraction of one bank changed from 0.0352 to 0.0400 in a copy of release 1.3's activity |
 | `scripts/function_probe.py` (in `make function_probe`) | design.json without the bench runs that the pending list names | a pending row naming a run that design.json lacks; a pending list naming no run |
+| `make placed_proof` (in `make signoff`) | sign-off's `rtl` and `equiv` pass on the placed database (the target reads their verdict lines; the checks are sign-off's) | `read_taken <= 1'b0` for `1'b1` in `rtl/ring_node.sv` against g4's placed database: `rtl` 4 of 6 items, the target failed |
 | `flow/read_registers.tcl` (in placement) | every register that takes a macro's read data within 40 um of its pin | `u_front_end.ram_rdata[10]_reg` moved 200 um from its pin in a copy of g3's placed database (219.7 um found) |
 | `scripts/compare_slack.py` | the worst endpoints of sign-off's timing found in the flow's list, with the difference | an endpoint missing from the flow's list |
 
