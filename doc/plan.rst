@@ -1077,3 +1077,17 @@ release 1.2's bar of +0.7 ns at 9.71 ns. Release 2.0's bar is +0.1 ns at
 8.70 ns; the flow's extraction reads the macro reads about 0.05 ns under
 sign-off, and 0.1 ns more is kept for other paths, so the ECO now repairs
 every endpoint under 0.2 ns (``flow/eco.tcl``).
+
+Repeatability and the trunk pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``rebuilt`` needs the flow to give the same final database from
+the same files at the same thread count. The placement stage's
+``optimize_mirroring`` did not: from one legalized database it oriented
+one register R0 in some runs and MY in others, so two clean builds of one
+commit could write different views. Placement ends with the legalized
+database now. The clock trunk pass of the global-route stage runs eleven
+iterations of the detailed router in place of five, so that it mends the
+trunk wires it leaves against a VDD strap on Metal5 itself, on Metal4 and
+Metal5, instead of handing them to the signal router (runs/speed_grade.rst,
+trunk-1).
