@@ -241,9 +241,27 @@ on 22 December 2026 from 22:59 to 00:00 UTC on 3 threads::
             note: density was not checked
 
 The layout of the 115 MHz grade as g3 built it is clean under the kit's
-extra rules. The head's design (T1 withdrawn) is laid out again and has not
-been through them; release 2.0's GDS, when a release run makes it, needs
-them again.
+extra rules.
+
+Extra decks on release-9's layout (extra-6)
+-------------------------------------------
+
+extra-6 ran the same configuration on the final GDS of the release run
+release-9 (d630661, the head's design with T1 withdrawn; runs/speed_grade.rst),
+on 23 December 2026 from 04:01 to 05:03 UTC on 3 threads, beside other
+runs::
+
+    signoff run signoff/pewee_wfr_extra.toml --only drc --out /var/cache/pewee_dev/so_extra6 -j 3
+
+::
+
+    PASS  drc          3 of 3 items passed, 3690 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Release-9's layout is clean under the kit's extra rules. The flow changed
+after it (aef182d: no mirroring at placement, a longer trunk pass), so a
+release of 2.0 built from the changed flow needs them again.
 
 Not checked
 -----------

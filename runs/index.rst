@@ -456,12 +456,12 @@ included).
      - SIGNOFF OPEN: 26 passed, open the locked integrator case's four checks; frozen 8 of 8, 11 nets rerouted; rule check fails on the base's trunk shapes
    * - extra-6
      - d630661 (release-9's GDS)
-     - the kit's extra DRC decks on release 2.0's GDS
+     - the kit's extra DRC decks on release-9's GDS
      - --
      - --
      - --
      - --
-     - running
+     - clean (3,690 s)
      - --
    * - place-5a
      - f011f3c with e8d7805
@@ -513,7 +513,7 @@ Records:
 - ``extra_decks.rst``: the kit's extra DRC decks on release 1.0's final
   GDS (extra-1, clean), on release 1.1's (extra-2, clean), on release
   1.2's (extra-3, clean), on release 1.3's (extra-4, clean), on g3's
-  (extra-5, clean) and on release 2.0's candidate (extra-6), and the
+  (extra-5, clean) and on release-9's (extra-6, clean), and the
   density rules (density-1) on release 1.0's.
 - ``power.rst``: the power recovery of release 1.1, its attempts judged at
   the clock tree stage, the routed runs power-1 to power-3 and the release

@@ -59,7 +59,7 @@ stays the signed-off release.
 | power on the workload, typical corner | release 1.3 with the macros counted x 9.71/8.70 + 8%: 51.45 mW | sign-off 45.77 mW (clock 20.65, sequential 17.70, combinational 7.35, macros 0.07); with the macros' accesses counted (`scripts/macro_power.py`: +1.496 mW) 47.27 mW, 0.411 mW per MHz |
 | IR drop per rail | 3% | VDD 0.20%, VSS 0.21% |
 | DRC (main decks), LVS, antenna, routing | clean | clean |
-| extra DRC decks | clean | running on release-9's GDS (extra-6); clean on g3's (extra-5) and on release 1.3's (extra-4) |
+| extra DRC decks | clean | clean on release-9's GDS (extra-6, 3,690 s), on g3's (extra-5) and on release 1.3's (extra-4, never run before on its redrawn masks) |
 | latency | 430 cycles | 397 cycles, 3.45 us at 8.70 ns (3.85 us at 9.71 ns) |
 | cells at synthesis | 64,000 | 57,119 (release 1.3: 54,250 at its 8.0 ns target); 10,536 flip-flops |
 | outline, pins and pin order | release 1.3's | unchanged: the pin order view differs from release 1.3's in its header alone, the abstract in its header and antenna figures alone |
