@@ -445,6 +445,15 @@ included).
      - --
      - --
      - placed, tree and global-route databases equal to g4's, not to release-9's, whose views the commit held; stopped
+   * - g5
+     - aef182d
+     - no mirroring at placement, trunk pass of eleven iterations: full flow and make signoff with its own views
+     - -0.264 placed, -0.382 tree, -0.307 global route, +0.006 routed and after the ECO (flow); +0.049 sign-off
+     - 0
+     - +0.074 sign-off
+     - 0
+     - clean (main decks), LVS clean
+     - SIGNOFF FAIL on record (release-9's figures); rebuilt 11 of 11; rule check passes; rtl open (tool row); 46.21 mW; a second build (g5b) equal through global route
    * - trial-3
      - d630661 on release-9's final database
      - eco/trial.eco by make metal_eco, then signoff/pewee_wfr_trial.toml in full with --record

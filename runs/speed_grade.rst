@@ -426,3 +426,47 @@ FAIL, on the base's 33 trunk shapes alone. Sign-off::
 rerouted), ``rtl`` 6 of 6 (10,634 registers proved), setup +0.156 ns, hold
 +0.076 ns, 45.77 mW, DRC and LVS clean. ``record`` wrote the trial's 16
 figures to runs/signoff.csv.
+
+Dev run g5 (aef182d): the fixed flow
+------------------------------------
+
+g5 ran ``make views THREADS=8`` on a clean clone of aef182d (no
+mirroring, the trunk pass of eleven iterations), from 04:38 UTC, then
+``make signoff THREADS=8`` in the same folder with its own views copied
+into ``views/``. A second clean clone of aef182d (g5b, ``make grt``) gave
+the same databases through the global-route stage (5_place 84d0ccb2...,
+6_1_cts 3c8e8892..., 6_2_grt fcaf880a...).
+
+- Placement -0.264 ns, tree -0.382 ns, global route -0.307 ns in the
+  flow's estimates. The trunk pass: 2,320, 34, 11, 3, 3 and then 0
+  violations; the routing stage held all 1,799 trunk and port clock nets
+  and gave none to the signal router. Routed +0.006 ns in the flow's
+  extraction; the closure ECO found 97 endpoints under its 0.2 ns margin,
+  all macro reads, and repaired none (hold +0.034 ns, 4 nets routed again).
+- Sign-off (at aef182d, whose pending list still held the ``rtl`` rows)::
+
+      SIGNOFF FAIL pewee_wfr (not signed off): 25 passed; failed: record; open: bench, coverage, mutants, gatesim, rtl; not applicable: frozen, levels, faults
+
+  ``rebuilt`` 11 of 11 (its own views); ``record`` fails, since
+  runs/signoff.csv holds release-9's figures (setup +0.156 ns); ``rtl``
+  stands open with the same six mailbox registers, 288 mask pins and 113
+  undecided multiplier registers as on g4's routed database.
+- Func setup +0.0485 ns at the slow corner, below the +0.1 ns bar: a matrix
+  bank's read (``u_lane_gen[3]`` bank 0, ``A_DOUT[12]``). The bank's clock
+  pin arrives at 2.342 ns through three more repeaters on the tree's
+  branch east to lane 3 (``wire18495``, ``max_length18494``,
+  ``wire18493``), where release-9's lane-3 bank took 2.228 ns; the read
+  register's clock arrives as before, so the read lost about 0.1 ns. Shift
+  +1.593 ns, hold +0.074 ns (fast), power 46.21 mW (47.71 mW with the
+  macros' accesses counted, +1.496 mW), IR drop VDD 0.33%, VSS 0.42%.
+- Own checks: the rule check PASS (every trunk wire on Metal4 and Metal5),
+  clock skew 0.483 ns and insertion 2.449 ns PASS, scan flush, macro
+  resets, spares, ``make placed_proof`` (rtl and equiv on the placed
+  database) and four-state PASS; ``make signoff`` ended with a failure, on
+  sign-off's record.
+
+So the two flow faults are mended, and the lane-3 bank reads lose the
+0.1 ns that the bar needs. The views of g5 are committed, since they are
+what the head's flow builds; a release of 2.0 needs the macro reads back
+over +0.1 ns (the bank clocks' branch, or the ECO's repair of the read's
+capture clock), then a release run, the trial and the extra decks again.

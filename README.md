@@ -12,8 +12,9 @@ release 1.3 (99291fe) is the signed-off release. Release 2.0, the 115 MHz
 grade (8.70 ns), is not signed off: its design went through a complete
 `make signoff` in the release run release-9 (d630661), with every check
 but `rebuilt` passed or standing open, and two faults of the flow that
-this run and its neighbours showed are fixed in aef182d but not yet
-through a release run.
+this run and its neighbours showed are fixed in aef182d; the dev run g5 of
+the fixed flow repeats itself and passes the rule check, but its bank
+reads fall to +0.049 ns, under the +0.1 ns bar.
 
 ![release-9's final database at 8.70 ns, drawn by scripts/layout_pictures.tcl](runs/layout_release_2_0.png)
 
@@ -47,8 +48,15 @@ of doc/design_review.rst. It has no release commit yet, for three reasons:
   the signal router that then mended it went below Metal4. The trunk pass
   now runs eleven router iterations in place of five (aef182d).
 
-The dev run g5 builds aef182d in full; its figures are in runs/speed_grade.rst as far as it has run. Release 1.3 (99291fe)
-stays the signed-off release.
+The dev run g5 built aef182d in full and ran `make signoff` with its own
+views: `rebuilt` 11 of 11, the rule check passed with every trunk wire on
+Metal4 and Metal5, a second clean build equalled it through global route,
+and func setup fell to +0.049 ns at the slow corner (a lane-3 bank's read,
+whose clock pin now comes 0.11 ns later through three more repeaters on
+its branch of the tree), under the +0.1 ns bar; shift +1.593 ns, hold
++0.074 ns, 46.21 mW (47.71 mW with the macros counted), skew 0.483 ns and
+insertion 2.449 ns. Its views are committed. Release 1.3 (99291fe) stays
+the signed-off release.
 
 | release-9 (commit d630661), sign-off unless named | limit | measured |
 |---|---|---|
@@ -112,14 +120,14 @@ design and its views were committed (d630661); release-9 on that commit
 then built a placement that differed from g4's in one register's
 orientation, so `rebuilt` failed; its views were committed (5bef068), and
 release-10 on that commit built g4's placement again and was stopped
-(runs/speed_grade.rst). Sign-off's `rtl` check failed on g4's and
-trial-2's routed databases, with six mailbox registers and the 288 SRAM
+(runs/speed_grade.rst). Sign-off's `rtl` check failed on g4's,
+trial-2's and g5's routed databases, with six mailbox registers and the 288 SRAM
 mask pins reported by its random runs once the proof of some multiplier
 registers stayed undecided, and passed on g4's placed database and on
 release-9's and trial-3's routed ones (runs/speed_grade.rst, The rtl check
 on the head's design). `make signoff` therefore also runs
 `make placed_proof`, sign-off's `rtl` and `equiv` on the placed database;
-it passed in release-9.
+it passed in release-9 and in g5.
 
 ## Release 1.3
 
@@ -338,7 +346,8 @@ Release 2.0, the 115 MHz grade, is not signed off (Release 2.0 above):
 its last complete release run, release-9 at d630661, gave SIGNOFF FAIL on
 `rebuilt` alone, with the locked integrator case's checks open, and the
 own rule check failed on one clock leaf net; the flow's fixes for both
-faults (aef182d) have had no release run. Release 1.3 (99291fe) stays the
+faults (aef182d) have had no release run, and their dev run g5 misses the
++0.1 ns setup bar on the lane-3 bank reads (+0.049 ns). Release 1.3 (99291fe) stays the
 release of the 103 MHz grade, and releases 1.2 (0d2aca4), 1.1 (4b95da5)
 and 1.0 (ebf1db0) stay buildable from their own commits; each was signed
 off against the 9.71 ns lock of its commit.
@@ -368,9 +377,16 @@ Pending rows (`tb/pending`, the one list of open items):
   independent pin probabilities; `scripts/macro_power.py` stands in, and
   every power figure above is also given with the macros counted that way.
   Tried again with signoff 1.6d: unchanged.
-- The rows for sign-off's `rtl` check (d630661) were removed once
-  nothing failed under them on release-9 and trial-3; the check's outcome
-  still depends on the netlist (Open below).
+- `pewee_wfr:rtl:registers`, `pewee_wfr:rtl:macros` and the same two
+  under `pewee_wfr-trial` (rows marked `tool:`): on some routed databases
+  (g4, trial-2, g5) sign-off's `rtl` leaves about 113 multiplier
+  registers undecided and its random runs then report six mailbox
+  registers and the 288 SRAM mask pins; on release-9 and trial-3 it proved
+  every register. The stand-in is `make placed_proof` in every `make
+  signoff`: `rtl` on the placed database, where it proved every register
+  in each build, and `equiv` from the placed to the synthesized netlist,
+  with the main run's `equiv` from the final one. The rows were taken out
+  after release-9 and put back after g5.
 
 Open or not checked:
 
@@ -378,8 +394,10 @@ Open or not checked:
   Metal4, `scripts/check_rules.py` in release-9): a trunk net that the
   trunk pass leaves in a violation is routed again by the signal router,
   which is not kept to Metal4 and Metal5 for it. The trunk pass's eleven
-  iterations (aef182d) left none on release-9's tree database (trunk-1); no
-  layout has yet been routed with them to the rule check.
+  iterations (aef182d) left none on release-9's tree database (trunk-1)
+  and none in g5, whose rule check passed; no release run has used them.
+- The lane-3 bank reads in g5: +0.049 ns against the +0.1 ns bar, from
+  the later clock at the banks' pins; no fix was tried.
 - SIGNOFF PASS is out of reach with the locked integrator case at 8.70 ns;
   a release of the 115 MHz grade needs that case tuned again for the new
   period, which the job's lock did not allow.
@@ -393,8 +411,9 @@ Open or not checked:
   closure-2-base's in release 1.0's work); `make placed_proof` guards the
   release with the placed database's proof.
 - That the flow now repeats itself rests on the cause found
-  (`optimize_mirroring`, three placement runs) and on g5's placed database
-  equalling their legalized one; no
+  (`optimize_mirroring`, three placement runs), on g5's placed database
+  equalling their legalized one and on g5b equalling g5 through global
+  route; no
   release run has yet rebuilt a committed set of views since the change.
 - The locked integrator case no longer reaches its later steps at 8.70 ns,
   so the core reset after the `CLAMPED` sweep is not exercised; and the
