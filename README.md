@@ -24,7 +24,7 @@ Release 2.0 is release 1.3's RTL, with `CLAMPED` in the RTL, laid out
 again from synthesis at a core period of 8.70 ns in the same outline, with
 the same pins and pin order, for the same function. The plan is
 doc/plan.rst, The 115 MHz grade; the changes are rows T1 to T5, S1 and P2
-of doc/design_review.rst. It has no release commit yet, for three reasons:
+of doc/design_review.rst. It has no release commit yet, for these reasons:
 
 - Sign-off's verdict can at best be SIGNOFF OPEN, not PASS. The locked
   bench's `test=integrator` case fails at 8.70 ns on every RTL, release
