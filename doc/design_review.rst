@@ -361,8 +361,8 @@ run on each. T1 was made and withdrawn.
        (-0.236 ns and better); in g4, the head's RTL, the reset's worst group
        (to a bank's ``wen_q``) reads +0.391 ns at placement, the block's
        worst -0.239 ns elsewhere
-     - sign-off's ``crossings`` (its failure in trial-2; it passed on g4
-       and on the release run of the head);
+     - sign-off's ``crossings`` (its failure in trial-2; it passed on g4,
+       release-9 and g5);
        ``scripts/check_macro_resets.py``; the locked bench
    * - T2
      - The plan placed each macro's read register at its pins, but the
