@@ -470,3 +470,11 @@ So the two flow faults are mended, and the lane-3 bank reads lose the
 what the head's flow builds; a release of 2.0 needs the macro reads back
 over +0.1 ns (the bank clocks' branch, or the ECO's repair of the read's
 capture clock), then a release run, the trial and the extra decks again.
+
+CI
+--
+
+``.ci/run`` (``make ci``) on clean clones with an empty HOME and the
+environment cleared but for PATH and the kit's variables: 76bb1e2 (the
+fixed flow, before g5's views) rc 0 in 5 min 3 s, and 29d2201 rc 0 in
+5 min 7 s. The commits after 29d2201 change documents only.
