@@ -406,6 +406,22 @@ run on each. T1 was made and withdrawn.
        one product, in place of ``fresh[3]``.
      - the locked bench (``test=reset_core`` and ``test=integrator`` walk
        after a reset); ``equiv``, ``gatesim``
+   * - T6
+     - With the read registers at the pins, a read's slack is set by the
+       two clock pins alone, and the tree places them anew in each build:
+       in dev run g5 the lane-3 banks shared an x4 leaf behind three more
+       repeaters (0.15 ns of slew, 0.11 ns later than in release-9) and
+       read +0.049 ns at sign-off, under the +0.1 ns bar.
+     - high
+     - In the tree stage a leaf that drives more than one macro clock pin
+       is x16, and each leaf that clocks a read register under 0.3 ns of
+       read slack gets up to three x16 delay buffers, if its registers'
+       launched paths keep 0.12 ns; setup repair runs again after
+       (``flow/cts.tcl``; doc/plan.rst, Read capture skew). No RTL
+       change.
+     - sign-off's ``slack`` on the read paths; ``scripts/clock_skew.tcl``
+       for the window that the delays stay in; hold repair and sign-off's
+       hold at the fast corner for the delayed registers' inputs
    * - S1
      - Release 1.3's change found no spare of enough drive beside a
        weakly driven decision net, and had to move its logic to another

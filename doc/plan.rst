@@ -1091,3 +1091,38 @@ iterations of the detailed router in place of five, so that it mends the
 trunk wires it leaves against a VDD strap on Metal5 itself, on Metal4 and
 Metal5, instead of handing them to the signal router (runs/speed_grade.rst,
 trunk-1).
+
+Read capture skew
+~~~~~~~~~~~~~~~~~
+
+A read path holds no logic once the read registers abut the macros' pins,
+so timing repair cannot shorten it: only the two clock pins set its slack,
+and the tree places them anew in every build. In the dev run g5 (the fixed
+flow) the two lane-3 banks shared one x4 leaf buffer about 200 um from
+each, behind three repeaters on a long branch: their clock pins saw
+0.15 ns of slew and came at 2.342 ns, where release-9's lane-3 bank took
+2.228 ns, and their reads ended at +0.049 ns in sign-off's timing, under
+the +0.1 ns bar. Two rules of the tree stage (``flow/cts.tcl``) now take
+the reads out of that chance:
+
+- A leaf buffer that drives the clock pins of more than one macro is x16.
+  In g5's placement this was one leaf, the lane-3 banks', and their read
+  at the tree stage went from -0.009 ns to +0.137 ns (dev run g7).
+- After setup repair, each leaf buffer that clocks a read register whose
+  read slack is under 0.3 ns gets an x16 buffer in front of it, 0.09 to
+  0.1 ns each, for at most three rounds, and setup repair runs again for
+  the paths that the delayed registers launch. A leaf is left alone when a
+  register on it has under 0.12 ns of setup slack on a path it launches.
+  The read registers' own paths into the lanes are logic that repair can
+  mend: at the tree stage the estimate reads them far worse than sign-off
+  (lane 2's bank 0: 0.09 to 0.7 ns at the end of g5's tree stage, 1.16 ns
+  or more at its sign-off).
+
+In g7, from g5's placed database, the rules added one x16 leaf and 97
+delay buffers; the worst read at the tree stage rose from -0.009 to
++0.224 ns (lane 2's bank 1, whose worst leaf was left alone), and at the
+global-route stage from -0.223 ns (g5) to +0.021 ns (lane 3's bank 1),
+where g5's reads gained 0.27 ns from there to sign-off. The skew over
+every register and macro clock pin stayed at 0.447 ns in the placement
+estimate, the delayed registers staying inside the window that the
+latest sinks set.

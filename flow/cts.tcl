@@ -118,6 +118,40 @@ foreach net [clock_trunk_nets] {
 }
 puts "clock tree: $resized buffers driving the trunk resized to x16"
 
+# shared macro clock leaves
+# The tree can hang the clock pins of two macros on one leaf buffer: in dev
+# run g5 the two lane-3 banks, about 200 um apart, shared an x4 leaf that
+# drove 59 fF with 0.15 ns of slew at the pins, where every other macro clock
+# pin, split off behind an x4 buffer of its own beside it, saw 0.05 ns. The
+# macro's clock-to-output grows with its clock slew (about 0.035 ns more at
+# 0.15 ns than at 0.05 ns), and the x4 leaf took 0.2 ns itself. A leaf that
+# drives the clock pins of more than one macro is therefore x16.
+set macro_leaves 0
+foreach net [[ord::get_db_block] getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+      || [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_16"} {
+    continue
+  }
+  set macros {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match *_CLK [[$iterm getMTerm] getName]]} {
+      lappend macros [[$iterm getInst] getName]
+    } else {
+      incr others
+    }
+  }
+  if {$others == 0 && [llength [lsort -unique $macros]] > 1} {
+    replace_cell [get_cells [[$driver getInst] getName]] sg13g2_buf_16
+    incr macro_leaves
+  }
+}
+puts "clock tree: $macro_leaves leaves shared by macro clock pins resized to x16"
+
 # gated slices, buffered
 # The registers of one slice sit beside their own logic, up to 500 um apart,
 # and a gate driving them alone reached 0.75 ns of slew. Each gate therefore
@@ -305,6 +339,116 @@ puts "clock trunk: [apply_clock_trunk_rule] nets with the clock_trunk rule"
 # The SRAM inputs need up to 0.85 ns of hold, which only delay cells give.
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -max_passes 20
+
+# read capture skew
+# A macro's read path holds no logic, since each read register abuts its
+# read-data pin, so repair cannot shorten it and only the clocks can give it
+# time. The tree clocks the two matrix banks of a lane from whatever branch
+# reaches them: in dev run g5 the lane-3 banks' clock pins came 0.11 ns later
+# than in release-9, through three more repeaters on a long branch, and their
+# reads ended at +0.049 ns, under the +0.1 ns bar. So each leaf buffer that
+# clocks a read register whose read slack after the tree is under
+# read_target gets one x16 buffer in front of it (0.09 to 0.1 ns later at the
+# slow corner in this estimate), for at most read_rounds rounds. A leaf is delayed only while
+# every register on it keeps read_launch_floor of setup slack on the paths
+# that it launches, since those lose what the read gains. At this stage the
+# estimate reads logic paths far worse than sign-off does (the paths that
+# lane 2's bank-0 read registers launch: 0.09 to 0.7 ns at the end of g5's
+# tree stage, 1.16 ns or more at its sign-off) and the read paths, which
+# have no wire, 0.05 ns worse, so the floor is about one step. A floor of
+# 0.5 ns refused most leaves of the banks that needed it (dev run g6, its
+# first tree, stopped), and 0.25 ns still four of lane 2's (g6's second). The
+# paths that the delayed registers launch are logic, which repair can mend,
+# so setup repair runs again after the delays. Hold into the delayed
+# registers is repaired below with the rest.
+set read_target 0.3
+set read_launch_floor 0.12
+set read_rounds 3
+set read_registers [dict create]
+foreach macro [[ord::get_db_block] getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach output [$macro getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+        dict lappend read_registers [$macro getName] [$iterm getInst]
+      }
+    }
+  }
+}
+proc pin_of {iterm} {
+  return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+    -filter "name == [[$iterm getMTerm] getName]"]
+}
+proc pin_slack {iterm} {
+  set slack [get_property [pin_of $iterm] slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+set read_buffers 0
+for {set round 0} {$round < $read_rounds} {incr round} {
+  estimate_parasitics -placement
+  set delayed [dict create]
+  set short 0
+  dict for {macro registers} $read_registers {
+    set worst 1e9
+    foreach register [lsort -unique $registers] {
+      set worst [expr {min($worst, [pin_slack [$register findITerm D]])}]
+    }
+    if {$worst >= $read_target} {
+      continue
+    }
+    incr short
+    set leaves 0
+    set refused 0
+    foreach register [lsort -unique $registers] {
+      if {[pin_slack [$register findITerm D]] >= $read_target} {
+        continue
+      }
+      set leaf [[[$register findITerm CLK] getNet] getFirstOutput]
+      if {$leaf eq "NULL" || ![string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]]} {
+        continue
+      }
+      set buffer [$leaf getInst]
+      if {[dict exists $delayed [$buffer getName]]} {
+        continue
+      }
+      set launch 1e9
+      foreach sink [[$leaf getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+          set q [[$sink getInst] findITerm Q]
+          if {$q ne "NULL"} {
+            set launch [expr {min($launch, [pin_slack $q])}]
+          }
+        }
+      }
+      dict set delayed [$buffer getName] 1
+      if {$launch < $read_launch_floor} {
+        incr refused
+        continue
+      }
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [pin_of [$buffer findITerm A]] \
+        -buffer_name read_skew_$read_buffers -net_name read_skew_$read_buffers
+      incr read_buffers
+      incr leaves
+    }
+    puts [format "read capture skew: round %d, %s read %.3f ns, %d leaves delayed, %d refused" \
+      $round $macro $worst $leaves $refused]
+  }
+  if {$short == 0} {
+    break
+  }
+}
+puts "read capture skew: $read_buffers buffers"
+puts "clock trunk: [apply_clock_trunk_rule] nets with the clock_trunk rule, read skew buffers included"
+if {$read_buffers > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_last_gasp -max_passes 20
+}
+
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 
 # legalization
