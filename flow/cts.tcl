@@ -53,7 +53,8 @@ repair_clock_nets -max_wire_length 400
 # clock fanout
 # The tree builder can leave more loads on a clock net than the kit's fanout
 # limit of 8, at the ring_clk root for one. Such loads are split, in order
-# along x, into groups of eight at most behind new buffers.
+# along x, into groups of eight at most behind new buffers. The nets go in
+# order of name, since database handles sort by memory address.
 set max_fanout 8
 set trunk [clock_trunk_nets]
 set clock_nets $trunk
@@ -69,7 +70,8 @@ foreach net $trunk {
   }
 }
 set groups 0
-foreach net [lsort -unique $clock_nets] {
+set block [ord::get_db_block]
+foreach net [lmap name [lsort -unique [lmap net $clock_nets {$net getName}]] {$block findNet $name}] {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -375,10 +377,18 @@ foreach macro [[ord::get_db_block] getInsts] {
     }
     foreach iterm [[$output getNet] getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-        dict lappend read_registers [$macro getName] [$iterm getInst]
+        dict lappend read_registers [$macro getName] [[$iterm getInst] getName]
       }
     }
   }
+}
+# The registers go in order of name. A list of database handles sorted as
+# text is in order of memory address, which changes from run to run, and so
+# did the order of the insertions and their names (four runs of this stage
+# from one placed database gave four databases).
+proc read_register_insts {names} {
+  set block [ord::get_db_block]
+  return [lmap name [lsort -unique $names] {$block findInst $name}]
 }
 proc pin_of {iterm} {
   return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
@@ -395,7 +405,7 @@ for {set round 0} {$round < $read_rounds} {incr round} {
   set short 0
   dict for {macro registers} $read_registers {
     set worst 1e9
-    foreach register [lsort -unique $registers] {
+    foreach register [read_register_insts $registers] {
       set worst [expr {min($worst, [pin_slack [$register findITerm D]])}]
     }
     if {$worst >= $read_target} {
@@ -404,7 +414,7 @@ for {set round 0} {$round < $read_rounds} {incr round} {
     incr short
     set leaves 0
     set refused 0
-    foreach register [lsort -unique $registers] {
+    foreach register [read_register_insts $registers] {
       if {[pin_slack [$register findITerm D]] >= $read_target} {
         continue
       }

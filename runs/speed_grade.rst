@@ -478,3 +478,162 @@ CI
 environment cleared but for PATH and the kit's variables: 76bb1e2 (the
 fixed flow, before g5's views) rc 0 in 5 min 3 s, and 29d2201 rc 0 in
 5 min 7 s. The commits after 29d2201 change documents only.
+
+Dev runs g6 and g7: the bank reads' clocks
+------------------------------------------
+
+g5's worst read came from its tree, not from its placement: the two
+lane-3 banks hung on one x4 leaf buffer about 200 um from each (59 fF,
+0.15 ns of slew at the clock pins, where every other macro clock pin saw
+0.05 ns behind an x4 buffer of its own), behind three repeaters on a long
+branch east, and their clock pins came at 2.342 ns. Across g5's final
+database (sign-off's parasitics, slow corner) the read slack of each
+macro was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macro
+     - clock pin arrival
+     - clock slew
+     - worst read
+   * - lane 3, banks 0 and 1
+     - 2.342 / 2.341 ns
+     - 0.153 ns
+     - +0.049 / +0.053 ns
+   * - lane 2, bank 1
+     - 2.307 ns
+     - 0.051 ns
+     - +0.115 ns
+   * - background map
+     - 2.154 ns
+     - 0.051 ns
+     - +0.238 ns
+   * - lane 2, bank 0; lane 0, bank 0
+     - 2.194; 2.138 ns
+     - 0.05 ns
+     - +0.243; +0.275 ns
+   * - lane 0 bank 1, lane 1 banks 0 and 1
+     - 2.04 to 2.09 ns
+     - 0.05 ns
+     - +0.40 to +0.56 ns
+   * - state memory
+     - 2.060 ns
+     - 0.067 ns
+     - +2.407 ns
+
+The paths that the read registers launch into the lanes kept 1.07 ns or
+more (lane 0's bank 0) at sign-off. So the reads can take time from the
+capture clock. Both runs start from g5's placed database (84d0ccb2...,
+which the head's placement stage gives) and change only the tree stage
+(doc/plan.rst, Read capture skew), at 8 threads:
+
+- g6, first tree: one x16 buffer in front of every leaf clocking a read
+  register of a macro under 0.25 ns, if every register on the leaf kept
+  0.5 ns on the paths it launches. Most leaves of lane 2's bank 0 were
+  refused, since the tree stage's estimate reads those launched paths at
+  0.09 to 0.7 ns (1.16 ns and more at g5's sign-off), and 115 buffers
+  were added; stopped after the tree.
+- g6, second tree: only leaves holding a read register under the target,
+  a floor of 0.25 ns: 99 buffers, four of lane 2's bank-0 leaves and one of
+  its bank-1 leaves still refused. At global route the worst read was
+  -0.081 ns (lane 2's bank 1), against g5's -0.223 ns (lane 3's bank 0);
+  routing was started and stopped for g7.
+- g7 (the flow of 4ee73cb): the leaf shared by the lane-3 banks made x16,
+  a target of 0.3 ns, a floor of 0.12 ns, and setup repair again after the
+  delays. The x16 leaf alone took the lane-3 bank-0 read at the tree stage
+  from -0.009 to +0.137 ns; three rounds added 97 delay buffers and the
+  worst read at the tree stage rose to +0.224 ns (lane 2's bank 1, whose
+  worst leaf was refused). The skew over every register and macro clock
+  pin, in the placement estimate, stayed at 0.447 ns (insertion
+  2.624 ns), as in g5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - flow's worst setup (ns)
+     - placement
+     - tree
+     - global route
+     - routed, after the ECO
+   * - g5 (aef182d)
+     - -0.264
+     - -0.382
+     - -0.307
+     - +0.006
+   * - g7 (4ee73cb)
+     - -0.264
+     - -0.081
+     - -0.347
+     - +0.211
+
+At global route g7's worst path is a lane-2 product (``part_y_low[21]``,
+launched by a delayed read register), which the estimate reads about
+1.4 ns worse than g5's sign-off does (+1.080 ns there); its worst read is
++0.021 ns there (lane 3's bank 1). Routed, the worst path is a read, lane
+2's bank 1 at +0.211 ns in the flow's extraction; the closure ECO found no
+endpoint under its 0.2 ns margin for setup, mended 5 hold endpoints and
+routed 6 nets again. No router violation, no antenna net. The trunk pass
+left no violation. Databases: 6_1_cts 50d09daa..., 6_2_grt 6b198561...,
+6_final b0c2fce5..., 7_eco b0eb0a87..., GDS 97c27e9c.... The views of
+g7 were committed in 336dad0.
+
+``make signoff THREADS=8`` in g7's folder, with g7's views in ``views/``
+(the commit's pending list still held the ``rtl`` rows)::
+
+    SIGNOFF FAIL pewee_wfr (not signed off): 26 passed; failed: record; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults
+
+- ``rebuilt`` 11 of 11; ``record`` fails, since runs/signoff.csv holds
+  release-9's figures; ``rtl`` PASS, 6 of 6, on g7's routed database.
+- Func setup +0.256 ns at the slow corner (g5: +0.049 ns), shift
+  +1.582 ns, hold +0.065 ns (fast corner, both modes).
+- Power 48.16 mW (clock 23.03, sequential 17.71, combinational 7.36,
+  macros 0.07; g5: 46.21 mW, the clock 2.4 mW more for the 98 x16
+  buffers and their wires); with the macros' accesses counted
+  (``scripts/macro_power.py``: +1.496 mW) 49.66 mW, against the bar of
+  51.45 mW. IR drop VDD 0.34%, VSS 0.44%.
+- Own checks: clock skew 0.553 ns, insertion 2.514 ns (earliest lane 1's
+  bank 0 ``A_CLK`` at 1.961 ns; g5: 0.483 ns), the rule check, scan flush
+  (8 chains, 0 mismatches), macro resets, spares, ``make placed_proof``,
+  four-state (RTL and netlist) PASS.
+
+The release run release-11 (336dad0, g7's views), stopped
+-----------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+336dad0, from 08:06 UTC. Its synthesized netlist and placed database
+equalled g7's (ccb06539..., 84d0ccb2...), its tree database did not
+(8a93ec31... against 50d09daa...), so its views could not equal the
+committed ones; it was stopped at 08:21 in global routing.
+
+Why the tree stage did not repeat itself
+----------------------------------------
+
+The logs of g7 and release-11 agree line for line through the hold repair
+of the tree stage (the same 1,615 hold buffers, the same HPWL before
+legalization) and part at the legalization after it (HPWL 4,104,352.8
+against 4,104,375.2 um). Runs of the stage from g5's placed database at 8
+threads, side by side:
+
+- det2a and det2b, with the database written after each step: equal at
+  every step and at the end (900b6ff6...), a third outcome.
+- The legalization alone, run three times on det2a's database after hold
+  repair, in fresh sessions: the same database each time, that of det2a.
+  So the legalizer repeats itself on a given database.
+- det4a and det4b, with the database written after hold repair only:
+  already different there, and at the end (3cb7ba8d... and 0937ed5f...).
+
+So the difference arises before the legalization. The read capture skew
+of 4ee73cb walked each macro's read registers in the order of
+``lsort -unique`` over their database handles, which are names of memory
+addresses and sort differently from run to run; the order set which leaf
+was delayed first, the delay buffers' names and the timing that later
+leaves were judged by. The registers are now taken in order of name, and
+the fanout split of the tree stage, which sorted net handles the same way
+(with no net to split in these runs), takes its nets in order of name.
+
+With the registers in order of name (the flow of the next commit), three
+runs of the tree stage from g5's placed database at 8 threads, side by
+side (g8, det5, det6), gave one database, 2aba7c09....
