@@ -1126,3 +1126,17 @@ where g5's reads gained 0.27 ns from there to sign-off. The skew over
 every register and macro clock pin stayed at 0.447 ns in the placement
 estimate, the delayed registers staying inside the window that the
 latest sinks set.
+
+At sign-off g7's worst path is a bank read at +0.256 ns (g5: +0.049 ns),
+the skew 0.553 ns over every register and macro clock pin
+(``scripts/clock_skew.tcl``; g5: 0.483 ns), with the delayed address and
+read registers of lane 0's banks the latest sinks at 2.514 ns, and the
+power 48.16 mW by sign-off (g5: 46.21 mW), the clock 2.4 mW more. The
+target of 0.3 ns at the tree stage delays some leaves whose reads end well
+above the bar (lane 0's banks read +0.27 and +0.40 ns at g5's sign-off),
+so it costs skew and power that a lower target would save; it was kept
+for this release, since the tree stage's estimate of a read differed
+from sign-off's by 0.003 to 0.05 ns in g5 and the bar leaves little room. The step walks the read registers in
+order of their names: in 4ee73cb it took them in the order of their
+database handles, which follows memory addresses, and four runs of the
+tree stage from one placed database gave four databases (runs/speed_grade.rst).

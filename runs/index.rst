@@ -472,6 +472,42 @@ included).
      - --
      - clean (3,690 s)
      - --
+   * - g6
+     - 4ee73cb's read capture skew, earlier settings, from g5's placed database
+     - tree and global route (first tree stopped; routing of the second stopped)
+     - -0.081 read at global route (second tree; g5 -0.223)
+     - --
+     - --
+     - 0
+     - not run
+     - 115, then 99 delay buffers; leaves of lane 2's banks refused by the launch floor
+   * - g7
+     - 4ee73cb, from g5's placed database
+     - tree stage to views, then make signoff with its own views
+     - -0.081 tree, -0.347 global route (+0.021 worst read), +0.211 routed and after the ECO (flow); +0.256 sign-off
+     - 0
+     - +0.065 sign-off
+     - 0
+     - clean (main decks), LVS clean
+     - SIGNOFF FAIL on record alone (release-9's figures); rebuilt 11 of 11; rtl passes; skew 0.553 ns; 48.16 mW (49.66 with macros)
+   * - release-11
+     - 336dad0 (g7's views)
+     - make signoff from a clean checkout; stopped in global routing
+     - --
+     - --
+     - --
+     - --
+     - --
+     - placed database equal to g7's, tree database not; stopped
+   * - det2a/b, det4a/b, g8, det5, det6
+     - 4ee73cb (det2, det4); e2d6b7b (g8, det5, det6)
+     - the tree stage from g5's placed database, side by side
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 4ee73cb: four runs, four tree databases (handles sorted by address); e2d6b7b: three runs, one (2aba7c09)
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies

@@ -634,6 +634,6 @@ leaves were judged by. The registers are now taken in order of name, and
 the fanout split of the tree stage, which sorted net handles the same way
 (with no net to split in these runs), takes its nets in order of name.
 
-With the registers in order of name (the flow of the next commit), three
+With the registers in order of name (the flow of e2d6b7b), three
 runs of the tree stage from g5's placed database at 8 threads, side by
 side (g8, det5, det6), gave one database, 2aba7c09....
