@@ -263,6 +263,24 @@ Release-9's layout is clean under the kit's extra rules. The flow changed
 after it (aef182d: no mirroring at placement, a longer trunk pass), so a
 release of 2.0 built from the changed flow needs them again.
 
+Extra decks on release 2.0's candidate (extra-7)
+------------------------------------------------
+
+extra-7 ran the same configuration on the final GDS of the dev run g8
+(518fce2's design), on 23 December 2026 from 09:44 to 10:42 UTC on 3
+threads, beside the release run release-12, whose GDS equals g8's once the
+times of writing are set aside (``scripts/gds_hash.py``: 415a85a7...)::
+
+    signoff run signoff/pewee_wfr_extra.toml --only drc --out /var/cache/pewee_g8/extra -j 3
+
+::
+
+    PASS  drc          3 of 3 items passed, 3456 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Release 2.0's candidate layout is clean under the kit's extra rules.
+
 Not checked
 -----------
 

@@ -508,6 +508,42 @@ included).
      - --
      - --
      - 4ee73cb: four runs, four tree databases (handles sorted by address); e2d6b7b: three runs, one (2aba7c09)
+   * - g8
+     - e2d6b7b, from g5's placed database
+     - tree stage to views
+     - -0.081 tree, -0.335 global route, +0.216 routed and after the ECO (flow)
+     - 0
+     - --
+     - 0
+     - --
+     - rtl alone passes on its final database; views committed in 518fce2
+   * - release-12
+     - 518fce2
+     - make signoff from a clean checkout, with --record
+     - +0.216 routed (flow); +0.2605 sign-off
+     - 0
+     - +0.064 sign-off
+     - 0
+     - clean (main decks), LVS clean
+     - SIGNOFF OPEN: 26 passed, open the locked integrator case's four checks; rebuilt 11 of 11; every database equal to g8's; every own check passes; skew 0.558 ns; 48.16 mW (49.66 with macros)
+   * - trial-4
+     - 518fce2 on the final database of g8 (= release-12's)
+     - eco/trial.eco by make metal_eco, then signoff/pewee_wfr_trial.toml in full with --record
+     - +0.260 sign-off
+     - 0
+     - +0.064 sign-off
+     - 0
+     - clean (main decks), LVS clean
+     - SIGNOFF OPEN: 26 passed, open the locked integrator case's four checks; frozen 8 of 8; base layers, spares and rule check pass
+   * - extra-7
+     - 518fce2 (g8's GDS, equal to release-12's but for its times)
+     - the kit's extra DRC decks
+     - --
+     - --
+     - --
+     - --
+     - clean (3,456 s)
+     - --
    * - place-5a
      - f011f3c with e8d7805
      - placement with scan, walk select copies
@@ -533,8 +569,8 @@ Records:
 - ``trial_placement.rst``: the walk read path, from place-1 to place-4.
 - ``first_pass.rst``: scan, clock tree and routing of the frozen RTL.
 - ``second_pass.rst``: the first complete sign-off run, with the own checks.
-- ``signoff.csv``: the sign-off figures of the release run release-9
-  (``pewee_wfr``) and of the trial run trial-3 (``pewee_wfr-trial``),
+- ``signoff.csv``: the sign-off figures of the release run release-12
+  (``pewee_wfr``) and of the trial run trial-4 (``pewee_wfr-trial``),
   written by ``signoff run --record``; release 1.3's, from release-7, are
   in the file at 99291fe; release 1.2's, from release-4 and
   release-5, are in the file at 0d2aca4, release 1.1's, from power-3 and
@@ -558,7 +594,8 @@ Records:
 - ``extra_decks.rst``: the kit's extra DRC decks on release 1.0's final
   GDS (extra-1, clean), on release 1.1's (extra-2, clean), on release
   1.2's (extra-3, clean), on release 1.3's (extra-4, clean), on g3's
-  (extra-5, clean) and on release-9's (extra-6, clean), and the
+  (extra-5, clean), on release-9's (extra-6, clean) and on release 2.0's
+  candidate (extra-7, clean), and the
   density rules (density-1) on release 1.0's.
 - ``power.rst``: the power recovery of release 1.1, its attempts judged at
   the clock tree stage, the routed runs power-1 to power-3 and the release
@@ -580,10 +617,11 @@ Records:
   ``scripts/eco_picture.tcl``.
 - ``speed_grade.rst``: release 2.0, the 115 MHz grade: release 1.3 built
   again and measured (path groups, power, the macros' access power), the
-  locked bench at 8.70 ns, the function probe, the dev runs g0 to g4, the
-  rtl check's failure and its stand-in, the release runs release-8 to
-  release-10 and the trial run trial-3, with ``layout_release_2_0.png``,
-  release-9's final database, drawn by
+  locked bench at 8.70 ns, the function probe, the dev runs g0 to g8, the
+  rtl check's failure and its stand-in, the tree stage's repeatability,
+  the release runs release-8 to release-12 and the trial runs trial-3 and
+  trial-4, with ``layout_release_2_0.png``, release-12's final database,
+  drawn by
   ``scripts/layout_pictures.tcl``.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,

@@ -637,3 +637,67 @@ the fanout split of the tree stage, which sorted net handles the same way
 With the registers in order of name (the flow of e2d6b7b), three
 runs of the tree stage from g5's placed database at 8 threads, side by
 side (g8, det5, det6), gave one database, 2aba7c09....
+
+Dev run g8 (e2d6b7b)
+--------------------
+
+g8 ran ``make views THREADS=8`` on a clone of e2d6b7b's flow from g5's
+placed database (84d0ccb2...), from 08:40 UTC: the tree stage 2aba7c09...
+(equal to det5 and det6), global route f3470616... (worst -0.335 ns in the
+flow's estimate, worst read +0.021 ns), routed +0.216 ns in the flow's
+extraction, the closure ECO with nothing to repair for setup (5 hold
+endpoints, 6 nets routed again), final database e9795902.... Sign-off's
+``rtl`` alone (``--only rtl``) on its final database: PASS, 6 of 6, with
+notes that nothing failed under the four ``rtl`` rows of the pending
+list, which were removed. Its views were committed in 518fce2.
+
+Release run release-12 (518fce2)
+--------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+518fce2 with an empty build folder and the lock beside it, from 09:43 to
+11:03 UTC (79 min 49 s, beside the trial and the extra decks on g8's
+layout). Synthesis ccb06539..., placement 84d0ccb2..., tree 2aba7c09...,
+global route f3470616..., routed fa2e7cce..., final database
+e9795902...: each equal to g8's; the GDS equal to g8's once the times of
+writing are set aside (``scripts/gds_hash.py``: 415a85a7...). Sign-off::
+
+    SIGNOFF OPEN pewee_wfr (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults, record
+
+- ``rebuilt`` 11 of 11, ``lock`` 3 of 3, ``rtl`` 6 of 6, ``crossings``,
+  ``equiv``, DRC, LVS, antenna, routing, IR and goals pass; open are the
+  locked integrator case's four checks (tb/pending). ``--record`` wrote
+  the figures to runs/signoff.csv.
+- Func setup +0.2605 ns at the slow corner (lane 3's bank 1, ``A_DOUT``
+  into ``rdata[23]_reg``); shift +1.673 ns; hold +0.064 ns (fast corner,
+  both modes).
+- Power 48.16 mW (clock 23.03, sequential 17.71, combinational 7.35,
+  macros 0.07); ``scripts/macro_power.py``: accesses 1.549 mW, of which
+  sign-off counts 0.054 mW, so 49.66 mW with the macros counted,
+  0.432 mW per MHz, against the bar of 51.45 mW. IR drop VDD 0.34%, VSS
+  0.43%. Latency 397 cycles; 57,119 cells at synthesis, 10,536
+  flip-flops; wire 4.583 m.
+- Own checks: clock skew 0.558 ns, insertion 2.516 ns (earliest lane 0's
+  bank 1 ``A_CLK`` at 1.958 ns), the rule check, scan flush (8 chains, 0
+  mismatches), macro resets, spares (2,260, reach 143.9 um), ``make
+  placed_proof``, four-state (RTL and netlist) and the floorplan check
+  PASS.
+
+Trial run trial-4 (on release-12's final database)
+--------------------------------------------------
+
+``make metal_eco ECO_NAME=trial THREADS=6`` on g8's final database
+(e9795902..., the hash of release-12's), in g8's folder at 518fce2, then
+``signoff run signoff/pewee_wfr_trial.toml --out build/signoff/trial -j 4
+--record``, from 09:44 UTC. The stage took ``spare_c103_inv_0`` and
+``spare_c103_inv_1`` in 530 s; base layers PASS (196 cells drawing base
+layers, 8,875 shapes), spares PASS as a revision (2 taken, each driving a
+load; farthest free inverter 228.8 um), the rule check PASS. Sign-off::
+
+    SIGNOFF OPEN pewee_wfr-trial (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+
+``frozen`` 8 of 8 (0 changes in each item), ``rtl`` 6 of 6, setup
++0.260 ns, hold +0.064 ns, 48.16 mW, DRC and LVS clean. Its ``--record``
+row is in runs/signoff.csv. So the metal ECO stage works on the new base,
+and its verdict stops where the release's does, at the locked
+integrator case.

@@ -9,72 +9,63 @@ and for tip-tilt. It is one flat block on IHP SG13G2 with ten SRAM macros,
 loaded and read back over a 16-bit register ring on its own 25 MHz clock.
 Releases 1.0 to 1.3 are the 103 MHz grade (a core period of 9.71 ns), and
 release 1.3 (99291fe) is the signed-off release. Release 2.0, the 115 MHz
-grade (8.70 ns), is not signed off: its design went through a complete
-`make signoff` in the release run release-9 (d630661), with every check
-but `rebuilt` passed or standing open, and two faults of the flow that
-this run and its neighbours showed are fixed in aef182d; the dev run g5 of
-the fixed flow repeats itself and passes the rule check, but its bank
-reads fall to +0.049 ns, under the +0.1 ns bar.
+grade (8.70 ns), is not signed off: at its candidate commit 518fce2 the
+release run release-12 (`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a
+clean checkout) gave SIGNOFF OPEN (26 checks passed, `rebuilt` 11 of 11 among them, and every own script passed), and the one thing between it and SIGNOFF
+PASS is the locked testbench's `test=integrator` case, which cannot pass
+at 8.70 ns and which this job's lock does not let the project tune.
 
-![release-9's final database at 8.70 ns, drawn by scripts/layout_pictures.tcl](runs/layout_release_2_0.png)
+![release 2.0's candidate, the final database of release-12 at 8.70 ns, drawn by scripts/layout_pictures.tcl](runs/layout_release_2_0.png)
 
-## Release 2.0 (not signed off)
+## Release 2.0 (candidate 518fce2, not signed off)
 
 Release 2.0 is release 1.3's RTL, with `CLAMPED` in the RTL, laid out
 again from synthesis at a core period of 8.70 ns in the same outline, with
 the same pins and pin order, for the same function. The plan is
-doc/plan.rst, The 115 MHz grade; the changes are rows T1 to T5, S1 and P2
-of doc/design_review.rst. It has no release commit yet, for these reasons:
+doc/plan.rst, The 115 MHz grade; the changes are rows T1 to T6, S1 and P2
+of doc/design_review.rst. Its candidate is commit 518fce2, at which the
+release run release-12 ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from
+a clean checkout with an empty build folder and the locked limits beside
+it (09:43 to 11:03 UTC on 23 December 2026, 79 minutes; runs/speed_grade.rst). Its verdict:
 
-- Sign-off's verdict can at best be SIGNOFF OPEN, not PASS. The locked
-  bench's `test=integrator` case fails at 8.70 ns on every RTL, release
-  1.3's included: its `CLAMPED` sweep is placed in ring-clock time for the
-  9.71 ns period, and at 8.70 ns all 16 status read pairs return the clamp
-  in the first read. The run stays in and stands in `tb/pending` with the
-  checks that need every run to pass (coverage, mutants, gatesim's two
-  integrator items). With the case locked, PASS cannot be reached in this
-  job.
-- The flow did not repeat itself. From one legalized database,
-  `optimize_mirroring` gave one of two results in repeated runs at 8
-  threads (one register R0 or MY), so of four clean builds of the same
-  files, two (g4, release-10) gave one placed database and two (release-9,
-  rel22) the other, and the committed views could match only one. The
-  release run release-10 at 5bef068, whose views were release-9's, built
-  g4's placement and was stopped. The flow no longer mirrors (aef182d).
-- The own rule check failed on one clock leaf net in release-9:
-  `clknet_leaf_97_core_clk` had 33 shapes on Metal2 and Metal3 away from
-  its pins, where clock trunk wires stay on Metal4 and Metal5 (g4: 56 on
-  another net). The trunk pass left it against a VDD strap on Metal5, and
-  the signal router that then mended it went below Metal4. The trunk pass
-  now runs eleven router iterations in place of five (aef182d).
+    SIGNOFF OPEN pewee_wfr (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults, record
 
-The dev run g5 built aef182d in full and ran `make signoff` with its own
-views: `rebuilt` 11 of 11, the rule check passed with every trunk wire on
-Metal4 and Metal5, a second clean build equalled it through global route,
-and func setup fell to +0.049 ns at the slow corner (a lane-3 bank's read,
-whose clock pin now comes 0.11 ns later through three more repeaters on
-its branch of the tree), under the +0.1 ns bar; shift +1.593 ns, hold
-+0.074 ns, 46.21 mW (47.71 mW with the macros counted), skew 0.483 ns and
-insertion 2.449 ns. Its views are committed. Release 1.3 (99291fe) stays
-the signed-off release.
+Every check but the locked integrator case's four passed: `rebuilt` 11
+of 11 (the views of the dev run g8, committed in 518fce2, written again
+equal), `lock`, `rtl`, `equiv`, `crossings`, timing, DRC, LVS, antenna, IR
+drop and the goals; every database of the run equalled g8's, and its GDS
+equalled g8's but for the times of writing. Every own script passed too:
+the rule check, clock skew, scan flush, macro resets, spares, four-state,
+the floorplan and `make placed_proof`. Its `--record` is in
+`runs/signoff.csv`.
 
-| release-9 (commit d630661), sign-off unless named | limit | measured |
+The candidate is not a release: release 2.0 is defined as the commit at
+which that run gives SIGNOFF PASS. The locked bench's `test=integrator`
+case fails at 8.70 ns on every RTL, release 1.3's included: its `CLAMPED`
+sweep is placed in ring-clock time for the 9.71 ns period, and at 8.70 ns
+all 16 status read pairs return the clamp in the first read. The run
+stays in and stands in `tb/pending` with the checks that need every run to
+pass (coverage, mutants, gatesim's two integrator items), so the best
+verdict in this job is SIGNOFF OPEN. Release 1.3 (99291fe) stays the
+signed-off release.
+
+| release-12 (commit 518fce2), sign-off unless named | limit | measured |
 |---|---|---|
-| func setup, slow corner | at least +0.1 ns | +0.156 ns, a matrix bank's read (`u_lane_gen[3]` bank 1, `A_DOUT[5]` into `rdata[5]_reg`); tip-tilt outputs +1.506 ns |
-| shift setup, slow corner | positive | +1.458 ns, `core_rst_n` to a reset pin of the centroid (recovery; release 1.3: +1.330 ns) |
-| hold, every mode and corner | positive | +0.076 ns (func and shift, fast corner); the macros' inputs +0.259 ns and more at the slow corner |
-| clock skew / insertion, every register and macro clock pin | 0.6 ns / 3.0 ns | 0.524 / 2.402 ns over 10,454 register and 11 SRAM clock pins (`scripts/clock_skew.tcl`) |
-| power on the workload, typical corner | release 1.3 with the macros counted x 9.71/8.70 + 8%: 51.45 mW | sign-off 45.77 mW (clock 20.65, sequential 17.70, combinational 7.35, macros 0.07); with the macros' accesses counted (`scripts/macro_power.py`: +1.496 mW) 47.27 mW, 0.411 mW per MHz |
-| IR drop per rail | 3% | VDD 0.20%, VSS 0.21% |
+| func setup, slow corner | at least +0.1 ns | +0.2605 ns, a matrix bank's read (`u_lane_gen[3]` bank 1, `A_DOUT` into `rdata[23]_reg`) |
+| shift setup, slow corner | positive | +1.673 ns (`core_rst_n` recovery; release 1.3: +1.330 ns) |
+| hold, every mode and corner | positive | +0.064 ns (func and shift, fast corner) |
+| clock skew / insertion, every register and macro clock pin | 0.6 ns / 3.0 ns | 0.558 / 2.516 ns over 10,454 register and 11 SRAM clock pins (`scripts/clock_skew.tcl`) |
+| power on the workload, typical corner | release 1.3 with the macros counted x 9.71/8.70 + 8%: 51.45 mW | sign-off 48.16 mW (clock 23.03, sequential 17.71, combinational 7.35, macros 0.07); with the macros' accesses counted (`scripts/macro_power.py`: +1.496 mW) 49.66 mW, 0.432 mW per MHz |
+| IR drop per rail | 3% | VDD 0.34%, VSS 0.43% |
 | DRC (main decks), LVS, antenna, routing | clean | clean |
-| extra DRC decks | clean | clean on release-9's GDS (extra-6, 3,690 s), on g3's (extra-5) and on release 1.3's (extra-4, never run before on its redrawn masks) |
+| extra DRC decks | clean | clean on the candidate's GDS (extra-7, 3,456 s, on g8's GDS, equal to release-12's but for its times), on release-9's (extra-6) and on release 1.3's (extra-4, never run before on its redrawn masks) |
 | latency | 430 cycles | 397 cycles, 3.45 us at 8.70 ns (3.85 us at 9.71 ns) |
 | cells at synthesis | 64,000 | 57,119 (release 1.3: 54,250 at its 8.0 ns target); 10,536 flip-flops |
-| outline, pins and pin order | release 1.3's | unchanged: the pin order view differs from release 1.3's in its header alone, the abstract in its header and antenna figures alone |
-| scan flush, macro resets, spares, floorplan, four-state, `make placed_proof` | pass | pass: 8 chains (7 of 1,493 or 1,494, 1 of 82); 2,260 spares, every cell within 143.9 um of each function |
-| rule check (`scripts/check_rules.py`) | pass | FAIL: 33 trunk shapes below Metal4 on `clknet_leaf_97_core_clk`; padding and reserved tracks pass |
-| metal ECO on the new base (trial-3: `eco/trial.eco` on release-9's final database) | SIGNOFF PASS, base layers equal | SIGNOFF OPEN (26 passed; open: the locked integrator case's four checks); `frozen` 8 of 8 (0 cells added, removed, resized or moved, 11 nets rerouted); base layers equal; spares pass as a revision; the rule check fails on the base's trunk shapes alone |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on `rebuilt` alone (the committed views were g4's); open: bench, coverage, mutants, gatesim; 25 passed |
+| outline, pins and pin order | release 1.3's | unchanged (floorplan check; the pin order view differs from release 1.3's in its header alone) |
+| scan flush, macro resets, spares, floorplan, four-state, rule check, `make placed_proof` | pass | pass: 8 chains (7 of 1,493 or 1,494, 1 of 82), 0 mismatches; 2,260 spares, every cell within 143.9 um of each function; every trunk wire on Metal4 and Metal5 |
+| metal ECO on the new base (trial-4: `eco/trial.eco` on the final database of g8, equal to release-12's) | SIGNOFF PASS, base layers equal | SIGNOFF OPEN (26 passed; open: the locked integrator case's four checks); `frozen` 8 of 8 (0 changes); base layers equal; spares pass as a revision; rule check passes |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim, all the locked integrator case) |
+
 
 The SRAM reads set the grade. At the slow corner a 1024-word macro's
 clock-to-output, derated, with the read register's setup and 0.3 ns of
@@ -84,7 +75,14 @@ register now stands at its macro's data pin (T2), and the macros' clock
 pins lose the second buffer that release 1.3 put in front of them, which
 made each read register's clock arrive before its macro's (g2: +0.054 ns
 in sign-off; g3 without the buffer: +0.159 ns; +0.156 ns, a
-bank's read, in release-9). The reads stay one cycle, with no multicycle path.
+bank's read, in release-9). With the read registers at the pins only the
+clocks set a read's slack, and the tree places them anew in each build
+(g5: +0.049 ns, two banks on one slow leaf), so the tree stage gives a
+leaf shared by macro clock pins an x16 buffer and delays the leaves of
+read registers under 0.3 ns by up to three x16 buffers (T6, doc/plan.rst,
+Read capture skew): +0.256 ns in g7 and +0.2605 ns in release-12, for
+about 2 mW of clock power and 0.07 ns more skew. The reads stay one cycle,
+with no multicycle path.
 
 The RTL changes at the head close the path groups that release 1.3's RTL
 left short at 8.70 ns with 42 flip-flops and no cycle, so the latency
@@ -127,7 +125,13 @@ registers stayed undecided, and passed on g4's placed database and on
 release-9's and trial-3's routed ones (runs/speed_grade.rst, The rtl check
 on the head's design). `make signoff` therefore also runs
 `make placed_proof`, sign-off's `rtl` and `equiv` on the placed database;
-it passed in release-9 and in g5.
+it passed in release-9, g5 and release-12. The fixed flow's dev run g5
+read +0.049 ns on two lane-3 bank reads; the read capture skew (4ee73cb)
+gave g7 +0.256 ns but walked the read registers in the order of their
+database handles, so the tree stage no longer repeated itself and the
+release run release-11 on g7's views was stopped; with the registers in
+order of name (e2d6b7b) three tree runs agreed, and release-12 rebuilt the
+views of g8 (runs/speed_grade.rst).
 
 ## Release 1.3
 
@@ -343,14 +347,12 @@ runs/spare_cells.rst (release-5), release 1.1's in runs/power.rst
 ## Status
 
 Release 2.0, the 115 MHz grade, is not signed off (Release 2.0 above):
-its last complete release run, release-9 at d630661, gave SIGNOFF FAIL on
-`rebuilt` alone, with the locked integrator case's checks open, and the
-own rule check failed on one clock leaf net; the flow's fixes for both
-faults (aef182d) have had no release run, and their dev run g5 misses the
-+0.1 ns setup bar on the lane-3 bank reads (+0.049 ns). Release 1.3 (99291fe) stays the
-release of the 103 MHz grade, and releases 1.2 (0d2aca4), 1.1 (4b95da5)
-and 1.0 (ebf1db0) stay buildable from their own commits; each was signed
-off against the 9.71 ns lock of its commit.
+its candidate 518fce2 gave SIGNOFF OPEN in the release run release-12, with
+the locked integrator case's checks open, which no change of the project
+can close under this job's lock. Release 1.3 (99291fe) stays the release
+of the 103 MHz grade, and releases 1.2 (0d2aca4), 1.1 (4b95da5) and 1.0
+(ebf1db0) stay buildable from their own commits; each was signed off
+against the 9.71 ns lock of its commit.
 
 Pending rows (`tb/pending`, the one list of open items):
 
@@ -365,56 +367,47 @@ Pending rows (`tb/pending`, the one list of open items):
   `pewee_wfr:gatesim:final/test=integrator`: coverage and mutants need
   every run to pass, and gatesim runs the same case on both netlists. In
   their place `make function_probe` ran coverage and mutants over the
-  other eleven runs on the head's RTL: 99.07% of lines, 98.60% of
-  branches, 30 of 30 mutants and 20 of 20 in control logic caught, no
-  survivor. On the RTL with T1 (g2, g3) it had caught 19 of 20 in control
-  logic; the survivor, mutant 111, was drawn in T1's copies, which are
-  withdrawn.
+  other eleven runs on the head's RTL (unchanged since): 99.07% of lines,
+  98.60% of branches, 30 of 30 mutants and 20 of 20 in control logic
+  caught, no survivor. On the RTL with T1 (g2, g3) it had caught 19 of 20
+  in control logic; the survivor, mutant 111, was drawn in T1's copies,
+  which are withdrawn.
 - The same five rows under `pewee_wfr-trial`, the trial configuration's
   name, which runs the same bench.
 - `macro-access-power` (a row of the project's own, marked `tool:`):
   sign-off's `power` passes but counts the macros' accesses as a product of
   independent pin probabilities; `scripts/macro_power.py` stands in, and
   every power figure above is also given with the macros counted that way.
-  Tried again with signoff 1.6d: unchanged.
-- `pewee_wfr:rtl:registers`, `pewee_wfr:rtl:macros` and the same two
-  under `pewee_wfr-trial` (rows marked `tool:`): on some routed databases
-  (g4, trial-2, g5) sign-off's `rtl` leaves about 113 multiplier
-  registers undecided and its random runs then report six mailbox
-  registers and the 288 SRAM mask pins; on release-9 and trial-3 it proved
-  every register. The stand-in is `make placed_proof` in every `make
-  signoff`: `rtl` on the placed database, where it proved every register
-  in each build, and `equiv` from the placed to the synthesized netlist,
-  with the main run's `equiv` from the final one. The rows were taken out
-  after release-9 and put back after g5.
+  Tried again with signoff 1.6d in g7's and release-12's sign-off: unchanged
+  (0.072 mW for the ten macros).
+
+The four `tool:` rows for sign-off's `rtl` check (`rtl:registers` and
+`rtl:macros` under `pewee_wfr` and `pewee_wfr-trial`) left the list at
+518fce2: the check proved every register on g7's and g8's routed
+databases, on release-12's and on trial-4's, and printed that nothing failed under those rows. It
+had failed on g4's, trial-2's and g5's routed databases, so whether it
+completes still depends on the netlist; `make placed_proof` (rtl and
+equiv on the placed database) stays in every `make signoff`.
 
 Open or not checked:
 
-- The clock trunk rule on `clknet_leaf_97_core_clk` (33 shapes below
-  Metal4, `scripts/check_rules.py` in release-9): a trunk net that the
-  trunk pass leaves in a violation is routed again by the signal router,
-  which is not kept to Metal4 and Metal5 for it. The trunk pass's eleven
-  iterations (aef182d) left none on release-9's tree database (trunk-1)
-  and none in g5, whose rule check passed; no release run has used them.
-- The lane-3 bank reads in g5: +0.049 ns against the +0.1 ns bar, from
-  the later clock at the banks' pins; no fix was tried.
 - SIGNOFF PASS is out of reach with the locked integrator case at 8.70 ns;
   a release of the 115 MHz grade needs that case tuned again for the new
   period, which the job's lock did not allow.
+- The read capture skew (T6) delays some leaves whose reads already end
+  well above the bar (lane 0's banks), which costs clock power (about
+  2.4 mW in g7 against g5) and skew (0.558 ns of 0.6); a lower target was
+  not tried.
 - No change of its own gives the path groups marked "repair" in the plan's
   table (doc/plan.rst, The 115 MHz grade) the 0.4 ns to spare at
   placement that the plan asks of a change; the flow's repair and the
-  closure ECO close them to the +0.1 ns bar. The worst func paths are the
-  macros' reads, which no repair reaches.
-- Sign-off's `rtl` check proves or fails the same RTL depending on the
-  netlist (it failed on g4's and trial-2's routed databases, as on
-  closure-2-base's in release 1.0's work); `make placed_proof` guards the
-  release with the placed database's proof.
-- That the flow now repeats itself rests on the cause found
-  (`optimize_mirroring`, three placement runs), on g5's placed database
-  equalling their legalized one and on g5b equalling g5 through global
-  route; no
-  release run has yet rebuilt a committed set of views since the change.
+  closure ECO close them. The worst func paths are the macros' reads,
+  which only the clocks reach.
+- Repeatability rests on runs: the placement stage since aef182d (g5, g5b
+  and three placement runs), the tree stage since e2d6b7b (three runs
+  equal), the whole flow on release-12 rebuilding g8's views (`rebuilt`
+  11 of 11). The flow's stages were not all run twice at other thread
+  counts.
 - The locked integrator case no longer reaches its later steps at 8.70 ns,
   so the core reset after the `CLAMPED` sweep is not exercised; and the
   locked cases whose windows are tuned to release 1.3's pipeline (the
