@@ -1140,3 +1140,8 @@ from sign-off's by 0.003 to 0.05 ns in g5 and the bar leaves little room. The st
 order of their names: in 4ee73cb it took them in the order of their
 database handles, which follows memory addresses, and four runs of the
 tree stage from one placed database gave four databases (runs/speed_grade.rst).
+
+With the registers in order of name (e2d6b7b) the tree stage gave one
+database in three runs, and the release run release-12 at 518fce2 rebuilt
+the dev run g8's databases and views: worst read +0.2605 ns at sign-off,
+skew 0.558 ns, 48.16 mW by sign-off (runs/speed_grade.rst).

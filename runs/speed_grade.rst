@@ -701,3 +701,10 @@ load; farthest free inverter 228.8 um), the rule check PASS. Sign-off::
 row is in runs/signoff.csv. So the metal ECO stage works on the new base,
 and its verdict stops where the release's does, at the locked
 integrator case.
+
+CI after release-12
+-------------------
+
+``.ci/run`` (``make ci``) on a clean clone of d5ab505 with an empty HOME
+and the environment cleared but for PATH and the kit's variables: rc 0 in
+3 min 52 s. Later commits change documents only.
