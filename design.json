@@ -6,6 +6,7 @@
     "rtl/synchronizer.sv",
     "rtl/reset_sync.sv",
     "rtl/reset_edge.sv",
+    "rtl/reset_catch.sv",
     "rtl/sram_1p_1024x32.sv",
     "rtl/sram_1p_1024x64.sv",
     "rtl/sram_2p_256x32.sv",

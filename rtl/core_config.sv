@@ -4,8 +4,9 @@ module core_config #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic                   ring_rst_core_n,
+  input  logic                   mb_ring_live,
   input  logic                   mb_req_toggle,
+  input  logic                   mb_ret_toggle,
   input  logic [1:0]             mb_cmd,
   input  logic [15:0]            mb_addr,
   input  logic [31:0]            mb_wdata,
@@ -65,10 +66,17 @@ module core_config #(
 
   state_t state;
 
-  logic                 mailbox_rst_n;
+  logic                 ring_live;
   logic                 req_sync;
   logic                 req_copy;
+  logic                 ret_sync;
+  logic                 ret_seen;
+  logic                 returned;
+  logic [3:0]           settle_count;
+  logic                 ready;
   logic                 take;
+  logic                 register_result;
+  logic                 memory_result;
   logic                 read_live;
   logic                 op_write;
   logic [15:0]          op_addr;
@@ -106,41 +114,70 @@ module core_config #(
   logic [99:0]          valid_stage;
 
   // mailbox, core half
-  assign mailbox_rst_n = rst_n & ring_rst_core_n;
+  // Nothing here takes a ring reset. The core learns of one from mb_ring_live,
+  // which falls before the node clears its toggles, and while it is low the
+  // copies follow the synchronized toggles, so a cleared toggle is never
+  // taken as a request or a return.
+  synchronizer u_live_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (mb_ring_live),
+    .data_out (ring_live)
+  );
 
   synchronizer u_req_sync (
     .clk      (clk),
-    .rst_n    (mailbox_rst_n),
+    .rst_n    (1'b1),
     .data_in  (mb_req_toggle),
     .data_out (req_sync)
   );
 
-  assign take = (state == IDLE) & (req_sync != req_copy);
+  synchronizer u_ret_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (mb_ret_toggle),
+    .data_out (ret_sync)
+  );
 
-  // a ring reset clears read_live, so an abandoned read never toggles ack
-  always_ff @(posedge clk or negedge mailbox_rst_n) begin
-    if (!mailbox_rst_n) begin
-      req_copy <= 1'b0;
-      mb_ack_toggle <= 1'b0;
+  // After a core reset the node may still hand over a request that it took
+  // before it saw the reset. For 16 cycles such requests are dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 4'd0;
+    end else if (settle_count != 4'd15) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  assign ready = ring_live & (settle_count == 4'd15);
+  assign take = (state == IDLE) & ready & (req_sync != req_copy);
+  assign returned = ready & (ret_sync != ret_seen);
+
+  always_ff @(posedge clk) begin
+    if (!ready | take) begin
+      req_copy <= req_sync;
+    end
+    ret_seen <= ret_sync;
+  end
+
+  // a read abandoned by a ring reset never toggles ack
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_live <= 1'b0;
-    end else begin
-      if (take) begin
-        req_copy <= req_sync;
-      end
+    end else if (take) begin
+      read_live <= (mb_cmd != CMD_WRITE);
+    end else if ((state == IDLE) | ~ring_live) begin
+      read_live <= 1'b0;
+    end
+  end
 
-      if (take & (mb_cmd == CMD_WRITE)) begin
-        mb_ack_toggle <= ~mb_ack_toggle;
-      end else if (read_live & (state == ISSUE) & ~is_matrix & ~is_background & ~is_state) begin
-        mb_ack_toggle <= ~mb_ack_toggle;
-      end else if (read_live & (state == DATA) & data_delay[2]) begin
-        mb_ack_toggle <= ~mb_ack_toggle;
-      end
-
-      if (take) begin
-        read_live <= (mb_cmd != CMD_WRITE);
-      end else if (state == IDLE) begin
-        read_live <= 1'b0;
-      end
+  // The acknowledge toggle has no reset and clears only while the node is
+  // down, when the node reads no change of it as a completion.
+  always_ff @(posedge clk) begin
+    if (!ring_live) begin
+      mb_ack_toggle <= 1'b0;
+    end else if ((take & (mb_cmd == CMD_WRITE)) | register_result | memory_result) begin
+      mb_ack_toggle <= ~mb_ack_toggle;
     end
   end
 
@@ -301,11 +338,8 @@ module core_config #(
   end
 
   // the result register keeps its word through a core reset for a return in flight
-  logic register_result;
-  logic memory_result;
-
-  assign register_result = read_live & (state == ISSUE) & ~is_matrix & ~is_background & ~is_state;
-  assign memory_result = read_live & (state == DATA) & data_delay[2];
+  assign register_result = read_live & ring_live & (state == ISSUE) & ~is_matrix & ~is_background & ~is_state;
+  assign memory_result = read_live & ring_live & (state == DATA) & data_delay[2];
 
   // gated here rather than through gated_register, so that the flops keep the
   // mailbox name that the crossing rules match
@@ -488,7 +522,24 @@ module core_config #(
   );
 
   // status
-  assign status_read = read_live & (state == ISSUE) & is_register & (op_addr[4:0] == 5'h01);
+  // A read of STATUS clears the sticky bits it returns and holds them until
+  // the node has returned its last word. A ring reset, or a request taken
+  // while they are held, means the read was not returned, and they come back.
+  logic [3:0] status_held;
+  logic       restore;
+
+  assign status_read = register_result & is_register & (op_addr[4:0] == 5'h01);
+  assign restore = ~ring_live | take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_held <= 4'b0000;
+    end else if (status_read) begin
+      status_held <= {sticky_clamped, sticky_overrun, sticky_cut, sticky_overflow};
+    end else if (returned | restore) begin
+      status_held <= 4'b0000;
+    end
+  end
 
   // an event in the cycle of the read is kept for the next one
   always_ff @(posedge clk or negedge rst_n) begin
@@ -498,10 +549,10 @@ module core_config #(
       sticky_overrun <= 1'b0;
       sticky_clamped <= 1'b0;
     end else begin
-      sticky_overflow <= stat_overflow | (sticky_overflow & ~status_read);
-      sticky_cut <= stat_cut | (sticky_cut & ~status_read);
-      sticky_overrun <= stat_overrun | (sticky_overrun & ~status_read);
-      sticky_clamped <= stat_clamped | (sticky_clamped & ~status_read);
+      sticky_overflow <= stat_overflow | (sticky_overflow & ~status_read) | (status_held[0] & restore);
+      sticky_cut <= stat_cut | (sticky_cut & ~status_read) | (status_held[1] & restore);
+      sticky_overrun <= stat_overrun | (sticky_overrun & ~status_read) | (status_held[2] & restore);
+      sticky_clamped <= stat_clamped | (sticky_clamped & ~status_read) | (status_held[3] & restore);
     end
   end
 

@@ -31,30 +31,15 @@ module pewee_wfr #(
 
   // resets
   logic core_rst_sync_n;
-  logic ring_rst_sync_n;
-  logic core_rst_ring_n;
-  logic ring_rst_core_n;
   logic core_rst_edge_n;
+  logic ring_rst_edge_n;
+  logic core_up;
 
   reset_sync u_core_rst (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_sync_n)
-  );
-
-  reset_sync u_ring_rst (
-    .clk       (ring_clk),
-    .rst_in_n  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_rst_sync_n)
-  );
-
-  reset_sync u_core_rst_ring (
-    .clk       (ring_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_ring_n)
   );
 
   // the core's registers take resets on clock edges, the outputs at once
@@ -65,11 +50,21 @@ module pewee_wfr #(
     .rst_out_n (core_rst_edge_n)
   );
 
-  reset_edge u_ring_rst_core (
-    .clk       (core_clk),
+  // The ring stage takes both resets on ring_clk edges. The core reset is
+  // caught at once and sampled, since a pulse of three core cycles can fall
+  // between two ring edges. The core never sees the ring reset port.
+  reset_edge u_ring_rst_edge (
+    .clk       (ring_clk),
     .rst_in_n  (ring_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (ring_rst_core_n)
+    .rst_out_n (ring_rst_edge_n)
+  );
+
+  reset_catch u_core_rst_ring (
+    .clk       (ring_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_up)
   );
 
   // register outputs of config
@@ -183,6 +178,7 @@ module pewee_wfr #(
   logic [31:0] tt_wr_data;
   logic        tt_wr_grant;
   logic        tt_done;
+  logic        tt_busy;
 
   // state memory, config side
   logic        sm_req;
@@ -193,7 +189,9 @@ module pewee_wfr #(
   logic [31:0] sm_rdata;
 
   // mailbox
+  logic        mb_ring_live;
   logic        mb_req_toggle;
+  logic        mb_ret_toggle;
   logic [1:0]  mb_cmd;
   logic [15:0] mb_addr;
   logic [31:0] mb_wdata;
@@ -377,7 +375,8 @@ module pewee_wfr #(
     .tt_valid    (tt_valid),
     .tt_x        (tt_x),
     .tt_y        (tt_y),
-    .tt_done     (tt_done)
+    .tt_done     (tt_done),
+    .tt_busy     (tt_busy)
   );
 
   state_memory u_state_memory (
@@ -397,6 +396,7 @@ module pewee_wfr #(
     .tt_wr_addr       (tt_wr_addr),
     .tt_wr_data       (tt_wr_data),
     .tt_wr_grant      (tt_wr_grant),
+    .tt_busy          (tt_busy),
     .ref_req          (ref_req),
     .ref_addr         (ref_addr),
     .ref_grant        (ref_grant),
@@ -418,8 +418,9 @@ module pewee_wfr #(
     .clk             (core_clk),
     .rst_n           (core_rst_edge_n),
     .scan_en         (scan_en),
-    .ring_rst_core_n (ring_rst_core_n),
+    .mb_ring_live    (mb_ring_live),
     .mb_req_toggle   (mb_req_toggle),
+    .mb_ret_toggle   (mb_ret_toggle),
     .mb_cmd          (mb_cmd),
     .mb_addr         (mb_addr),
     .mb_wdata        (mb_wdata),
@@ -465,14 +466,16 @@ module pewee_wfr #(
 
   ring_node u_ring_node (
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_sync_n),
-    .core_rst_ring_n (core_rst_ring_n),
+    .ring_rst_n      (ring_rst_edge_n),
+    .core_up         (core_up),
     .scan_en         (scan_en),
     .ring_in_start   (ring_in_start),
     .ring_in_data    (ring_in_data),
     .ring_out_start  (ring_out_start),
     .ring_out_data   (ring_out_data),
+    .mb_ring_live    (mb_ring_live),
     .mb_req_toggle   (mb_req_toggle),
+    .mb_ret_toggle   (mb_ret_toggle),
     .mb_cmd          (mb_cmd),
     .mb_addr         (mb_addr),
     .mb_wdata        (mb_wdata),

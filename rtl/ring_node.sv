@@ -1,13 +1,15 @@
 module ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
-  input  logic        core_rst_ring_n,
+  input  logic        core_up,
   input  logic        scan_en,
   input  logic        ring_in_start,
   input  logic [15:0] ring_in_data,
   output logic        ring_out_start,
   output logic [15:0] ring_out_data,
+  output logic        mb_ring_live,
   output logic        mb_req_toggle,
+  output logic        mb_ret_toggle,
   output logic [1:0]  mb_cmd,
   output logic [15:0] mb_addr,
   output logic [31:0] mb_wdata,
@@ -19,12 +21,15 @@ module ring_node (
   localparam logic [1:0] CMD_READ = 2'd2;
   localparam logic [7:0] NODE_ID = 8'h01;
 
-  logic        mailbox_rst_n;
   logic        ack_sync;
+  logic        ack_seen;
+  logic        completion;
+  logic        outstanding;
   logic [1:0]  word;
   logic        write_capture;
   logic        read_capture;
   logic        read_return;
+  logic        return_done;
   logic        commit;
   logic        read_taken;
   logic        core_flag;
@@ -40,15 +45,35 @@ module ring_node (
   logic        acknowledge;
   logic [15:0] out_word;
 
-  // either reset empties the mailbox
-  assign mailbox_rst_n = ring_rst_n & core_rst_ring_n;
+  // Both resets reach this logic as values sampled on ring_clk edges
+  // (ring_rst_n from reset_edge, core_up from reset_catch), so no register
+  // here samples a reset while it changes.
 
+  // ring live, one edge behind the node's reset
+  // The core takes a low mb_ring_live as the ring reset. The toggles below
+  // clear one edge later still, so the core has stopped reading them as
+  // requests or returns by the time they move, and every toggle of the node
+  // before its reset reaches the core ahead of mb_ring_live.
+  always_ff @(posedge ring_clk) begin
+    mb_ring_live <= ring_rst_n;
+  end
+
+  // acknowledge toggle
+  // Neither the synchronizer nor the copy has a reset. A change is a
+  // completion only while a request is outstanding, so a toggle that the core
+  // clears for a ring reset is never taken as one.
   synchronizer u_ack_sync (
     .clk      (ring_clk),
-    .rst_n    (mailbox_rst_n),
+    .rst_n    (1'b1),
     .data_in  (mb_ack_toggle),
     .data_out (ack_sync)
   );
+
+  always_ff @(posedge ring_clk) begin
+    ack_seen <= ack_sync;
+  end
+
+  assign completion = ack_sync ^ ack_seen;
 
   // header decode
   assign for_node = ring_in_start & ~ring_in_data[13] & (ring_in_data[7:0] == NODE_ID);
@@ -56,7 +81,7 @@ module ring_node (
   assign read_cmd = for_node & (ring_in_data[15:14] == CMD_READ);
 
   // mailbox state as seen by this header
-  assign settled = (ack_sync == mb_req_toggle) & ~commit & core_rst_ring_n;
+  assign settled = ring_rst_n & core_up & ~commit & ~(outstanding & ~completion);
   assign box_empty = settled & ~read_taken;
   assign result_ready = settled & read_taken;
   assign accept_write = write_cmd & box_empty;
@@ -76,13 +101,20 @@ module ring_node (
   end
 
   // mailbox control
-  always_ff @(posedge ring_clk or negedge mailbox_rst_n) begin
-    if (!mailbox_rst_n) begin
+  // A core seen in reset cancels a capture and abandons what the core holds.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       write_capture <= 1'b0;
       read_capture <= 1'b0;
       commit <= 1'b0;
+      outstanding <= 1'b0;
       read_taken <= 1'b0;
-      mb_req_toggle <= 1'b0;
+    end else if (!core_up) begin
+      write_capture <= 1'b0;
+      read_capture <= 1'b0;
+      commit <= 1'b0;
+      outstanding <= 1'b0;
+      read_taken <= 1'b0;
     end else begin
       // a new header cancels a capture in progress
       if (ring_in_start) begin
@@ -97,16 +129,38 @@ module ring_node (
         read_capture <= 1'b0;
       end
 
-      // toggle one cycle after the last held word is loaded
+      // hand over one cycle after the last held word is loaded
       commit <= ~ring_in_start & ((write_capture & (word == 2'd3)) | (read_capture & (word == 2'd1)));
+
       if (commit) begin
-        mb_req_toggle <= ~mb_req_toggle;
+        outstanding <= 1'b1;
+      end else if (completion) begin
+        outstanding <= 1'b0;
       end
 
       if (return_read) begin
         read_taken <= 1'b0;
       end else if (commit & (mb_cmd == CMD_READ)) begin
         read_taken <= 1'b1;
+      end
+    end
+  end
+
+  // request and return toggles
+  // No reset: they clear while the node is down, after mb_ring_live has fallen.
+  // The return toggle moves once the last data word of a returned read has
+  // been on ring_out_data for a whole cycle, so the core releases the status
+  // bits of a read only when the controller has had all of it.
+  always_ff @(posedge ring_clk) begin
+    if (!mb_ring_live) begin
+      mb_req_toggle <= 1'b0;
+      mb_ret_toggle <= 1'b0;
+    end else begin
+      if (commit & core_up) begin
+        mb_req_toggle <= ~mb_req_toggle;
+      end
+      if (return_done) begin
+        mb_ret_toggle <= ~mb_ret_toggle;
       end
     end
   end
@@ -199,7 +253,7 @@ module ring_node (
       ring_out_start <= 1'b0;
       ring_out_data <= 16'h0000;
       read_return <= 1'b0;
-      core_flag <= 1'b0;
+      return_done <= 1'b0;
     end else begin
       ring_out_start <= ring_in_start;
       ring_out_data <= out_word;
@@ -210,11 +264,17 @@ module ring_node (
         read_return <= 1'b0;
       end
 
-      if (!core_rst_ring_n) begin
-        core_flag <= 1'b1;
-      end else if (acknowledge) begin
-        core_flag <= 1'b0;
-      end
+      return_done <= read_return & ~ring_in_start & (word == 2'd3);
+    end
+  end
+
+  // core reset flag
+  // No reset: a ring reset must not lose a flag that has not been sent.
+  always_ff @(posedge ring_clk) begin
+    if (!core_up) begin
+      core_flag <= 1'b1;
+    end else if (acknowledge) begin
+      core_flag <= 1'b0;
     end
   end
 

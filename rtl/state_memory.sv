@@ -15,6 +15,7 @@ module state_memory (
   input  logic [7:0]  tt_wr_addr,
   input  logic [31:0] tt_wr_data,
   output logic        tt_wr_grant,
+  input  logic        tt_busy,
   input  logic        ref_req,
   input  logic [6:0]  ref_addr,
   output logic        ref_grant,
@@ -42,8 +43,9 @@ module state_memory (
   assign tt_rd_grant = tt_rd_req & ~st_rd_req;
   assign ref_grant = ref_req & ~st_rd_req & ~tt_rd_req;
 
-  // config waits for a cycle with both ports free
-  assign cfg_grant = cfg_req & ~st_rd_req & ~tt_rd_req & ~ref_req & ~st_wr_req & ~tt_wr_req;
+  // config waits for a cycle with both ports free, and for the whole tip-tilt
+  // update, whose reads and write-backs of a state are many cycles apart
+  assign cfg_grant = cfg_req & ~st_rd_req & ~tt_rd_req & ~ref_req & ~st_wr_req & ~tt_wr_req & ~tt_busy;
 
   always_comb begin
     read_addr = cfg_addr;

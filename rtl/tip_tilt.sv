@@ -22,7 +22,8 @@ module tip_tilt (
   output logic               tt_valid,
   output logic [13:0]        tt_x,
   output logic [13:0]        tt_y,
-  output logic               tt_done
+  output logic               tt_done,
+  output logic               tt_busy
 );
 
   localparam logic [7:0] STATE_X = 8'd240;
@@ -336,6 +337,7 @@ module tip_tilt (
   );
 
   assign tt_wr_data = {{8{new_state[23]}}, new_state};
+  assign tt_busy = busy;
 
 
 endmodule

@@ -68,8 +68,8 @@ output_ns = [0.0, 18.0]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*mb_req_toggle", "*mb_ack_toggle"]
-reason = "mailbox request and acknowledge toggles, each into a two-flop synchronizer of the other clock"
+from = ["*mb_ring_live", "*mb_req_toggle", "*mb_ret_toggle", "*mb_ack_toggle"]
+reason = "mailbox toggles and the ring stage's live flag, each into a two-flop synchronizer of the other clock"
 
 [[crossing]]
 scheme = "qualified"
