@@ -234,6 +234,7 @@ signoff: views $(BUILD_DIR)/1_synth.v
 	  $(MAKE) --no-print-directory placed_proof || status=1; \
 	  scripts/four_state.sh || status=1; \
 	  scripts/four_state.sh --netlist $(SIGNED).v || status=1; \
+	  python3 scripts/check_reset_crossings.py design.json --work $(CHECK_DIR)/reset_crossings || status=1; \
 	  openroad -python -no_splash -exit scripts/check_floorplan.py $(SIGNED).odb \
 	    --netlist $(BUILD_DIR)/1_synth.v || status=1; \
 	  exit $$status
@@ -278,6 +279,7 @@ ci:
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(BUILD_DIR)/5_place.odb \
 	  --netlist $(BUILD_DIR)/1_synth.v
 	python3 scripts/check_macro_resets.py $(BUILD_DIR)/1_synth.v --work $(CI_DIR)/macro_resets
+	python3 scripts/check_reset_crossings.py design.json --work $(CI_DIR)/reset_crossings
 
 clean:
 	rm -rf $(BUILD_DIR)

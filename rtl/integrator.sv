@@ -235,11 +235,17 @@ module integrator #(
   assign rounded = 25'(state_next) + 25'sd512;
   assign command = rounded[24:10];
 
+  // taken from a copy under rst_n, since the outputs clear at once and
+  // walk_done must not sample them while they do
+  logic last_issued;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      last_issued <= 1'b0;
       walk_done <= 1'b0;
     end else begin
-      walk_done <= dm_valid & dm_last;
+      last_issued <= valid[7] & (out_index == LAST);
+      walk_done <= last_issued;
     end
   end
 
