@@ -33,6 +33,7 @@ module ring_node (
   logic        commit;
   logic        read_taken;
   logic        core_flag;
+  logic        flag_sent;
   logic        for_node;
   logic        write_cmd;
   logic        read_cmd;
@@ -254,6 +255,7 @@ module ring_node (
       ring_out_data <= 16'h0000;
       read_return <= 1'b0;
       return_done <= 1'b0;
+      flag_sent <= 1'b0;
     end else begin
       ring_out_start <= ring_in_start;
       ring_out_data <= out_word;
@@ -265,15 +267,19 @@ module ring_node (
       end
 
       return_done <= read_return & ~ring_in_start & (word == 2'd3);
+      flag_sent <= acknowledge;
     end
   end
 
   // core reset flag
-  // No reset: a ring reset must not lose a flag that has not been sent.
+  // No reset: a ring reset must not lose a flag that has not been sent. It
+  // clears one edge after the acknowledged header, once that header has been
+  // on ring_out_data for a whole cycle, since the header that the node
+  // registers as it enters a ring reset never leaves.
   always_ff @(posedge ring_clk) begin
     if (!core_up) begin
       core_flag <= 1'b1;
-    end else if (acknowledge) begin
+    end else if (flag_sent) begin
       core_flag <= 1'b0;
     end
   end
