@@ -3,8 +3,8 @@
 module pewee_wfr_tb;
 
   localparam int SCRIPT_DEPTH = 16384;
-  localparam int CAMERA_DEPTH = 4096;
-  localparam int EXPECT_DEPTH = 16384;
+  localparam int CAMERA_DEPTH = 16384;
+  localparam int EXPECT_DEPTH = 32768;
   localparam int IMAGE_WORDS = 3200;
   localparam int IMAGES = 24;
   localparam int FRAME_WORDS = 113;
@@ -46,6 +46,14 @@ module pewee_wfr_tb;
   localparam logic [7:0] OP_RESET_OUTCOMES = 8'h1E;
   localparam logic [7:0] OP_CLAMP_PAIR = 8'h1F;
   localparam logic [7:0] OP_CLAMP_OUTCOMES = 8'h20;
+  localparam logic [7:0] OP_WRITE_TIMED = 8'h21;
+  localparam logic [7:0] OP_READ_MATCHED = 8'h22;
+  localparam logic [7:0] OP_STATE_OUTCOMES = 8'h23;
+  localparam logic [7:0] OP_CORE_PULSE = 8'h24;
+  localparam logic [7:0] OP_RING_PULSE = 8'h25;
+  localparam logic [7:0] OP_WRITE_FLAG = 8'h26;
+  localparam logic [7:0] OP_FALL_PROBE = 8'h27;
+  localparam logic [7:0] OP_RING_RESET_HEADER = 8'h28;
 
   localparam logic [3:0] CAM_STOP = 4'd0;
   localparam logic [3:0] CAM_LINE = 4'd1;
@@ -166,6 +174,7 @@ module pewee_wfr_tb;
   longint camera_first_cycle = 0;
   int camera_lines = 0;
   longint end_pair_cycle [$];
+  longint last_pair_cycle = 0;
 
   task automatic pixel_junk();
     logic [31:0] bits;
@@ -209,8 +218,10 @@ module pewee_wfr_tb;
             px_sof = word[25] && p == 0;
             px_sol = word[24] && p == 0;
             px_data = images[image * IMAGE_WORDS + line * 40 + p % 40];
-            if (word[27] && p == 39)
+            if (word[27] && p == 39) begin
               end_pair_cycle.push_back(core_cycle + 1);
+              last_pair_cycle = core_cycle + 1;
+            end
             if (p < count - 1)
               @(negedge core_clk);
           end
@@ -251,6 +262,7 @@ module pewee_wfr_tb;
   int latency_worst = 0;
   int latency_frames = 0;
   int frames_skipped = 0;
+  longint tip_tilt_cycle = 0;
 
   function automatic string frame_text(int frame);
     return $sformatf("frame %0d", frame);
@@ -361,6 +373,7 @@ module pewee_wfr_tb;
           fail($sformatf("%s tip-tilt: expected x %0d y %0d, seen x %0d y %0d%s", frame_text(tt_count),
                          $signed(head[27:14]), $signed(head[13:0]), $signed(tt_x), $signed(tt_y),
                          candidates_text(tt_count)));
+        tip_tilt_cycle = core_cycle;
         tt_count++;
       end
       tt_last = tt_valid;
@@ -436,53 +449,69 @@ module pewee_wfr_tb;
   // ring monitor
 
   int ring_high_edges = 0;
-  int core_low_edges = 0;
+  int ring_low_edges = 0;
   int core_high_edges = 0;
+  int core_fall_edges = 1000;
+  bit core_open = 1'b0;
   bit flag_pending = 1'b0;
   bit monitor_taken = 1'b0;
+  bit monitor_shown = 1'b0;
   bit monitor_start = 1'b0;
   logic [15:0] monitor_data = '0;
-  int monitor_core_low = 0;
+  bit monitor_open = 1'b0;
   int monitor_core_high = 0;
+  int monitor_core_fall = 0;
   bit monitor_pending = 1'b0;
   int packet_position = 4;
   bit read_returned = 1'b0;
 
-  // The assertion reaches the ring domain asynchronously, so a pulse between two ring edges counts.
-  // In test mode the reset bypasses the synchronizer, and only a ring edge inside the pulse sets the flag.
+  // A core reset pulse between two ring edges counts as well, so the edges are counted from the fall.
   always @(negedge core_rst_n) begin
     core_high_edges = 0;
-    if (ring_rst_n && monitor_taken && !test_mode)
-      flag_pending = 1'b1;
+    core_fall_edges = 0;
   end
 
   always @(posedge ring_clk) begin
-    ring_high_edges = ring_rst_n ? ring_high_edges + 1 : 0;
-    if (ring_high_edges > 1000)
-      ring_high_edges = 1000;
-    if (core_rst_n) begin
-      core_high_edges = core_high_edges < 1000 ? core_high_edges + 1 : 1000;
-      core_low_edges = 0;
+    if (ring_rst_n) begin
+      ring_high_edges = ring_high_edges < 1000 ? ring_high_edges + 1 : 1000;
+      ring_low_edges = 0;
     end else begin
-      core_low_edges = core_low_edges < 1000 ? core_low_edges + 1 : 1000;
-      core_high_edges = 0;
+      ring_low_edges = ring_low_edges < 1000 ? ring_low_edges + 1 : 1000;
+      ring_high_edges = 0;
     end
-    // in test mode the node leaves reset with the port, so the first edge takes its word
-    monitor_taken = ring_rst_n && ring_high_edges >= (test_mode ? 1 : 3);
-    if (!ring_rst_n)
-      flag_pending = 1'b0;
-    else if (monitor_taken && !core_rst_n)
-      flag_pending = 1'b1;
+    core_fall_edges = core_fall_edges < 1000 ? core_fall_edges + 1 : 1000;
+    core_high_edges = core_rst_n ? (core_high_edges < 1000 ? core_high_edges + 1 : 1000) : 0;
+
+    // The node takes its input through the second edge of a ring reset, but its outputs clear at that
+    // edge. In test mode it follows both reset ports directly.
+    if (test_mode)
+      monitor_taken = ring_rst_n;
+    else if (ring_rst_n)
+      monitor_taken = ring_high_edges >= 3;
+    else
+      monitor_taken = monitor_taken && ring_low_edges <= 2;
+    monitor_shown = monitor_taken && (ring_rst_n || ring_low_edges < 2);
+
+    // headers at the first two edges after a core reset falls still find the node as it was
+    if (test_mode)
+      core_open = core_rst_n;
+    else if (core_fall_edges > 2)
+      core_open = core_rst_n && core_high_edges >= 4;
+
     monitor_start = ring_in_start;
     monitor_data = ring_in_data;
-    monitor_core_low = core_low_edges;
+    monitor_open = core_open;
     monitor_core_high = core_high_edges;
+    monitor_core_fall = core_fall_edges;
     monitor_pending = flag_pending;
+
+    if (test_mode ? !core_rst_n : core_fall_edges >= 3 && core_high_edges <= 3)
+      flag_pending = 1'b1;
   end
 
   always @(negedge ring_clk) begin
     if (run_started) begin
-      if (!ring_rst_n || !monitor_taken) begin
+      if (!monitor_shown || (test_mode && !ring_rst_n)) begin
         if (ring_out_start !== 1'b0 || ring_out_data !== 16'd0)
           fail($sformatf("ring output %0b/%04x while the node is in reset", ring_out_start, ring_out_data));
         packet_position = 4;
@@ -506,17 +535,16 @@ module pewee_wfr_tb;
               fail($sformatf("header %04x came out as %04x: flag changed without acknowledge",
                              monitor_data, ring_out_data));
             if (ring_out_data[13]) begin
-              if (monitor_core_low >= 3)
-                fail($sformatf("packet %04x acknowledged while the core was in reset", monitor_data));
-              if (monitor_core_low == 0 && monitor_core_high <= (test_mode ? 0 : 2))
+              if (!monitor_open && monitor_core_high == 0)
+                fail($sformatf("packet %04x acknowledged at ring edge %0d after the core reset fell",
+                               monitor_data, monitor_core_fall));
+              if (!monitor_open)
                 fail($sformatf("packet %04x acknowledged at ring edge %0d after the core reset release",
                                monitor_data, monitor_core_high));
-              if (monitor_core_low == 0) begin
-                if (ring_out_data[12] !== monitor_pending)
-                  fail($sformatf("acknowledged header %04x: core reset flag %0b, expected %0b",
-                                 ring_out_data, ring_out_data[12], monitor_pending));
-                flag_pending = 1'b0;
-              end
+              if (ring_out_data[12] !== monitor_pending)
+                fail($sformatf("acknowledged header %04x: core reset flag %0b, expected %0b",
+                               ring_out_data, ring_out_data[12], monitor_pending));
+              flag_pending = 1'b0;
               read_returned = monitor_data[15:14] == 2'd2;
             end
           end
@@ -540,6 +568,7 @@ module pewee_wfr_tb;
   int writes_done = 0;
   int writes_refused = 0;
   int write_attempts = 0;
+  logic [15:0] write_header = '0;
 
   function automatic logic [15:0] header(input logic [1:0] command, input logic [3:0] reserved);
     return {command, 2'b00, reserved, 8'h01};
@@ -585,6 +614,7 @@ module pewee_wfr_tb;
         fail($sformatf("write of %04x never acknowledged", address));
     end
     writes_done++;
+    write_header = seen[0];
     if (attempts > 1)
       writes_refused++;
     if (!write_gap_fixed) begin
@@ -725,6 +755,34 @@ module pewee_wfr_tb;
     ring_write(address, data);
   endtask
 
+  // for edge 1 the header is driven before the fall
+  task automatic fall_probe(input int edge_number, input int expect_code, input logic [15:0] address,
+                            input logic [31:0] data);
+    logic [15:0] seen [4];
+    logic [15:0] ignored;
+    logic [15:0] head;
+    head = header(2'd1, 4'd0);
+    @(negedge ring_clk);
+    ring_in_start = edge_number == 1;
+    ring_in_data = edge_number == 1 ? head : noise()[15:0];
+    #1.1;
+    core_rst_n = 1'b0;
+    for (int e = 2; e <= edge_number; e++)
+      ring_word(e == edge_number, e == edge_number ? head : noise()[15:0], ignored);
+    ring_word(1'b0, address, seen[0]);
+    ring_word(1'b0, data[31:16], seen[1]);
+    ring_word(1'b0, data[15:0], seen[2]);
+    ring_word(1'b0, noise()[15:0], seen[3]);
+    if (expect_code == 0 && seen[0][13])
+      fail($sformatf("write with its header at edge %0d after the core reset fell was accepted", edge_number));
+    if (expect_code == 1 && !seen[0][13])
+      fail($sformatf("write with its header at edge %0d after the core reset fell was refused", edge_number));
+    #(RESET_HOLD);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    ring_write(address, data);
+  endtask
+
   // ring reset against a write in the mailbox
 
   int writes_carried = 0;
@@ -799,6 +857,44 @@ module pewee_wfr_tb;
     else
       fail($sformatf("status reads around a clamp event: CLAMPED %b then %b, expected exactly one 1",
                      first[3], second[3]));
+  endtask
+
+  // ring writes of the tip-tilt states against the update
+
+  longint timed_write_cycle = 0;
+  int state_used = 0;
+  int state_later = 0;
+
+  // The frame's candidate 0 has the write carried out after the update, candidate 1 has the update use it,
+  // so the word read back must belong to the candidate that the tip-tilt pair matched.
+  task automatic read_matched(input logic [15:0] address, input logic [31:0] later, input logic [31:0] used,
+                              input bit timed);
+    logic [15:0] returned;
+    logic [31:0] data;
+    logic [31:0] want;
+    ring_read(address, read_outstanding, returned, data);
+    if (returned !== address)
+      fail($sformatf("read of %04x returned address %04x", address, returned));
+    if (alive[1:0] == 2'b01)
+      want = later;
+    else if (alive[1:0] == 2'b10)
+      want = used;
+    else
+      fail($sformatf("read of %04x: the last frame matched candidates %b, expected exactly one of two",
+                     address, alive[1:0]));
+    if (data !== want)
+      fail($sformatf("read of %04x after a tip-tilt pair that %s the written state: expected %08x, seen %08x",
+                     address, alive[0] ? "did not use" : "used", want, data));
+    if (timed) begin
+      string outcome;
+      outcome = alive[0] ? "carried out after the update" : "used by the update";
+      $display("state write of %04x at pair %0d, tip-tilt pair at %0d cycles: %s", address,
+               timed_write_cycle - last_pair_cycle, tip_tilt_cycle - last_pair_cycle, outcome);
+      if (alive[0])
+        state_later++;
+      else
+        state_used++;
+    end
   endtask
 
   // script
@@ -1003,6 +1099,27 @@ module pewee_wfr_tb;
         end
         OP_CORE_PROBE: probe(1'b0, int'(a[7:0]), int'(a[9:8]), b[15:0], c);
         OP_RING_PROBE: probe(1'b1, int'(a[7:0]), int'(a[9:8]), b[15:0], c);
+        OP_FALL_PROBE: fall_probe(int'(a[7:0]), int'(a[9:8]), b[15:0], c);
+        // a ring reset, and a write header for the node at ring edge a after its fall
+        OP_RING_RESET_HEADER: begin
+          logic [15:0] ignored;
+          @(negedge ring_clk);
+          ring_in_start = a[7:0] == 8'd1;
+          ring_in_data = a[7:0] == 8'd1 ? header(2'd1, 4'd0) : 16'd0;
+          #1.1;
+          ring_rst_n = 1'b0;
+          for (int e = 2; e <= int'(a[7:0]); e++)
+            ring_word(e == int'(a[7:0]), e == int'(a[7:0]) ? header(2'd1, 4'd0) : 16'd0, ignored);
+          ring_word(1'b0, b[15:0], ignored);
+          ring_word(1'b0, c[31:16], ignored);
+          ring_word(1'b0, c[15:0], ignored);
+          ring_word(1'b0, 16'd0, ignored);
+          repeat (2) @(posedge ring_clk);
+          @(negedge ring_clk);
+          #3;
+          ring_rst_n = 1'b1;
+          read_outstanding = 1'b0;
+        end
         OP_CORE_RESET_CAM: begin
           #1.1;
           core_rst_n = 1'b0;
@@ -1074,6 +1191,59 @@ module pewee_wfr_tb;
             fail("the status reads did not meet the clamp event on both sides");
           clamp_first = 0;
           clamp_second = 0;
+        end
+        OP_WRITE_TIMED: begin
+          deadline = core_cycle + 400000;
+          while (camera_lines < int'(c)) begin
+            @(negedge core_clk);
+            if (core_cycle > deadline)
+              fail("watchdog: camera lines for a timed write not reached");
+          end
+          repeat (int'(a[23:16])) @(negedge core_clk);
+          send_packet(header(2'd1, 4'd0), a[15:0], b, seen, 1'b0);
+          @(posedge ring_clk);
+          timed_write_cycle = core_cycle;
+          write_attempts++;
+          if (!seen[0][13])
+            fail($sformatf("timed write of %04x refused", a[15:0]));
+          writes_done++;
+        end
+        OP_READ_MATCHED: read_matched(a[15:0], b, c, a[16]);
+        OP_STATE_OUTCOMES: begin
+          $display("tip-tilt state writes: %0d used by the update, %0d carried out after it", state_used,
+                   state_later);
+          if (state_used == 0 || state_later == 0)
+            fail("the state writes did not meet the tip-tilt update on both sides");
+          state_used = 0;
+          state_later = 0;
+        end
+        OP_CORE_PULSE: begin
+          @(negedge core_clk);
+          #1.1;
+          core_rst_n = 1'b0;
+          repeat (int'(a)) @(posedge core_clk);
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+        // The ring is held at zero through the pulse, so that these steps check the mailbox and the flag
+        // rather than the edge at which the node enters the reset. The reset abandons a taken read.
+        OP_RING_PULSE: begin
+          @(negedge ring_clk);
+          ring_in_start = 1'b0;
+          ring_in_data = '0;
+          #1.1;
+          ring_rst_n = 1'b0;
+          repeat (int'(a)) @(posedge ring_clk);
+          @(negedge ring_clk);
+          #3;
+          ring_rst_n = 1'b1;
+          read_outstanding = 1'b0;
+        end
+        OP_WRITE_FLAG: begin
+          ring_write(a[15:0], b);
+          if (write_header[12] !== c[0])
+            fail($sformatf("write of %04x acknowledged with core reset flag %0b, expected %0b", a[15:0],
+                           write_header[12], c[0]));
         end
         OP_LOAD_PHASE: begin
           @(negedge ring_clk);

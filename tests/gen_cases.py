@@ -52,6 +52,14 @@ OP_RESET_WRITE = 0x1D
 OP_RESET_OUTCOMES = 0x1E
 OP_CLAMP_PAIR = 0x1F
 OP_CLAMP_OUTCOMES = 0x20
+OP_WRITE_TIMED = 0x21
+OP_READ_MATCHED = 0x22
+OP_STATE_OUTCOMES = 0x23
+OP_CORE_PULSE = 0x24
+OP_RING_PULSE = 0x25
+OP_WRITE_FLAG = 0x26
+OP_FALL_PROBE = 0x27
+OP_RING_RESET_HEADER = 0x28
 
 # camera stream words
 CAM_STOP = 0
@@ -730,8 +738,8 @@ def build_reset_core(images):
     reset_sweep(sc, ring=0)
 
     # first write after the release, and the flag it carries
-    for edge, expect in ((1, EXPECT_REFUSE), (2, EXPECT_REFUSE), (3, EXPECT_ACCEPT), (4, EXPECT_ACCEPT),
-                         (2, EXPECT_REFUSE)):
+    for edge, expect in ((1, EXPECT_REFUSE), (2, EXPECT_REFUSE), (3, EXPECT_REFUSE), (4, EXPECT_ACCEPT),
+                         (5, EXPECT_ACCEPT), (3, EXPECT_REFUSE)):
         sc.write(pm.REG_SHIFT, 7)
         sc.fence()
         sc.op(OP_CORE_PROBE, expect << 8 | edge, pm.REG_THRESHOLD, 0x100 + edge)
@@ -739,6 +747,17 @@ def build_reset_core(images):
         sc.model.write(pm.REG_THRESHOLD, 0x100 + edge)
         sc.read(pm.REG_THRESHOLD)
         sc.read(pm.REG_SHIFT)
+
+    # a write at the first edges after the fall, with the flag of an earlier reset not yet sent
+    for edge, expect in ((1, EXPECT_ANY), (2, EXPECT_ANY), (3, EXPECT_REFUSE)):
+        sc.fence()
+        sc.op(OP_CORE_RESET, 300)
+        sc.model.core_reset()
+        sc.idle(6)
+        sc.op(OP_FALL_PROBE, expect << 8 | edge, pm.REG_THRESHOLD, 0x180 + edge)
+        sc.model.core_reset()
+        sc.model.write(pm.REG_THRESHOLD, 0x180 + edge)
+        sc.read(pm.REG_THRESHOLD)
 
     # a core reset while writes stream
     for n in range(6):
@@ -802,20 +821,6 @@ def build_reset_ring(images):
         sc.op(OP_RING_PROBE, expect << 8 | edge, pm.REG_THRESHOLD, 0x200 + edge)
         sc.model.write(pm.REG_THRESHOLD, 0x200 + edge)
         sc.read(pm.REG_THRESHOLD)
-
-    # a ring reset clears a pending core reset flag
-    sc.fence()
-    sc.op(OP_CORE_RESET, 300)
-    sc.model.core_reset()
-    sc.idle(6)
-    sc.op(OP_RING_RESET, 200)
-    sc.write(pm.REG_LEAK, 1234)
-    sc.read(pm.REG_LEAK)
-    sc.op(OP_RING_RESET, 200)
-    sc.op(OP_CORE_RESET, 300)
-    sc.model.core_reset()
-    sc.write(pm.REG_LEAK, 4321)
-    sc.read(pm.REG_LEAK)
 
     # ring resets while writes and reads stream
     for n in range(6):
@@ -1682,8 +1687,181 @@ def build_clamp_status(sc):
     sc.read(pm.REG_STATUS)
 
 
+def flag_write(sc, address, data, flag):
+    sc.op(OP_WRITE_FLAG, address, data, flag)
+    sc.model.write(address, data)
+
+
+def build_flag_ring_reset(sc):
+    """A ring reset neither clears nor sets the core reset flag."""
+    # a ring reset after a core reset, with no packet between them
+    sc.write(pm.REG_GAIN, 0x1234)
+    sc.write(pm.REG_LEAK, 0x7000)
+    sc.read(pm.REG_GAIN)
+    sc.op(OP_CORE_PULSE, 4)
+    sc.model.core_reset()
+    sc.op(OP_WAIT_CORE, 200)
+    sc.op(OP_RING_PULSE, 4)
+    flag_write(sc, pm.REG_VALID, 0x00F00F01, 1)
+    sc.read(pm.REG_GAIN)
+
+    # a ring reset after the flag has been sent
+    sc.op(OP_RING_PULSE, 4)
+    flag_write(sc, pm.REG_THRESHOLD, 0x123, 0)
+
+    # a core reset just before a ring reset, inside one and just after one
+    sc.fence()
+    sc.op(OP_CORE_RESET, 300)
+    sc.model.core_reset()
+    sc.idle(6)
+    sc.op(OP_RING_RESET, 200)
+    flag_write(sc, pm.REG_LEAK, 1234, 1)
+    sc.read(pm.REG_LEAK)
+    sc.op(OP_RESET_FORK, 1, 0, 600)
+    sc.op(OP_CORE_RESET, 100)
+    sc.model.core_reset()
+    sc.op(OP_RESET_JOIN)
+    flag_write(sc, pm.REG_LEAK, 2345, 1)
+    sc.op(OP_RING_RESET, 200)
+    sc.op(OP_CORE_RESET, 300)
+    sc.model.core_reset()
+    flag_write(sc, pm.REG_LEAK, 4321, 1)
+    sc.read(pm.REG_LEAK)
+
+    # A write header sampled at the first edge after the ring reset falls leaves acknowledged, with the
+    # flag, before the reset cuts its packet. One sampled at the second edge is registered as the node
+    # enters the reset and never leaves, and one at the third finds the node in reset, so the flag is
+    # still owed. The cut writes are lost and nothing reads them back.
+    for edge in (1, 2, 3):
+        sc.fence()
+        sc.op(OP_CORE_RESET, 300)
+        sc.model.core_reset()
+        sc.idle(6)
+        sc.op(OP_RING_RESET_HEADER, edge, pm.REG_TT_GAIN, 0x1000 + edge)
+        flag_write(sc, pm.REG_LEAK, 0x500 + edge, 0 if edge == 1 else 1)
+        sc.read(pm.REG_LEAK)
+
+
+# ring cycles from a taken STATUS read to the ring reset that abandons it
+STATUS_RESET_DELAYS = range(0, 25)
+
+
+def build_status_return(sc):
+    """STATUS reads that are not returned in full keep their sticky bits."""
+    sc.rng = rng = random.Random(20)
+
+    # With no leak and no gain every sum is 0, below CLAMP_LO, so each walk sets CLAMPED. Each frame of
+    # one pair is cut by the next one's px_sof, which sets CUT.
+    sc.set_loop(threshold=0, shift=0, leak=0, gain=0, clamp_hi=100, clamp_lo=50)
+    sc.set_tip_tilt(leak=0, gain=0, recip=0)
+    sc.fence()
+
+    def cut_frame():
+        sc.op(OP_CAM_GO)
+        sc.line(0, 0, count=1, sof=True, sol=False)
+        sc.cam_stop()
+        sc.op(OP_WAIT_CAM)
+        sc.wait_out()
+
+    # clear what the run has left
+    cut_frame()
+    sc.read(pm.REG_STATUS)
+
+    # a ring reset after the read is taken and before it is returned
+    for delay in STATUS_RESET_DELAYS:
+        cut_frame()
+        assert sc.model.sticky == pm.STATUS_CUT | pm.STATUS_CLAMPED
+        sc.op(OP_READ_START, pm.REG_STATUS)
+        sc.idle(delay)
+        sc.op(OP_RING_PULSE, 3)
+        sc.op(OP_WAIT_CORE, 20)
+        sc.read(pm.REG_STATUS)
+        sc.read(pm.REG_STATUS)
+
+    # the returned packet cut short before its last data word, then another request
+    for words in (1, 2, 3):
+        cut_frame()
+        sc.op(OP_READ_START, pm.REG_STATUS)
+        sc.idle(10)
+        sc.op(OP_CUT, words << 16 | header(CMD_READ), rng.getrandbits(16), rng.getrandbits(32))
+        sc.read(pm.REG_STATUS)
+        sc.read(pm.REG_STATUS)
+
+
+# Core cycles from the camera's drive of line 78 of a frame to the timed write's header. Line 79 takes 40
+# and the packet about 16 more, so the write's last word lands 47 to 167 cycles after the frame's last pixel
+# pair. Row 9's ten slopes put tt_valid about 147 cycles after that pair, and the update starts about 50
+# cycles before it, so the sweep begins well before the update and ends after its write-back. A change to
+# the timing of row 9 or of the update moves that, so check the outcome counts again.
+TIP_TILT_WRITE_DELAYS = range(70, 190, 4)
+
+
+def build_tip_tilt_write(sc):
+    """Ring writes of s(x) and s(y) moved across the tip-tilt update that reads and writes them back."""
+    sc.rng = rng = random.Random(19)
+    mapped = list(range(90, 100))
+
+    # Without leak the integrator does not read its states, so only the tip-tilt states differ between
+    # the two candidates of each frame.
+    sc.set_loop(threshold=40, shift=6, leak=0, gain=6000)
+    sc.set_tip_tilt(leak=31000, gain=24000, recip=recip(len(mapped)))
+    sc.set_valid(mapped)
+    sc.commit()
+    sc.op(OP_LOAD_PHASE, 1)
+    sc.ensure_loaded(mapped)
+    sc.fence()
+    sc.op(OP_LOAD_PHASE, 0)
+
+    # only row 9 completes, so the frame is short and ends at its last pixel pair
+    def frame(image):
+        for y in range(pm.LINES):
+            sc.line(image, y, pm.PAIRS if y == pm.LINES - 1 else 1, sof=y == 0, sol=y > 0)
+
+    # the first update after a reset takes the states as 0
+    sc.op(OP_CAM_GO)
+    frame(0)
+    sc.cam_stop()
+    sc.wait_out()
+
+    for n, (word, delay) in enumerate(itertools.product((pm.STATE_TIP, pm.STATE_TILT), TIP_TILT_WRITE_DELAYS)):
+        address = pm.STATE + word
+        for state in (pm.STATE_TIP, pm.STATE_TILT):
+            value = rng.randrange(-(1 << 22), 1 << 22)
+            sc.write(pm.STATE + state, (value & 0xFFFFFF) | rng.getrandbits(8) << 24)
+        old = pm.signed(sc.model.state[word], 24)
+        data = rng.getrandbits(32)
+        while abs(pm.signed(data, 24) - old) < 1 << 20:
+            data = rng.getrandbits(32)
+
+        # candidate 0 has the write after the update, candidate 1 has the update use it
+        used = copy.deepcopy(sc.model)
+        used.write(address, data)
+        sc.op(OP_CAM_GO)
+        start = sc.lines
+        sc.recording = []
+        frame(n % 12)
+        pairs, sc.recording = sc.recording, None
+        sc.cam_stop()
+        sc.op(OP_WRITE_TIMED, delay << 16 | address, data, start + pm.LINES - 1)
+        sc.model.write(address, data)
+        for pair in pairs:
+            used.pair(*pair)
+        earlier = sc.block(used.outputs[-1])
+        assert sc.expect[-FRAME_WORDS + 1:] == earlier[1:]
+        assert (sc.expect[-FRAME_WORDS] ^ earlier[0]) & 0xFFFFFFF
+        sc.expect[-FRAME_WORDS] |= MORE
+        sc.expect.extend(earlier)
+        sc.wait_out()
+
+        sc.op(OP_READ_MATCHED, 1 << 16 | address, data, used.state[word])
+        assert used.state[word ^ 1] == sc.model.state[word ^ 1]
+        sc.read(pm.STATE + (word ^ 1))
+        sc.model.state[word] = None
+    sc.op(OP_STATE_OUTCOMES)
+
+
 REVIEW_RUNS = {
-    "memory_order": [build_busy_bank, build_stale_ref],
+    "memory_order": [build_busy_bank, build_stale_ref, build_tip_tilt_write],
     "fresh_commit": [build_fresh_state, build_commit],
     "cut_walk": [build_cut_walk],
 }
@@ -1691,7 +1869,7 @@ REVIEW_RUNS = {
 # parts at the end of older runs, since the bench has twelve runs at most
 ADDED_PARTS = {
     "reset_core": [build_test_mode_resets],
-    "reset_ring": [build_mailbox_reset],
+    "reset_ring": [build_mailbox_reset, build_flag_ring_reset, build_status_return],
     "integrator": [build_clamp_status],
 }
 
