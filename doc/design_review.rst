@@ -447,3 +447,55 @@ run on each. T1 was made and withdrawn.
        42.7 mW with the macros counted against sign-off's 41.2 mW.
      - the script on release 1.3's database and on release 2.0's (README,
        runs/speed_grade.rst); the pending list's row marked ``tool:``
+   * - M1
+     - A ring write of ``s(x)`` or ``s(y)`` acknowledged 26 to 46 cycles
+       before ``tt_valid`` is lost: the tip-tilt update reads the state,
+       requests neither port for about 18 cycles, and then writes back a
+       value computed from the old word over the ring's.
+     - high
+     - ``state_memory`` does not grant the ring access while the tip-tilt
+       update runs (``tip_tilt``'s ``busy``), so the write lands before the
+       update reads the state or after it has written it back.
+     - ``test=memory_order`` (a sweep of such writes against the update)
+   * - M2
+     - A STATUS read taken by the node and abandoned by a ring reset
+       clears ``CUT`` (or any sticky bit), which no read then returns.
+     - medium
+     - The core holds the bits it clears until the node reports, by a
+       return toggle, that the packet's last data word has left; a ring
+       reset, or a request taken while they are held, puts them back.
+     - ``test=reset_ring`` (reads of STATUS abandoned at a sweep of delays)
+   * - M3
+     - A core reset, then a ring reset before any acknowledged packet: the
+       ring reset clears the core reset flag, and the controller is never
+       told that its registers were cleared.
+     - high
+     - The flag has no reset; it is set while the node sees the core in
+       reset and cleared only once sent.
+     - ``test=reset_ring``
+   * - M4
+     - A ring reset clears the request toggle at once, and the core's copy
+       of that reset arrives by another path: the core can take the held
+       words as a request first and repeat the last write, or write a torn
+       word if the reset cut a write packet.
+     - high
+     - The core has no copy of the ring reset. The node drops
+       ``mb_ring_live`` one edge after it enters the reset and clears its
+       toggles an edge later; the core aligns its copies while the flag is
+       low, and the acknowledge toggle counts only while a request is
+       outstanding (doc/plan.rst, Clocks and resets).
+     - ``scripts/check_reset_crossings.py``, rule 2 (no register read by
+       the other clock has an asynchronous reset), in ``make ci``
+   * - M5
+     - ``core_rst_n`` falling just before a ``ring_clk`` edge reaches the
+       acknowledge bit and ``read_return`` through different paths, so a
+       returned read can leave acknowledged with the controller's own
+       placeholder words as its address and data. ``walk_done`` samples the
+       mirror outputs while ``core_rst_n`` clears them at once.
+     - medium
+     - The node takes both resets as values sampled on ``ring_clk`` edges
+       (``reset_edge`` and ``reset_catch``), and ``walk_done`` takes a copy
+       of the last-command condition under the core's own reset.
+     - ``scripts/check_reset_crossings.py``, rule 1 (no asynchronously
+       asserted reset in the data or enable cone of a register it does not
+       hold), in ``make ci``

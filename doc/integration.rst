@@ -234,14 +234,16 @@ Clocks and resets
 ``core_clk`` (115 MHz, 8.70 ns, from release 2.0; 103 MHz, 9.71 ns in
 releases 1.0 to 1.3) and ``ring_clk`` (25 MHz, 40 ns) are asynchronous to
 each other, and the block times every crossing between them against 9.71
-ns, less than the two core periods that a synchronized toggle takes. Port budgets count from the mean clock arrival at
+ns, less than the two core periods that a synchronized toggle takes. Port
+budgets count from the mean clock arrival at
 the block's registers: pixel inputs 3.4 ns, mirror and tip-tilt outputs
 4.9 ns, ring inputs and outputs 18 ns, with a ``sg13g2_buf_4`` driver and a
 20 fF load. Both resets are asynchronous and may be asserted at any time.
 Each is released inside the block by its own synchronizer, and its wire to
-the synchronizers is bounded to 9.71 ns. Each must stay low for at least
-three edges of every clock that it resets, and the block leaves reset two
-edges after the port rises.
+the synchronizers is bounded to 9.71 ns. ``core_rst_n`` must stay low for
+at least three ``core_clk`` edges and ``ring_rst_n`` for at least three
+``ring_clk`` edges, and the block leaves reset two edges after the port
+rises.
 
 A reset of one domain alone does the following at the ports.
 
@@ -260,18 +262,20 @@ A reset of one domain alone does the following at the ports.
      - ignored from the reset until the next ``px_sof`` after the release
      - taken as usual
    * - ``ring_out_*``
-     - every packet passes unchanged and unacknowledged until the release
-       has reached the ring domain (two ``ring_clk`` edges); the next
-       acknowledged packet carries the core reset flag (header bit 12)
-     - 0 during the reset; after the release every word passes one
-       ``ring_clk`` cycle later, and a read taken before the reset is
-       never returned
+     - from the second or third ``ring_clk`` edge after the fall, every
+       packet passes unchanged and unacknowledged, until the third edge
+       after the release; the next acknowledged packet carries the core
+       reset flag (header bit 12), whatever ring reset comes between
+     - 0 from the second or third ``ring_clk`` edge after the fall; after
+       the release every word passes one ``ring_clk`` cycle later, and a
+       read taken before the reset is never returned
    * - contents kept
      - matrix, background map and state memory; the address map and
        status are cleared
-     - everything in the core; a write still in the mailbox is dropped
-       unless the core takes it in the two or three ``core_clk`` edges
-       before the core half of the mailbox is cleared
+     - everything in the core, the core reset flag and the status bits
+       of a read that the reset abandons; a write still in the mailbox is
+       carried out whole if the core takes it before it learns of the
+       reset, and is dropped otherwise
 
 The rules in full are in the interface specification, section Resets.
 

@@ -219,19 +219,27 @@ The tip-tilt pair is issued once a frame, as a one-cycle ``tt_valid`` pulse,
 before the frame's first mirror command. A frame cut short, or one with no
 valid subaperture, is issued the same way, so that the leak still acts. Each
 frame that ends gives exactly one tip-tilt pair and one set of 112 commands,
-in frame order, with one exception. A frame end waits while the previous
-frame's end has not yet been queued for the lanes, and a third frame end that
-comes meanwhile (``px_sof`` at very short intervals) is dropped and sets
-OVERRUN. A subaperture row that completes while a frame end or an earlier row
-is still being handled is likewise dropped and sets OVERRUN.
+in frame order, with one exception. A frame's end is queued for the lanes
+once the rows before it are handled and the previous frame's commands have
+begun, at the earliest two cycles after the previous frame's ``tt_valid``
+pulse. One frame end can wait behind the one being queued, and a further
+frame end that comes meanwhile is dropped and sets OVERRUN.
+
+A subaperture row is dropped, and sets OVERRUN, when it completes while a
+frame end waits to be queued, or less than ``10 n + 2`` cycles after the row
+before it, ``n`` being that row's number of valid subapertures (both
+counted at the edges that sample the rows' last pairs). Each valid
+subaperture is divided in 10 cycles, and longer while its reference slopes
+are fetched or the pair queue is full.
 
 ``dm_index``, ``dm_cmd`` and ``dm_last`` are zero whenever ``dm_valid`` is
 low, and ``tt_x`` and ``tt_y`` are zero whenever ``tt_valid`` is low.
 
 The last mirror command of a frame is issued at most 430 cycles after the
-cycle in which the frame's last pixel pair is taken, with any valid map. A
-frame that follows with zero blanking is accepted in full while the previous
-frame's commands are computed.
+cycle in which the frame's last pixel pair is taken, or, for a frame cut
+short, the ``px_sof`` that cuts it, with any valid map, for a frame in which
+no line ends before its 40th pair. A frame that follows with zero blanking
+is accepted in full while the previous frame's commands are computed.
 
 Register ring
 -------------
@@ -263,7 +271,8 @@ A packet is for this node when its command is write or read, its node
 identifier is 0x01 and its acknowledge bit is clear. Every other packet
 passes unchanged.
 
-The node has one mailbox toward the core. It is empty after either reset.
+The node has one mailbox toward the core. It is empty once the node leaves
+a ring reset, and while the node sees the core in reset (Resets).
 
 - A write for this node is accepted when the mailbox is empty and the core is
   out of reset as seen from the ring domain. The node sets the acknowledge
@@ -282,10 +291,10 @@ The node has one mailbox toward the core. It is empty after either reset.
   back acknowledged, and has at most one read outstanding.
 - Any other packet for this node passes unchanged.
 
-The core reset flag is set in the ring domain whenever the core is seen in
-reset there, and is cleared after it has been sent in an acknowledged
-packet. A set flag tells the controller that writes acknowledged before that
-core reset may not have been carried out.
+The core reset flag is set whenever the node sees the core in reset, and is
+cleared once it has been sent in an acknowledged packet. A ring reset
+neither clears nor sets it. A set flag tells the controller that writes
+acknowledged before that core reset may not have been carried out.
 
 A packet must carry all four words. A ``ring_in_start`` inside a packet
 starts a new packet. A write cut short that way is lost although it was
@@ -412,7 +421,7 @@ them has no effect.
      - meaning
    * - 0
      - OVERFLOW
-     - a frame had more than 72 valid subapertures (sticky)
+     - a valid subaperture past the 72nd of a frame was dropped (sticky)
    * - 1
      - CUT
      - a frame was cut short by ``px_sof`` (sticky)
@@ -427,7 +436,36 @@ them has no effect.
      - FRAMES
      - number of frames whose commands were issued, modulo 256
 
-The sticky bits are cleared by the read that returns them.
+Each bit is set a fixed number of ``core_clk`` edges after its event, counted
+from the edge that samples the event at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bit
+     - set at
+   * - CUT
+     - edge 10 after the ``px_sof`` that cuts the frame
+   * - OVERRUN
+     - edge 9 after the last pair of a dropped row, and edge 10 after the
+       last pair, or the cutting ``px_sof``, of a frame whose end is dropped
+   * - OVERFLOW
+     - edge 10 after the last pair of the row that holds the first valid
+       subaperture past the 72nd, and 10 edges later for each of that row's
+       valid subapertures numbered before it (longer while they wait, see
+       Outputs)
+   * - CLAMPED
+     - the edge that issues the clamped actuator's ``dm_cmd``
+   * - FRAMES
+     - counts a frame at edge 2 after its ``dm_last``
+
+The sticky bits are cleared by the read that returns them, that is, by a read
+of STATUS whose acknowledged packet leaves the node up to its last data
+word. A read of STATUS that is not returned so, because a ring reset
+abandons it or because a new ``ring_in_start`` cuts the returned packet
+short and another request follows, leaves the bits it would have returned
+set. No event is returned twice.
 
 ``CLAMPED`` is set by an update of an integrator state ``s(a)`` whose sum lies
 above ``CLAMP_HI`` or below ``CLAMP_LO``, so that the clamp gives a bound
@@ -442,8 +480,24 @@ Order where requests meet
 A request taken from the mailbox is carried out by the core in order, one at
 a time. The core takes a request only once the one before has been carried
 out, so a write that waits for a busy resource keeps the next request in the
-mailbox, and the node accepts no further write until then. The effect of a
-request on a frame depends on the resource:
+mailbox, and the node accepts no further write until then.
+
+With the mailbox empty, a request that waits for no resource is carried out
+in the cycle that ends at the fifth ``core_clk`` edge (the sixth if the
+first is too close) after the ``ring_clk`` edge that follows the one that
+samples its last word. A register write takes effect at that edge. A write
+of THRESHOLD applies to every pixel pair sampled at or after the third edge
+before it, and a COMMIT to every frame whose ``px_sof`` is sampled at or
+after it. A read returns the registers as they are during that cycle, so it
+returns a STATUS bit set at the edge that begins it.
+
+A ring access of a macro waits while the frame uses it. With the camera at
+its full rate the longest waits are ``20 S`` cycles for a matrix bank (560 at
+LANES = 4, 280 at LANES = 8: two rows of ten pairs read back to back as a
+frame starts), about 150 cycles for the state memory (a walk over the
+integrator states, 119 cycles, with the next frame's tip-tilt update waiting
+behind it) and one cycle for the background map (80 while lines of one pair
+arrive). The effect of a request on a frame depends on the resource:
 
 .. list-table::
    :header-rows: 1
@@ -461,14 +515,17 @@ request on a frame depends on the resource:
        or the new byte: the order is free.
    * - ring write or read of the state memory, against the integrator,
        tip-tilt and reference-slope reads
-     - the access waits for a cycle in which neither port is used. A ring
-       write therefore never lands inside a walk over the integrator states.
-       A reference slope written during a frame may be used old or new by
-       that frame: the order is free.
+     - the access waits for a cycle in which neither port is used, and
+       while the tip-tilt update runs, from its read of ``s(x)`` until it
+       has written ``s(y)`` back. A ring write therefore never lands inside
+       a walk over the integrator states or inside the tip-tilt update: a
+       written ``s(x)`` or ``s(y)`` is either used by the update or written
+       after it. A reference slope written during a frame may be used old
+       or new by that frame: the order is free.
    * - write of COMMIT against a running frame
      - the frame keeps the set taken at its ``px_sof``; the new set applies
-       from the next ``px_sof``. A COMMIT carried out in the cycle of a
-       ``px_sof`` may apply to that frame or the next: the order is free.
+       from the first ``px_sof`` sampled at or after the edge at which the
+       COMMIT is carried out.
    * - write of THRESHOLD, SHIFT, LEAK, GAIN, a clamp or a tip-tilt gain
        during a frame
      - applies from the cycle it is carried out. A frame in progress may use
@@ -487,36 +544,46 @@ after its port rises, counted on the clock of the logic it releases. Counting
 the first rising edge at which the port is high as edge 1, the logic leaves
 reset after edge 2, and an input sampled at edge 3 is the first one taken.
 
-In the ring domain both resets act as soon as their port falls. In the core,
-only the mirror and tip-tilt outputs are cleared at once. The other core
-registers that have a reset are cleared at the second or third ``core_clk``
-edge after ``core_rst_n`` falls, so that no macro access is made of old and
-cleared bits. The core half of the mailbox is cleared the same way after
-``ring_rst_n`` falls. ``core_rst_n`` must therefore stay low for at least
-three ``core_clk`` edges, and ``ring_rst_n`` for at least three edges of each
-clock.
+The node takes both resets on ``ring_clk`` edges. It enters a ring reset
+at the second or third ``ring_clk`` edge after ``ring_rst_n`` falls, and
+until then it passes, accepts and returns words as usual. A header that it
+acknowledges at the edge at which it enters the reset never leaves it. It
+sees a core reset, however short the pulse, after the second or third
+``ring_clk`` edge after ``core_rst_n`` falls, until the third edge at which
+``core_rst_n`` is high: it accepts no packet whose header it samples from
+the third (or fourth) edge after the fall through the third edge after the
+release. A header sampled at the first or second edge after the fall can
+still be accepted. In the core, only the mirror and tip-tilt outputs are
+cleared as soon as ``core_rst_n`` falls. The other core registers that have
+a reset are cleared at the second or third ``core_clk`` edge after it
+falls, so that no macro access is made of old and cleared bits. ``core_rst_n`` must therefore stay low for at least three
+``core_clk`` edges, and ``ring_rst_n`` for at least three ``ring_clk``
+edges.
 
 A core reset (``core_rst_n`` low) clears the registers of the address map,
 the status, the frame in progress and the partial results. It does not
 change the macros: matrix, background map and state memory keep their
 contents, including any word being written when the reset arrives. While the
-core is in reset, and until its release has reached the ring domain (two
-``ring_clk`` edges), the node passes every packet without accepting it. The
-mailbox is emptied. A write acknowledged before the reset may be lost, which
-the core reset flag reports. Pixels are ignored after the release until the
-next ``px_sof``. The mirror and tip-tilt outputs are zero during the reset
-and until the next frame's commands.
+node sees the core in reset it passes every packet without accepting it,
+and it abandons a read that it has taken. A write acknowledged before the
+reset may be lost, which the core reset flag reports. Pixels are ignored
+after the release until the next ``px_sof``. The mirror and tip-tilt outputs
+are zero during the reset and until the next frame's commands. A returned
+read that is passing the node when the core reset falls still carries the
+taken read's address and data in its address and data words.
 
-A ring reset (``ring_rst_n`` low) clears the node, the mailbox and the core
-reset flag, and ``ring_out_start`` and ``ring_out_data`` are 0 until words
-come through. The core keeps its registers and goes on with its frames. A
-write already taken by the core is carried out. A write still in the mailbox
-is dropped, although it was acknowledged, unless the core takes it in the two
-or three ``core_clk`` edges before the core half of the mailbox is cleared.
-It is then carried out whole, because the held address and data are not
+A ring reset (``ring_rst_n`` low) clears the node and empties the mailbox.
+``ring_out_start`` and ``ring_out_data`` are 0 from the edge at which the
+node enters the reset until words come through after the release. The core
+keeps its registers and goes on with its frames. A write already taken by
+the core is carried out. A write still in the mailbox is dropped, although it
+was acknowledged, unless the core takes it before it learns of the reset. It
+is then carried out whole, because the held address and data are not
 cleared. The controller must therefore write such a write again, which is
 harmless either way. A read already taken is abandoned and its data is never
-returned.
+returned. The core learns of a ring reset from the node one ``ring_clk``
+edge after the node enters it, and then drops a request that it has not yet
+taken.
 
 Test mode
 ---------

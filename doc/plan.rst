@@ -6,7 +6,7 @@ chip. It reduces each Shack-Hartmann camera frame to slopes, multiplies them
 by a reconstruction matrix held on die, and runs a leaky integrator per
 actuator, so that 112 mirror commands and one tip-tilt pair leave the block
 once a frame. It is one flat block, ``pewee_wfr``, on IHP SG13G2, clocked at
-103 MHz, with ten SRAM macros and about 60,000 standard cells. It descends
+115 MHz (8.70 ns), with ten SRAM macros and about 60,000 standard cells. It descends
 from the SPARC FPGA reconstructor (Surendran et al., "Scalable Platform for
 Adaptive optics Real-time Control, Part 2", sections 4.1 and 4.3), which
 streams its matrix from DRAM, and keeps its 16-bit coefficients.
@@ -79,8 +79,8 @@ Latency and throughput
 ----------------------
 
 The specification bounds the time from a frame's last pixel pair to its last
-command at 430 cycles. The worst case has ten valid subapertures in the last
-row. The steps are counted in clock edges from the edge that samples the last
+command at 430 cycles, for frames whose lines all carry their 40 pairs. The
+worst case has ten valid subapertures in the last row. The steps are counted in clock edges from the edge that samples the last
 pixel pair:
 
 .. list-table::
@@ -134,40 +134,69 @@ Clocks and resets
      - period
      - drives
    * - ``core_clk``
-     - 9.71 ns
+     - 8.70 ns
      - every unit but the ring stage
    * - ``ring_clk``
      - 40 ns
      - ``ring_node``, the ring half of the mailbox and its synchronizers
 
 The two clocks are asynchronous. They meet only at the mailbox, whose held
-words are qualified by toggles crossing through two-flop synchronizers, and at
-the reset synchronizers. Each reset is released by two flip-flops in its own
-domain. Each reset also reaches the other domain, where it clears the mailbox
-toggles, so that neither reset alone can repeat or invent a transfer.
+words are qualified by toggles crossing through two-flop synchronizers. Each
+reset port reaches the logic of its own clock through two flip-flops that
+release it. The ring stage also takes the core reset, as a value, to refuse
+packets while the core is in reset; a core reset moves no toggle, so this
+copy cannot arrive out of order with one. The core has no copy of the ring
+reset and learns of it from the ring stage.
 
-In the ring domain both resets are asserted asynchronously through
-``reset_sync``. In the core, ``reset_sync`` clears only the mirror and
-tip-tilt output registers. Every other core register, and the core copy of
-the ring reset, takes its reset from ``reset_edge``, two flip-flops without a
-reset that sample the port, so that the reset asserts and releases on clock
-edges. A reset that fell just before an edge would otherwise clear some
-registers that feed a macro in time and not others, and the macro could
-write an address made of old and cleared bits. The paths from ``reset_edge``
-to the clear pins are timed as recovery and removal. SRAM enables are cleared
-by the same reset as a synchronous clear, and the SRAM address, data and mask
-registers have no reset, so a reset never cuts a macro access short either.
+In the core, ``reset_sync`` clears only the mirror and tip-tilt output
+registers, at once. Every other core register takes its reset from
+``reset_edge``, two flip-flops without a reset that sample the port, so that
+the reset asserts and releases on clock edges. A reset that fell just before
+an edge would otherwise clear some registers that feed a macro in time and
+not others, and the macro could write an address made of old and cleared
+bits. The paths from ``reset_edge`` to the clear pins are timed as recovery
+and removal. SRAM enables are cleared by the same reset as a synchronous
+clear, and the SRAM address, data and mask registers have no reset, so a
+reset never cuts a macro access short either.
 ``scripts/check_macro_resets.py`` checks on the netlist that no register in
 the fan-in of a macro has an asynchronously asserted reset.
 
-The constraints contain no multicycle path. Their only exceptions, the same in
-both modes, bound every path between the two clocks and the wires from the
-two reset ports to one core period (``set_max_delay 9.71`` with clock latency
-ignored) and drop the hold check on those paths. The bound keeps each
-mailbox word settled before its toggle is seen. The ring stage toggles its
-request one ring cycle after it loads the last held word, the core loads its
-read result at the edge that toggles the acknowledge, and each toggle passes
-two synchronizer flip-flops before the other side reads the words.
+The ring stage takes both resets on ``ring_clk`` edges too: ``ring_rst_n``
+through ``reset_edge``, and ``core_rst_n`` through ``reset_catch``, whose
+first flip-flop clears at once, so that a core reset of three core cycles
+between two ring edges is not missed, and whose next two sample it. Every
+register of the stage then decides from one sampled value, and none samples
+a reset while it asserts.
+
+No reset moves a toggle at a time the other domain could read it as a
+request, a return or a completion:
+
+- The ring stage drops ``mb_ring_live`` one ``ring_clk`` edge after it
+  enters a ring reset, and clears its request and return toggles one edge
+  after that. The core takes a low ``mb_ring_live`` as the ring reset: it
+  takes no request, abandons a read, and its copies follow the synchronized
+  toggles, so the cleared toggles arrive as nothing. A toggle that moved
+  before the reset reaches the core ahead of ``mb_ring_live``.
+- The acknowledge toggle has no reset. The core clears it only while
+  ``mb_ring_live`` is low, and the ring stage takes a change of it as a
+  completion only while a request of its own is outstanding.
+- A core reset moves no toggle. The ring stage, seeing the core in reset,
+  abandons what the core holds, and the core drops for 16 cycles after its
+  release any request that the ring stage handed over before it saw the
+  reset.
+
+Each of these orders rests on the same bound as the held words. Every path
+between the two clocks, and every wire from a reset port, is bounded to
+9.71 ns (``set_max_delay 9.71`` with clock latency ignored, in both modes,
+with the hold check dropped). The figure is the 103 MHz grade's core period,
+kept as a bound. It lies below the two core periods (17.4 ns) that a toggle
+takes through its synchronizer before the core reads the words, and below
+the ``ring_clk`` period (40 ns) that separates ``mb_ring_live`` from the
+toggles it announces. The ring stage toggles its request one ring cycle after
+it loads the last held word, the core loads its read result at the edge
+that toggles the acknowledge, and each toggle passes two synchronizer
+flip-flops before the other side reads the words. The constraints contain no
+multicycle path.
 
 The partial sums are clock-gated. Each 36-bit entry has its own enable, and
 its clock is gated in six slices of six flip-flops by ``sg13g2_slgcp_1``
