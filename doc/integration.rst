@@ -292,22 +292,25 @@ In scan shift both clocks run at 40 ns with ``scan_en`` and ``test_mode`` at
    * - chains
      - clock
      - flip-flops per chain
-   * - 0 to 6
+   * - 0 to 2, 4 to 6
      - ``core_clk``
-     - 1,497
+     - 1,495
+   * - 3
+     - ``core_clk``
+     - 1,496
    * - 7
      - ``ring_clk``
-     - 82
+     - 89
 
-The lengths are those that the flow's stitching reports and the scan flush
-(``scripts/scan_shift.py``) traces in release 2.0's netlist (10,479
-``core_clk`` flip-flops, split evenly). Release 1.3 had 1,487 to 1,489 in
-chains 0 to 6; release 2.0 adds 67 flip-flops (*Pewee-WFR implementation
-plan*, The 115 MHz grade). In functional operation both test
-inputs are held at 0. The scan ports take 45% of their chain's period, in
-both modes.
+The lengths are those of the flow's chain report
+(``5_place_scan_chains.rpt``) in the dev run g9, whose final database the
+committed views come from: 10,466 ``core_clk`` flip-flops split as evenly as
+the chains allow, and the 89 ``ring_clk`` flip-flops in chain 7. The scan
+flush (``scripts/scan_shift.py``) traces the same chains in the final
+netlist. In functional operation both test inputs are held at 0. The scan
+ports take 45% of their chain's period, in both modes.
 
-The other 176 spare flip-flops (``spare_*_dff_*`` and ``spare_*_sdff_*``)
+The 178 spare flip-flops (``spare_*_dff_*`` and ``spare_*_sdff_*``)
 are in no chain. Their clock pins are tied low and their scan inputs and
 enables tied low, so a test program neither shifts nor captures them, and
 their state after power-up is unknown and unobserved.

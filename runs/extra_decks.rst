@@ -281,6 +281,22 @@ times of writing are set aside (``scripts/gds_hash.py``: 415a85a7...)::
 
 Release 2.0's candidate layout is clean under the kit's extra rules.
 
+Extra decks on release 2.1's candidate (extra-8)
+------------------------------------------------
+
+extra-8 ran the same configuration on the final GDS of the dev run g9
+(89bd355's design), on 24 December 2026 from 00:30 to 01:28 UTC on 3
+threads, beside the release run release-13, whose GDS equals g9's once the
+times of writing are set aside (``scripts/gds_hash.py``: 45cf8407...)::
+
+    signoff run signoff/pewee_wfr_extra.toml --only drc --out /var/cache/pewee_g9/extra8 -j 3
+
+::
+
+    PASS  drc          3 of 3 items passed, 3485 s
+
+Release 2.1's candidate layout is clean under the kit's extra rules.
+
 Not checked
 -----------
 

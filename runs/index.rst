@@ -562,6 +562,33 @@ included).
      - not run
      - not run
      - 2.85
+   * - g9
+     - 51a4799
+     - synthesis to views
+     - -0.560 placed, -0.010 tree, -0.238 global route, +0.147 routed and after the ECO (flow); sign-off +0.1923
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - --
+     - release 2.1's repairs; views committed in 89bd355
+   * - release-13
+     - 89bd355
+     - make signoff, clean checkout
+     - +0.1923 (sign-off)
+     - 0
+     - +0.052
+     - 0
+     - clean
+     - SIGNOFF OPEN: 26 passed, open the integrator case's four checks; rebuilt 11 of 11; every database equal to g9's; every own check passes; skew 0.448 ns; 47.74 mW (49.23 with macros)
+   * - extra-8
+     - 89bd355 (g9's GDS, equal to release-13's but for its times)
+     - extra DRC decks
+     - --
+     - --
+     - --
+     - --
+     - clean
+     - 3 of 3, 3,485 s
 
 Records:
 
@@ -569,9 +596,10 @@ Records:
 - ``trial_placement.rst``: the walk read path, from place-1 to place-4.
 - ``first_pass.rst``: scan, clock tree and routing of the frozen RTL.
 - ``second_pass.rst``: the first complete sign-off run, with the own checks.
-- ``signoff.csv``: the sign-off figures of the release run release-12
-  (``pewee_wfr``) and of the trial run trial-4 (``pewee_wfr-trial``),
-  written by ``signoff run --record``; release 1.3's, from release-7, are
+- ``signoff.csv``: the sign-off figures of the release run release-13
+  (``pewee_wfr``) and of the trial run trial-4 (``pewee_wfr-trial``, on
+  release 2.0's database), written by ``signoff run --record``; release
+  2.0's candidate's, from release-12, are in the file at d5ab505; release 1.3's, from release-7, are
   in the file at 99291fe; release 1.2's, from release-4 and
   release-5, are in the file at 0d2aca4, release 1.1's, from power-3 and
   release-3, are in the file at 4b95da5, and release 1.0's, from closure-5
@@ -622,6 +650,11 @@ Records:
   the release runs release-8 to release-12 and the trial runs trial-3 and
   trial-4, with ``layout_release_2_0.png``, release-12's final database,
   drawn by
+  ``scripts/layout_pictures.tcl``.
+- ``repairs.rst``: release 2.1, the repairs M1 to M5, their tests on the
+  RTL before and after, the reset crossing check, the measurements for the
+  specification, the dev run g9, the release run release-13 and extra-8,
+  with ``layout_release_2_1.png``, g9's final database, drawn by
   ``scripts/layout_pictures.tcl``.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,

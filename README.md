@@ -8,16 +8,86 @@ leaky integrator with anti-windup clamps for each of the 112 mirror actuators
 and for tip-tilt. It is one flat block on IHP SG13G2 with ten SRAM macros,
 loaded and read back over a 16-bit register ring on its own 25 MHz clock.
 Releases 1.0 to 1.3 are the 103 MHz grade (a core period of 9.71 ns), and
-release 1.3 (99291fe) is the signed-off release. Release 2.0, the 115 MHz
-grade (8.70 ns), is not signed off: at its candidate commit 518fce2 the
-release run release-12 (`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a
-clean checkout) gave SIGNOFF OPEN (26 checks passed, `rebuilt` 11 of 11 among them, and every own script passed), and the one thing between it and SIGNOFF
-PASS is the locked testbench's `test=integrator` case, which cannot pass
-at 8.70 ns and which this job's lock does not let the project tune.
+release 1.3 (99291fe) is the signed-off release. The 115 MHz grade
+(8.70 ns) is not signed off. Its latest candidate is release 2.1, commit
+89bd355: release 2.0's design with five faults of the mailbox, status and
+tip-tilt logic repaired and laid out again from synthesis. Its release run
+release-13 (`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
+checkout) gave SIGNOFF OPEN (26 checks passed, `rebuilt` 11 of 11 among them, and
+every own script passed). The one thing between it and SIGNOFF
+PASS is still the testbench's `test=integrator` case, whose `CLAMPED`
+sweep is tuned for 9.71 ns and fails at 8.70 ns on every RTL.
 
-![release 2.0's candidate, the final database of release-12 at 8.70 ns, drawn by scripts/layout_pictures.tcl](runs/layout_release_2_0.png)
+![release 2.1's candidate, the final database of g9 (equal to release-13's) at 8.70 ns, drawn by scripts/layout_pictures.tcl](runs/layout_release_2_1.png)
+
+## Release 2.1 (candidate 89bd355, not signed off)
+
+Release 2.1 is release 2.0's candidate (518fce2) with five repairs of the
+RTL, at the same clock, outline, pins and pin order (doc/design_review.rst,
+rows M1 to M5; runs/repairs.rst):
+
+| row | fault | repair |
+|---|---|---|
+| M1 | a ring write of `s(x)` or `s(y)` landing inside the tip-tilt update was overwritten by the update's write-back | the ring's state memory access also waits for the whole tip-tilt update |
+| M2 | a STATUS read abandoned by a ring reset cleared the sticky bits that no read returned | the core holds the cleared bits until the node has returned the packet's last word, and puts them back otherwise |
+| M3 | a ring reset cleared a core reset flag that had not been sent | the flag has no reset and clears only once its acknowledged header has left the node |
+| M4 | a ring reset cleared the request toggle at once while the core learnt of it by another path, so the core could repeat a write or write a torn word | the core has no copy of the ring reset; the node announces it on `mb_ring_live` before it clears its toggles, and no reset moves a toggle that the other side can take as an event |
+| M5 | the core reset, asserted asynchronously in the ring domain, fed registers that only the ring reset clears (and `walk_done` sampled outputs that the core reset clears at once) | the node takes both resets as values sampled on `ring_clk` edges (`reset_edge`, the new `reset_catch`); `walk_done` takes a copy under the core's own reset |
+
+The interface changes with them: the node enters a ring reset at the
+second `ring_clk` edge after the fall and keeps working until then, refuses
+packets from the third ring edge after `core_rst_n` falls through the third
+edge after it rises (release 2.0: at once, and through the second), and
+keeps the core reset flag through ring resets (doc/interface.rst, Resets).
+The testbench was not locked for this work: each repair has its test in the
+bench (`memory_order`, `reset_ring`), each failing on the RTL before the
+repair, and the bench's monitor and probes follow the new reset timing.
+M4 and M5 are timing races that a zero-delay simulation cannot show; the
+new structural check `scripts/check_reset_crossings.py` fails on the RTL
+before the repairs (264 violations) and passes on release 2.1's.
+
+Its candidate is commit 89bd355, at which the release run release-13 ran
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout with an
+empty build folder and the locked limits beside it (00:30 to 01:52 UTC on 24 December 2026, 82 minutes;
+runs/repairs.rst). Its verdict:
+
+    SIGNOFF OPEN pewee_wfr (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults, record
+
+Every check but the integrator case's four passed: `rebuilt` 11 of 11 (the
+views of the dev run g9, committed in 89bd355, written again equal),
+`lock`, `rtl`, `equiv`, `crossings`, timing, DRC, LVS, antenna, IR drop and
+the goals. Every database of the run equalled g9's, and its GDS equalled
+g9's but for the times of writing (`scripts/gds_hash.py` 45cf8407...). Every
+own script passed: the rule check, clock skew, scan flush, macro resets,
+spares, four-state (RTL and netlist), the reset crossing check, the
+floorplan and `make placed_proof`. Its `--record` is in `runs/signoff.csv`.
+The documents and records committed after 89bd355 change no file that the
+flow or sign-off reads.
+
+| release-13 (commit 89bd355), sign-off unless named | limit | measured |
+|---|---|---|
+| func setup, slow corner | at least +0.1 ns | +0.1923 ns, a matrix bank's read (`u_lane_gen[2]` bank 0, `A_DOUT` into `rdata[27]_reg`); release-12: +0.2605 ns |
+| shift setup, slow corner | positive | +1.297 ns (`core_rst_n` to a bank's write enable) |
+| hold, every mode and corner | positive | +0.052 ns (fast corner) |
+| clock skew / insertion, every register and macro clock pin | 0.6 ns / 3.0 ns | 0.448 / 2.522 ns over 10,466 register and 11 SRAM clock pins (`scripts/clock_skew.tcl`) |
+| power on the workload, typical corner | release 1.3 with the macros counted x 9.71/8.70 + 8%: 51.45 mW | sign-off 47.74 mW (clock 22.56, sequential 17.77, combinational 7.34, macros 0.07); with the macros' accesses counted (`scripts/macro_power.py`: +1.496 mW) 49.23 mW, 0.428 mW per MHz |
+| IR drop per rail | 3% | VDD 0.29%, VSS 0.32% |
+| DRC (main decks), LVS, antenna, routing | clean | clean |
+| extra DRC decks | clean | clean on g9's GDS, equal to release-13's but for its times (extra-8, 3,485 s) |
+| latency | 430 cycles | 397 cycles, 3.45 us |
+| cells at synthesis | 64,000 | 56,995; 10,555 flip-flops |
+| outline, pins and pin order | release 2.0's | unchanged (floorplan check; the pin order and spare list views unchanged) |
+| scan flush, macro resets, spares, floorplan, four-state, reset crossings, rule check, `make placed_proof` | pass | pass: 8 chains (7 of 1,495 or 1,496, 1 of 89), 0 mismatches; 2,260 spares, every cell within 143.9 um of each function; reset crossings over 11,141 flop bits |
+| bench | every run | 15 of 16 (`test=integrator` open); coverage and mutants by `make function_probe` over the other runs: 99.11% lines, 98.65% branches, 30 of 30 and 20 of 20 mutants |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim, all the integrator case) |
 
 ## Release 2.0 (candidate 518fce2, not signed off)
+
+Release 2.0's RTL has the five faults that release 2.1 repairs. The trial
+metal-only ECO below (`eco/trial.eco`, `make trial`,
+`signoff/pewee_wfr_trial.toml`) was made for its final database; it stays in
+the tree, outside `make signoff` and CI, and runs at 518fce2, since release
+2.1's layout is new and needs no metal change.
 
 Release 2.0 is release 1.3's RTL, with `CLAMPED` in the RTL, laid out
 again from synthesis at a core period of 8.70 ns in the same outline, with
@@ -346,89 +416,71 @@ runs/spare_cells.rst (release-5), release 1.1's in runs/power.rst
 
 ## Status
 
-Release 2.0, the 115 MHz grade, is not signed off (Release 2.0 above):
-its candidate 518fce2 gave SIGNOFF OPEN in the release run release-12, with
-the locked integrator case's checks open, which no change of the project
-can close under this job's lock. Release 1.3 (99291fe) stays the release
-of the 103 MHz grade, and releases 1.2 (0d2aca4), 1.1 (4b95da5) and 1.0
-(ebf1db0) stay buildable from their own commits; each was signed off
-against the 9.71 ns lock of its commit.
+The 115 MHz grade is not signed off. Release 2.1's candidate 89bd355 gave
+SIGNOFF OPEN in the release run release-13, with the integrator case's
+checks open (Release 2.1 above); release 2.0's candidate 518fce2 did the
+same in release-12 and has the faults that 2.1 repairs. Release 1.3
+(99291fe) stays the release of the 103 MHz grade, and releases 1.2
+(0d2aca4), 1.1 (4b95da5) and 1.0 (ebf1db0) stay buildable from their own
+commits; each was signed off against the 9.71 ns lock of its commit.
 
 Pending rows (`tb/pending`, the one list of open items):
 
-- `pewee_wfr:bench:run/test=integrator`: the locked case's `CLAMPED` sweep
-  is placed in ring-clock time for the 9.71 ns core period; at 8.70 ns all
-  16 status read pairs return the clamp in the first read (16 first, 0
+- `pewee_wfr:bench:run/test=integrator`: the case's `CLAMPED` sweep is
+  placed in ring-clock time for the 9.71 ns core period; at 8.70 ns all 16
+  status read pairs return the clamp in the first read (16 first, 0
   second), the check fails and the run ends at 731 us, before the case's
-  later steps. Release 1.3's RTL fails it alike at 8.70 ns. The case is
-  locked for this job, so it was not tuned again (runs/speed_grade.rst).
+  later steps. Release 1.3's RTL fails it alike at 8.70 ns. The testbench
+  was open to change for release 2.1's repairs, but the case was not tuned
+  again; that is its own piece of work (runs/speed_grade.rst).
 - `pewee_wfr:coverage:run`, `pewee_wfr:mutants:run`,
   `pewee_wfr:gatesim:synth/test=integrator` and
   `pewee_wfr:gatesim:final/test=integrator`: coverage and mutants need
   every run to pass, and gatesim runs the same case on both netlists. In
   their place `make function_probe` ran coverage and mutants over the
-  other eleven runs on the head's RTL (unchanged since): 99.07% of lines,
-  98.60% of branches, 30 of 30 mutants and 20 of 20 in control logic
-  caught, no survivor. On the RTL with T1 (g2, g3) it had caught 19 of 20
-  in control logic; the survivor, mutant 111, was drawn in T1's copies,
-  which are withdrawn.
+  other eleven runs on release 2.1's RTL: 99.11% of lines, 98.65% of
+  branches, 30 of 30 mutants and 20 of 20 in control logic caught, no
+  survivor (runs/repairs.rst).
 - The same five rows under `pewee_wfr-trial`, the trial configuration's
   name, which runs the same bench.
 - `macro-access-power` (a row of the project's own, marked `tool:`):
   sign-off's `power` passes but counts the macros' accesses as a product of
   independent pin probabilities; `scripts/macro_power.py` stands in, and
   every power figure above is also given with the macros counted that way.
-  Tried again with signoff 1.6d in g7's and release-12's sign-off: unchanged
-  (0.072 mW for the ten macros).
-
-The four `tool:` rows for sign-off's `rtl` check (`rtl:registers` and
-`rtl:macros` under `pewee_wfr` and `pewee_wfr-trial`) left the list at
-518fce2: the check proved every register on g7's and g8's routed
-databases, on release-12's and on trial-4's, and printed that nothing failed under those rows. It
-had failed on g4's, trial-2's and g5's routed databases, so whether it
-completes still depends on the netlist; `make placed_proof` (rtl and
-equiv on the placed database) stays in every `make signoff`.
+  Tried again in release-13 with signoff 1.6d: unchanged (0.072 mW for
+  the ten macros, 0.054 mW of it their accesses, against 1.549 mW).
 
 Open or not checked:
 
-- SIGNOFF PASS is out of reach with the locked integrator case at 8.70 ns;
-  a release of the 115 MHz grade needs that case tuned again for the new
-  period, which the job's lock did not allow.
+- SIGNOFF PASS needs the integrator case tuned again for 8.70 ns.
+- The order in which the node's `mb_ring_live` and its toggles reach the
+  core, and the core's 16-cycle hold-off after a core reset, rest on the
+  9.71 ns bound on crossing paths against a 40 ns ring cycle and two core
+  cycles (doc/plan.rst, Clocks and resets); the reset crossing check judges
+  structure, not that order, and no simulation with wire delays was run.
+- The bench runs LANES = 4 only; the 280-cycle bank wait at LANES = 8 and
+  the state memory's wait of about 150 cycles with a tip-tilt update behind
+  a walk (doc/interface.rst, Order where requests meet) are derived from
+  the RTL and were not seen in a run (the longest state memory run seen was
+  119 cycles).
+- The tip-tilt write test sweeps the write against the update's window,
+  which depends on the timing of row 9 and of the update, as the integrator
+  case's sweep depends on the period.
 - The read capture skew (T6) delays some leaves whose reads already end
-  well above the bar (lane 0's banks), which costs clock power (about
-  2.4 mW in g7 against g5) and skew (0.558 ns of 0.6); a lower target was
-  not tried.
-- No change of its own gives the path groups marked "repair" in the plan's
-  table (doc/plan.rst, The 115 MHz grade) the 0.4 ns to spare at
-  placement that the plan asks of a change; the flow's repair and the
-  closure ECO close them. The worst func paths are the macros' reads,
-  which only the clocks reach.
-- Repeatability rests on runs: the placement stage since aef182d (g5, g5b
-  and three placement runs), the tree stage since e2d6b7b (three runs
-  equal), the whole flow on release-12 rebuilding g8's views (`rebuilt`
-  11 of 11). The flow's stages were not all run twice at other thread
-  counts.
-- The locked integrator case no longer reaches its later steps at 8.70 ns,
-  so the core reset after the `CLAMPED` sweep is not exercised; and the
-  locked cases whose windows are tuned to release 1.3's pipeline (the
-  test-mode reset near an overflow among them) were not probed again for
-  whether they still hit their windows.
-- The bench's runs take 64 to 90 s together, against sign-off's advice of
+  well above the bar; a lower target was not tried.
+- Repeatability rests on runs at 8 threads: release-13 rebuilt every
+  database of the dev run g9, as release-12 did g8's.
+- The bench's runs take about 100 s together, against sign-off's advice of
   40 s.
 - `make views` writes the netlists with the other views, but netlists are
   not committed, so `rebuilt` compares the abstract, pin order, spare list,
   Liberty and SDC views only.
 - The density rules were run once, for information, on release 1.0
-  (density-1), and not on releases 1.1 to 2.0.
-- The spare reach is measured from each cell's centre to the centre of the
-  nearest free spare of each function, in a straight line.
+  (density-1), and not since.
 - The power figures leave out glitch power, since sign-off's activity
-  comes from a run without cell delays (its note), and the macros' energy
-  on pins other than the clock (address, data, mask) is counted as sign-off
-  counts it.
-- The workload is mostly ring traffic loading the macros, so the macros are
-  read in about 3.5% of its cycles (a busy bank); a camera-bound workload
-  would draw more macro power than the figures here.
+  comes from a run without cell delays, and the macros' energy on pins
+  other than the clock is counted as sign-off counts it. The workload is
+  mostly ring traffic, so the macros are read in few of its cycles.
 
 History. The RTL was frozen at commit 406f56f with the outline at 3,075 x
 1,875 um. Since then it has changed only for reasons found in review, in
@@ -445,7 +497,10 @@ to d0cade3, review P1). Release 1.3 changed the function once, for the
 only, at the same function: the tip-tilt port registers (a5ef839, T3), the
 lane's bank select per byte (d2f2224, T4) and the integrator's fresh
 select per byte (d9ed118, T5); the core reset's second stage once per unit
-(51eae24, review T1) was withdrawn in d008dee.
+(51eae24, review T1) was withdrawn in d008dee. Release 2.1 changed the
+function at the mailbox, the status and the tip-tilt state access for
+faults found after 2.0's candidate (8b27de9, 26a8966, 05efa98; review M1
+to M5).
 The outline stays. Closure-5 (3cc63c1) was the
 first complete `make signoff` on the released RTL of 1.0 to pass.
 
@@ -469,7 +524,7 @@ clean (runs/power.rst).
 | `model/` | bit-exact reference model in Python |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `eco/` | change files for the metal-only ECO stage (`trial.eco`); release 1.3's change file and release 1.2's hashes stay at 99291fe |
+| `eco/` | change files for the metal-only ECO stage (`trial.eco`, for release 2.0's database, run at 518fce2); release 1.3's change file and release 1.2's hashes stay at 99291fe |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table (`design_review.rst`) and integration notes (`integration.rst`) |
@@ -486,7 +541,8 @@ SIGNOFF PASS counts as signed off.
 ## Use
 
     make ci          # the test command: testbench, coverage and mutants in sign-off,
-                     # flow through placement, early sign-off, floorplan and macro-reset checks
+                     # flow through placement, early sign-off, floorplan, macro-reset and
+                     # reset-crossing checks
     make spares      # spare-cell clusters placed fixed on the power grid's database, 4_spares.odb
     make place       # synthesis to detailed placement, build/pewee_wfr/5_place.odb
     make route       # clock tree, global route with the clock trunks routed first,
@@ -502,7 +558,8 @@ SIGNOFF PASS counts as signed off.
     make placed_proof  # sign-off's rtl and equiv on the placed database, whose proof of the
                        # RTL does not hang on the routed netlist's multipliers
 
-Three targets serve later jobs and are not part of `make signoff`:
+Three targets serve later work and are not part of `make signoff`; `make
+trial` belongs to release 2.0's database and runs at 518fce2:
 
     make trial                        # eco/trial.eco on the final database (make metal_eco
                                       # ECO_NAME=trial: 8_trial.odb and its GDS, then the base-layer,
@@ -560,5 +617,6 @@ deliberately broken input and failed as it should.
 | `scripts/function_probe.py` (in `make function_probe`) | design.json without the bench runs that the pending list names | a pending row naming a run that design.json lacks; a pending list naming no run |
 | `make placed_proof` (in `make signoff`) | sign-off's `rtl` and `equiv` pass on the placed database (the target reads their verdict lines; the checks are sign-off's) | `read_taken <= 1'b0` for `1'b1` in `rtl/ring_node.sv` against g4's placed database: `rtl` 4 of 6 items, the target failed |
 | `flow/read_registers.tcl` (in placement) | every register that takes a macro's read data within 40 um of its pin | `u_front_end.ram_rdata[10]_reg` moved 200 um from its pin in a copy of g3's placed database (219.7 um found) |
+| `scripts/check_reset_crossings.py` (in `make ci` and `make signoff`) | on the RTL with `test_mode` and `scan_en` low: no asynchronously asserted reset in the data or enable cone of a register that it does not hold, but a synchronizer's first stage; no register read by the other clock with an asynchronous reset | the RTL of eec224e, before release 2.1's repairs (262 and 2 violations); hand-written inputs for each rule |
 | `scripts/compare_slack.py` | the worst endpoints of sign-off's timing found in the flow's list, with the difference | an endpoint missing from the flow's list |
 
