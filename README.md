@@ -62,7 +62,8 @@ own script passed: the rule check, clock skew, scan flush, macro resets,
 spares, four-state (RTL and netlist), the reset crossing check, the
 floorplan and `make placed_proof`. Its `--record` is in `runs/signoff.csv`.
 The documents and records committed after 89bd355 change no file that the
-flow or sign-off reads.
+flow or sign-off reads. CI (`.ci/run`, which runs `make ci`) passed on a
+clean clone of 65a0edd with an empty HOME (rc 0, 4 min 56 s).
 
 | release-13 (commit 89bd355), sign-off unless named | limit | measured |
 |---|---|---|
