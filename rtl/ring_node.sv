@@ -238,7 +238,7 @@ module ring_node (
     out_word = ring_in_data;
     if (acknowledge) begin
       out_word[13] = 1'b1;
-      out_word[12] = core_flag;
+      out_word[12] = core_flag & ~flag_sent;
     end else if (read_return & ~ring_in_start) begin
       case (word)
         2'd1: out_word = mb_addr;
@@ -275,7 +275,9 @@ module ring_node (
   // No reset: a ring reset must not lose a flag that has not been sent. It
   // clears one edge after the acknowledged header, once that header has been
   // on ring_out_data for a whole cycle, since the header that the node
-  // registers as it enters a ring reset never leaves.
+  // registers as it enters a ring reset never leaves. A header acknowledged
+  // in that cycle goes out without it (out_word[12] above), and the ring
+  // reset clears flag_sent, so the flag leaves in exactly one header.
   always_ff @(posedge ring_clk) begin
     if (!core_up) begin
       core_flag <= 1'b1;

@@ -54,6 +54,7 @@ module pewee_wfr_tb;
   localparam logic [7:0] OP_WRITE_FLAG = 8'h26;
   localparam logic [7:0] OP_FALL_PROBE = 8'h27;
   localparam logic [7:0] OP_RING_RESET_HEADER = 8'h28;
+  localparam logic [7:0] OP_CUT_FLAG = 8'h29;
 
   localparam logic [3:0] CAM_STOP = 4'd0;
   localparam logic [3:0] CAM_LINE = 4'd1;
@@ -1249,6 +1250,30 @@ module pewee_wfr_tb;
           @(negedge ring_clk);
           ring_half = a[0] ? load_ring_half : 20.0;
           ring_idle(4);
+        end
+        // a[19:16] write headers for the node at consecutive ring edges, each cutting the packet before,
+        // the last one followed by address a[15:0] and data b; each header leaves acknowledged, the first
+        // with core reset flag c[0] and the others without it
+        OP_CUT_FLAG: begin
+          logic [15:0] head_seen;
+          logic [15:0] ignored;
+          for (int h = 0; h <= int'(a[19:16]); h++) begin
+            if (h < int'(a[19:16]))
+              ring_word(1'b1, header(2'd1, 4'd0), head_seen);
+            else
+              ring_word(1'b0, a[15:0], head_seen);
+            if (h > 0) begin
+              if (!head_seen[13])
+                fail($sformatf("header %0d of %0d at consecutive edges left unacknowledged as %04x", h,
+                               a[19:16], head_seen));
+              if (head_seen[12] !== (h == 1 ? c[0] : 1'b0))
+                fail($sformatf("header %0d of %0d at consecutive edges left with core reset flag %0b, expected %0b",
+                               h, a[19:16], head_seen[12], h == 1 ? c[0] : 1'b0));
+            end
+          end
+          ring_word(1'b0, b[31:16], ignored);
+          ring_word(1'b0, b[15:0], ignored);
+          ring_idle(1);
         end
         default: fail($sformatf("bad script operation %02x at %0d", code, pc - 1));
       endcase

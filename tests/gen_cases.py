@@ -60,6 +60,7 @@ OP_RING_PULSE = 0x25
 OP_WRITE_FLAG = 0x26
 OP_FALL_PROBE = 0x27
 OP_RING_RESET_HEADER = 0x28
+OP_CUT_FLAG = 0x29
 
 # camera stream words
 CAM_STOP = 0
@@ -1742,6 +1743,21 @@ def build_flag_ring_reset(sc):
         sc.read(pm.REG_LEAK)
 
 
+def build_flag_cut(sc):
+    """Write headers for the node at consecutive ring edges, each cutting the packet before it: the core
+    reset flag leaves in the first acknowledged header only. The cut writes are lost."""
+    for headers, flag in ((2, 1), (3, 1), (2, 0)):
+        sc.fence()
+        if flag:
+            sc.op(OP_CORE_PULSE, 4)
+            sc.model.core_reset()
+            sc.op(OP_WAIT_CORE, 200)
+        data = 0x700 + headers + 4 * flag
+        sc.op(OP_CUT_FLAG, headers << 16 | pm.REG_LEAK, data, flag)
+        sc.model.write(pm.REG_LEAK, data)
+        sc.read(pm.REG_LEAK)
+
+
 # ring cycles from a taken STATUS read to the ring reset that abandons it
 STATUS_RESET_DELAYS = range(0, 25)
 
@@ -1869,7 +1885,7 @@ REVIEW_RUNS = {
 # parts at the end of older runs, since the bench has twelve runs at most
 ADDED_PARTS = {
     "reset_core": [build_test_mode_resets],
-    "reset_ring": [build_mailbox_reset, build_flag_ring_reset, build_status_return],
+    "reset_ring": [build_mailbox_reset, build_flag_ring_reset, build_status_return, build_flag_cut],
     "integrator": [build_clamp_status],
 }
 
