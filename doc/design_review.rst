@@ -447,6 +447,23 @@ run on each. T1 was made and withdrawn.
        42.7 mW with the macros counted against sign-off's 41.2 mW.
      - the script on release 1.3's database and on release 2.0's (README,
        runs/speed_grade.rst); the pending list's row marked ``tool:``
+
+Repairs after release 2.0
+-------------------------
+
+Faults of function found after release 2.0: M1 to M5 in release 2.0's RTL,
+M6 in the RTL that repaired them. Each has a bench test or a check that fails
+without its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - failing without the fix
    * - M1
      - A ring write of ``s(x)`` or ``s(y)`` acknowledged 26 to 46 cycles
        before ``tt_valid`` is lost: the tip-tilt update reads the state,
@@ -499,3 +516,15 @@ run on each. T1 was made and withdrawn.
      - ``scripts/check_reset_crossings.py``, rule 1 (no asynchronously
        asserted reset in the data or enable cone of a register it does not
        hold), in ``make ci``
+   * - M6
+     - A write header acknowledged at the ring edge after another
+       acknowledged header carries the core reset flag too, since the flag
+       clears one edge after the header that sends it; the controller
+       then takes a second core reset.
+     - high
+     - A header takes bit 12 from the flag only while no acknowledged
+       header is on ``ring_out_data`` (``core_flag & ~flag_sent``); a ring
+       reset clears ``flag_sent``, so a flag whose header never leaves is
+       kept.
+     - ``test=reset_ring`` (headers at consecutive edges after a core
+       reset)

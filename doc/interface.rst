@@ -226,20 +226,21 @@ pulse. One frame end can wait behind the one being queued, and a further
 frame end that comes meanwhile is dropped and sets OVERRUN.
 
 A subaperture row is dropped, and sets OVERRUN, when it completes while a
-frame end waits to be queued, or less than ``10 n + 2`` cycles after the row
-before it, ``n`` being that row's number of valid subapertures (both
-counted at the edges that sample the rows' last pairs). Each valid
-subaperture is divided in 10 cycles, and longer while its reference slopes
-are fetched or the pair queue is full.
+frame end waits to be queued, or less than ``10 n + 2`` cycles after the last
+row that was not dropped, ``n`` being that row's number of valid subapertures
+(both counted at the edges that sample the rows' last pairs). Each valid
+subaperture is divided in 10 cycles, and longer while its reference slopes are
+fetched or the pair queue is full.
 
 ``dm_index``, ``dm_cmd`` and ``dm_last`` are zero whenever ``dm_valid`` is
 low, and ``tt_x`` and ``tt_y`` are zero whenever ``tt_valid`` is low.
 
-The last mirror command of a frame is issued at most 430 cycles after the
-cycle in which the frame's last pixel pair is taken, or, for a frame cut
-short, the ``px_sof`` that cuts it, with any valid map, for a frame in which
-no line ends before its 40th pair. A frame that follows with zero blanking
-is accepted in full while the previous frame's commands are computed.
+The last mirror command of a frame that ends with its last pixel pair is
+issued at most 430 cycles after the cycle in which that pair is taken, with
+any valid map, for a frame in which no line ends before its 40th pair. A frame
+cut short has no bound of its own: its commands follow the previous frame's. A
+frame that follows with zero blanking is accepted in full while the previous
+frame's commands are computed.
 
 Register ring
 -------------
@@ -291,10 +292,11 @@ a ring reset, and while the node sees the core in reset (Resets).
   back acknowledged, and has at most one read outstanding.
 - Any other packet for this node passes unchanged.
 
-The core reset flag is set whenever the node sees the core in reset, and is
-cleared once it has been sent in an acknowledged packet. A ring reset
-neither clears nor sets it. A set flag tells the controller that writes
-acknowledged before that core reset may not have been carried out.
+The core reset flag is set whenever the node sees the core in reset. It leaves
+in exactly one acknowledged header, whatever packet follows, and is then
+cleared; a header that a ring reset stops inside the node does not count. A
+ring reset neither clears nor sets it. A set flag tells the controller that
+writes acknowledged before that core reset may not have been carried out.
 
 A packet must carry all four words. A ``ring_in_start`` inside a packet
 starts a new packet. A write cut short that way is lost although it was
@@ -482,14 +484,14 @@ a time. The core takes a request only once the one before has been carried
 out, so a write that waits for a busy resource keeps the next request in the
 mailbox, and the node accepts no further write until then.
 
-With the mailbox empty, a request that waits for no resource is carried out
-in the cycle that ends at the fifth ``core_clk`` edge (the sixth if the
-first is too close) after the ``ring_clk`` edge that follows the one that
-samples its last word. A register write takes effect at that edge. A write
-of THRESHOLD applies to every pixel pair sampled at or after the third edge
-before it, and a COMMIT to every frame whose ``px_sof`` is sampled at or
-after it. A read returns the registers as they are during that cycle, so it
-returns a STATUS bit set at the edge that begins it.
+With the mailbox empty and every earlier request carried out, a request that
+waits for no resource is carried out in the cycle that ends at the fifth
+``core_clk`` edge (the sixth if the first is too close) after the ``ring_clk``
+edge that follows the one that samples its last word. A register write takes
+effect at that edge. A write of THRESHOLD applies to every pixel pair sampled
+at or after the third edge before it, and a COMMIT to every frame whose
+``px_sof`` is sampled at or after it. A read returns the registers as they are
+during that cycle, so it returns a STATUS bit set at the edge that begins it.
 
 A ring access of a macro waits while the frame uses it. With the camera at
 its full rate the longest waits are ``20 S`` cycles for a matrix bank (560 at
