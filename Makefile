@@ -61,7 +61,7 @@ $(eval $(call content_stamp,spares,flow/spares.py $(BUILD_DIR)/4_pdn.odb,))
 $(eval $(call content_stamp,place,$(COMMON) flow/place.tcl flow/read_registers.tcl flow/scan.tcl $(BUILD_DIR)/4_spares.odb $(SDC_FILE),$(SDC_FILE)))
 $(eval $(call content_stamp,cts,$(COMMON) flow/cts.tcl $(BUILD_DIR)/5_place.odb $(SDC_FILE),$(SDC_FILE)))
 $(eval $(call content_stamp,grt,$(COMMON) flow/grt.tcl $(BUILD_DIR)/6_1_cts.odb $(SDC_FILE),$(SDC_FILE)))
-$(eval $(call content_stamp,route,$(COMMON) flow/route.tcl flow/route_final.tcl $(BUILD_DIR)/6_2_grt.odb $(SDC_FILE),$(SDC_FILE)))
+$(eval $(call content_stamp,route,$(COMMON) flow/route.tcl flow/route_final.tcl flow/open_nets.tcl $(BUILD_DIR)/6_2_grt.odb $(SDC_FILE),$(SDC_FILE)))
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 	$(call TIMED,1_synth) $(YOSYS) -l $(BUILD_DIR)/logs/1_synth.log -c flow/synth.tcl

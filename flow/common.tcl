@@ -529,18 +529,6 @@ proc release_trunk_wires {held} {
   }
 }
 
-# Signal nets with two pins or more and no wire.
-proc open_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 # The nets named in a detailed router's violation report.
 proc violation_nets {report} {
   set nets {}

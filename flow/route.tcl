@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/open_nets.tcl
 
 load_stage 6_2_grt.odb
 set ::clock_tree_built 1

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/open_nets.tcl
 
 # The end of the routing stage, in a session of its own.
 # A held trunk net that an antenna round of flow/route.tcl gave a diode loses
