@@ -61,7 +61,7 @@ $(eval $(call content_stamp,spares,flow/spares.py $(BUILD_DIR)/4_pdn.odb,))
 $(eval $(call content_stamp,place,$(COMMON) flow/place.tcl flow/read_registers.tcl flow/scan.tcl $(BUILD_DIR)/4_spares.odb $(SDC_FILE),$(SDC_FILE)))
 $(eval $(call content_stamp,cts,$(COMMON) flow/cts.tcl $(BUILD_DIR)/5_place.odb $(SDC_FILE),$(SDC_FILE)))
 $(eval $(call content_stamp,grt,$(COMMON) flow/grt.tcl $(BUILD_DIR)/6_1_cts.odb $(SDC_FILE),$(SDC_FILE)))
-$(eval $(call content_stamp,route,$(COMMON) flow/route.tcl flow/route_final.tcl flow/open_nets.tcl $(BUILD_DIR)/6_2_grt.odb $(SDC_FILE),$(SDC_FILE)))
+$(eval $(call content_stamp,route,$(COMMON) flow/route.tcl $(BUILD_DIR)/6_2_grt.odb $(SDC_FILE),$(SDC_FILE)))
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 	$(call TIMED,1_synth) $(YOSYS) -l $(BUILD_DIR)/logs/1_synth.log -c flow/synth.tcl
@@ -90,7 +90,6 @@ $(BUILD_DIR)/6_2_grt.odb: $(STAMPS)/grt.sha
 # the DEF, the netlist and the parasitics come with the database
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/route.sha
 	$(call TIMED,6_3_route) $(OPENROAD) -log $(BUILD_DIR)/logs/6_3_route.log flow/route.tcl
-	$(call TIMED,6_3_route_final) $(OPENROAD) -log $(BUILD_DIR)/logs/6_3_route_final.log flow/route_final.tcl
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef: $(BUILD_DIR)/6_final.odb
 

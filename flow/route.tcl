@@ -1,5 +1,4 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/open_nets.tcl
 
 load_stage 6_2_grt.odb
 set ::clock_tree_built 1
@@ -60,13 +59,42 @@ release_trunk_wires $held
 
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
-if {$violations > 0} {
+if {$violations > 0 || ![design_is_routed -verbose]} {
   write_stage 6_3_route_violations.odb
-  utl::error FLW 40 "$violations router violations, see $report_dir/6_3_route_drc.rpt"
+  utl::error FLW 40 "$violations router violations, see $report_dir/6_3_route_drc.rpt, or open nets (ODB-0232 above)"
 }
 
-# Nets left open here are routed by flow/route_final.tcl in a session of its
-# own, which then fills the block and writes the stage's outputs.
-set open [open_nets]
-puts "open nets: [llength $open] ([join [lmap net $open {$net getName}] {, }])"
-write_stage 6_3_route.odb
+# the netlist, without the fill cells that follow
+write_verilog $build_dir/6_final.v
+
+# fill
+# Plain fill only, since the kit's decap cells break M1.b beside some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supplies
+
+set antennas [check_antennas -report_file $report_dir/6_3_route_antennas.rpt]
+puts "antenna violations: $antennas"
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_stage 6_final.odb
+write_def $build_dir/6_final.def
+
+# timing on extracted parasitics, as sign-off scales them
+extract_corner_parasitics $build_dir/6_final
+read_constraints
+report_stage_timing 6_3_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_3_route_electrical.rpt
+report_design_area
+
+# picture
+set die [$block getDieArea]
+set hidden {Blockages/Routing Blockages/Placement Tracks/Pref {Tracks/Non Pref} Nets/Power Nets/Ground}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+save_image -width 1600 -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+  {*}$options [file normalize $build_dir/6_final.png]
