@@ -683,9 +683,15 @@ the detailed router has no layer range of its own for clock nets. Their wires
 are then held as fixed while the other nets are routed, through the antenna
 rounds, whose repair adds diodes only, and through the ECO's route, so that
 the router cannot move them down to Metal2 and Metal3 (run record "Clock
-trunk layers"). A trunk net that the trunk pass left in a violation, or that gains a
-pin such as a diode, is given back to the router. A held wire that the antenna
-repair removes while its net's pins stay in place is written back as it was.
+trunk layers"). The trunk pass also repairs the trunk nets' antennas while
+they are the only nets with wires: diodes are added as in the routing stage,
+each diode on a trunk net whose pin stands less than 0.6 um from a reserved
+track's centre is moved to a free place clear of it, and the changed nets are
+routed again, three rounds at most. A trunk net that the trunk pass left in a
+violation is given back to the router. A held wire that the antenna repair
+of the routing stage removes while its net's pins stay in place is written
+back as it was; one whose net gains a diode there is released but not routed
+again in that session, and the stage then stops on the open net.
 
 Power
 -----
