@@ -89,9 +89,11 @@ proc placement_order {flops} {
   return $ordered
 }
 
+# The first stage of a synchronizer or reset_edge (stage1), and the first of
+# reset_catch (caught_n), which clears at once and is set by the clock.
 proc first_stage {inst} {
   set name [string map {\\ ""} [$inst getName]]
-  return [regexp {(^|\.)u_\w*(sync|rst)\w*\.(stage1|stages\[0\])_reg$} $name]
+  return [regexp {(^|\.)u_\w*(sync|rst)\w*\.(stage1|stages\[0\]|caught_n)_reg$} $name]
 }
 
 proc distance {inst x y} {
