@@ -589,6 +589,42 @@ included).
      - --
      - clean
      - 3 of 3, 3,485 s
+   * - g10
+     - 1d3f300, then 1c21b0f from global route
+     - synthesis to views
+     - -0.662 placed, -0.012 tree, -0.203 global route, +0.029 routed, +0.265 after the ECO (flow); sign-off +0.3064
+     - 0
+     - +0.068 (sign-off)
+     - 0
+     - --
+     - the routing stage first stopped on two open trunk nets (runs/flag_repair.rst); views committed in 7a3741c
+   * - release-14
+     - cd498b9
+     - make signoff, clean checkout
+     - +0.3064 (sign-off)
+     - 0
+     - +0.068
+     - 0
+     - clean
+     - SIGNOFF FAIL: 25 passed, crossings failed (chain 7 ends on reset_catch's first stage), the integrator case's four checks open; rebuilt 11 of 11; every database equal to g10's; 48.32 mW (49.81 with macros)
+   * - extra-9
+     - cd498b9 (g10's GDS, equal to release-14's)
+     - extra DRC decks
+     - --
+     - --
+     - --
+     - --
+     - clean
+     - 3 of 3, 3,882 s
+   * - g11
+     - a73d430
+     - synthesis to views
+     - not finished
+     - --
+     - --
+     - --
+     - --
+     - trunk pass left one trunk net over the antenna rule; stopped by the session's end in the routing stage
 
 Records:
 
@@ -656,6 +692,11 @@ Records:
   specification, the dev run g9, the release run release-13 and extra-8,
   with ``layout_release_2_1.png``, g9's final database, drawn by
   ``scripts/layout_pictures.tcl``.
+- ``flag_repair.rst``: release 2.2, the repair M6 of the core reset flag,
+  its test on the RTL before and after, the dev run g10 with the open trunk
+  nets of its routing stage, the mends tried and the one kept, the release
+  run release-14 and extra-9, with ``layout_release_2_2.png``, g10's final
+  database, drawn by ``scripts/layout_pictures.tcl``.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,
   ``trunk_jog_before.png`` and ``trunk_jog_after.png``.

@@ -1,0 +1,222 @@
+Repair of release 2.2: the core reset flag in one header
+========================================================
+
+One fault of release 2.1's candidate (89bd355) was repaired and the block
+was laid out once more from synthesis. The rule, the change and its test
+are in doc/design_review.rst, row M6, and the behaviour at the ports in
+doc/interface.rst, Register ring. This record gives what was run and what
+it showed.
+
+The fault and its cause
+-----------------------
+
+M6. After a core reset, a write header for the node at a ring edge k,
+acknowledged, then a second write header at edge k+1 that cuts the first
+packet: both headers left acknowledged with bit 12 set. ``ring_node``
+clears ``core_flag`` one edge after the acknowledged header
+(``flag_sent``), so that a header wiped by a ring reset does not lose the
+flag (M3), while bit 12 came from ``core_flag`` itself; a header
+acknowledged in the next cycle read the flag before it cleared. Bit 12 is
+now ``core_flag & ~flag_sent`` (1d3f300). ``flag_sent`` is cleared with
+the node by a ring reset, so a flag whose header never leaves is still
+kept. Only write headers and returned reads are acknowledged, and both take
+bit 12 from the same expression.
+
+Synthesis: 56,999 standard cells and 10,555 flip-flops (release 2.1's
+candidate: 56,995 and 10,555).
+
+Test
+----
+
+A new script operation of the bench, ``OP_CUT_FLAG`` (0x29), sends write
+headers for the node at consecutive ring edges, each cutting the packet
+before it, the last followed by its address and data, and checks that each
+header leaves acknowledged and that only the first carries the flag. The
+generator adds part ``flag_cut`` at the end of run ``reset_ring``: two and
+three headers after a core reset of four ``core_clk`` edges, and two with
+the flag already sent. Both were run with a Verilator build of the bench
+on sign-off's command line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - run
+     - 89bd355's RTL
+     - 1d3f300's RTL
+   * - part ``flag_cut`` alone (``gen_cases.py --parts``)
+     - FAIL: ``header 2 of 2 at consecutive edges left with core reset
+       flag 1, expected 0``, and the bench's ring monitor: ``acknowledged
+       header 7001: core reset flag 1, expected 0``
+     - PASS
+   * - ``reset_ring``
+     - FAIL, the same two messages
+     - PASS
+   * - all twelve runs
+     - --
+     - 11 PASS; ``integrator`` fails as before (tb/pending)
+
+``make function_probe`` on 1d3f300 (coverage and mutants over the eleven
+other runs, 6 threads): lines 99.11%, branches 98.65%, mutants 30 of 30 and
+20 of 20 in control logic caught, no survivor. ``scripts/check_reset_crossings.py``
+on 1d3f300: PASS, rules 1 and 2 hold for 11141 flop bits.
+
+Dev run g10
+-----------
+
+``make views THREADS=8`` on a clean clone of 1d3f300, from synthesis:
+56,999 cells; placement -0.662 ns, tree -0.012 ns, global route -0.203 ns
+(flow's estimates; g9: -0.560, -0.010, -0.238). The routing stage then
+stopped after 1,853 s with 0 router violations and two open nets::
+
+    [ERROR FLW-0040] 0 router violations, see build/pewee_wfr/reports/6_3_route_drc.rpt
+
+Its first antenna check found 59 nets over the rule. The repair gave two
+clock trunk nets, ``clknet_7_2_0_core_clk_regs`` and ``net18522``, a diode
+each and took their wires away; ``release_changed_trunks`` released them,
+since their pins had changed, but the router, in the session that had
+held their wires as FIXED, never routed them again, while it routed the
+other repaired nets again. g9's log was not kept; it routed with no open
+net.
+
+Mends tried on the stopped database, each as a separate session on a copy
+of its database (``6_3_route_violations.odb``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - trial
+     - result
+   * - route the open nets in a new session with the signal layers
+       (657f737, 4e83985, withdrawn)
+     - 0 violations, but 63 shapes of the two nets on Metal2 and Metal3
+       away from their pins: ``scripts/check_rules.py`` fails
+       ``clock/trunk_layers``
+   * - the same on Metal4 and Metal5 alone, the other nets' guides set
+       aside, as the trunk pass of the global-route stage does
+     - 1 violation left after 10 iterations: Metal4 spacing against a
+       reserved track at ``net18522``'s new diode, whose pin stood 0.25 um
+       from the track's centre (the two diodes of the other net stood
+       0.73 um from one and were reached cleanly)
+   * - the same, the diode moved first to a free place 0.6 um or more from
+       a reserved track's centre
+     - 0 violations, but one net over the antenna rule (cumulative ratio
+       200.86 against 200); two more rounds of diodes left 14 neighbouring
+       signal nets open, ripped up by the router and without guides
+
+The mend kept (1c21b0f) does the same work one stage earlier: the
+global-route stage's trunk pass, where the trunk nets are the only nets with
+wires, now checks their antennas, inserts diodes, moves each diode on a
+trunk net clear of the reserved tracks and routes the changed nets again,
+three rounds at most. On g10's tree-stage database it found the same two
+trunk nets over the rule and added four diodes in three rounds (three
+moved by 7.2 to 8.6 um), leaving 0 nets over the rule and 0 trunk-pass
+violations; the stage took about 13 minutes against 6. g10 went on from
+that global-route database, the output of 1c21b0f's ``flow/grt.tcl`` on
+g10's tree-stage database, copied into g10's build folder with its
+reports, and the routing stage ran again from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage (flow's estimate or extraction)
+     - g10
+     - g9 (release 2.1's candidate)
+   * - placement
+     - -0.662 ns
+     - -0.560 ns
+   * - tree
+     - -0.012 ns
+     - -0.010 ns
+   * - global route
+     - -0.203 ns
+     - -0.238 ns
+   * - routed
+     - +0.029 ns, hold +0.025 ns
+     - +0.147 ns
+   * - after the closure ECO (one cell resized, 20 hold buffers, 43 nets
+       routed again)
+     - +0.265 ns
+     - +0.147 ns (none repaired)
+
+Sign-off's ``slack`` and ``clocks`` on g10's final database: setup +0.3064
+ns (lane 0, bank 0, ``A_DOUT[28]`` into ``rdata[28]_reg``), hold +0.068
+ns (a scan path in lane 1's entries, fast corner), 39 and 16 items passed.
+Stage times: tree 351 s, global route with the new trunk antenna rounds
+about 13 minutes (the copy's run, 05:31 to 05:44 UTC), route 2,125 s,
+closure ECO 618 s. Pin order and spare list are unchanged.
+
+Release run release-14
+----------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+cd498b9 (g10's views committed), empty build folder, the lock beside it,
+06:40 to 08:15 UTC on 24 December 2026 (95 minutes)::
+
+    SIGNOFF FAIL pewee_wfr (not signed off): 25 passed; failed: crossings; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults, record
+
+``crossings`` failed on one item::
+
+    fail reset/core_rst_n: core_rst_n to u_core_rst_ring.caught_n_reg: stage 1 of 2 (u_core_rst_ring.caught_n_reg) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[7], u_core_rst_ring.stage2_reg
+
+The ring chain (chain 7) ended on ``reset_catch``'s first stage. The
+stitch in ``flow/scan.tcl`` keeps a synchronizer's or ``reset_edge``'s
+first stage, matched by the name ``stage1``, off a chain's end, but did not
+know ``caught_n``; in g9's placement the chain happened to end elsewhere.
+The project's floorplan check (``scripts/check_floorplan.py``, in ``make
+ci`` and ``make signoff``) failed on the same end (``scan/chains``), and
+so did ``make ci`` on a clean clone of cd498b9 (rc 2, 275 s). a73d430
+adds ``caught_n`` to the stitch's match.
+
+Everything else ran as in release-13. ``rebuilt`` 11 of 11 (g10's views
+written again equal), and every stage database equalled g10's (1_synth.v
+365621bc..., 5_place a7bcaf63..., 6_1_cts 4bced03d..., 6_2_grt 29b83f38...,
+6_3_route a39a2495..., 6_final 5f8b31ca..., 7_eco 00bee884...), the
+global-route database included, which g10 had taken as a copy of the
+separate run of 1c21b0f's stage; the GDS equalled g10's
+(``scripts/gds_hash.py`` c8ffd216...). ``lock``, ``rtl``, ``equiv``,
+timing, DRC, LVS, antenna, IR drop and the goals passed; ``bench`` 15 of
+16 items, open only ``run/test=integrator`` (latency 397 cycles). Figures:
+setup +0.3064 ns (lane 0, bank 0, ``A_DOUT[28]`` into ``rdata[28]_reg``),
+hold +0.068 ns; skew 0.449 ns and insertion 2.524 ns over 10,466 register
+and 11 SRAM clock pins; power 48.32 mW by sign-off, and
+``scripts/macro_power.py`` gave the macros' accesses 1.549 mW against
+sign-off's 0.054 mW for them (+1.496 mW), so 49.81 mW with the macros
+counted, under the bar of 51.45 mW; IR drop VDD 0.32%, VSS 0.50%; 56,989
+cells at synthesis by sign-off's count. The own checks passed (clock skew,
+rule check with every trunk wire on Metal4 and Metal5, scan flush, macro
+resets, spares, four-state on RTL and netlist, reset crossings, ``make
+placed_proof``) but the floorplan check above. The run's ``--record`` was
+not committed: ``runs/signoff.csv`` stays release-13's.
+
+Dev run g11
+-----------
+
+``make views THREADS=8`` on a clean clone of a73d430, from 08:00 UTC. Its
+trunk pass ended with one trunk net over the antenna rule after its three
+rounds: ``net18522``, at a cumulative ratio of 200.86 against 200 at
+``clkbuf_leaf_92_core_clk/A`` in the final report, each round having added
+one diode and moved it by 5.3 to 6.7 um. The rounds in the trunk pass
+therefore do not converge on every placement. Why another diode does not
+bring the ratio down was not found; that a diode moved from where the repair
+put it does not count for the pin it was added for is a guess, not checked.
+Its routing stage was still running when this record was written (08:35
+UTC), and the end of the session stops it; nothing of g11 is committed.
+
+Extra decks (extra-9)
+---------------------
+
+``signoff run signoff/pewee_wfr_extra.toml --only drc -j 3`` on g10's GDS,
+06:40 to 07:45 UTC: PASS, 3 of 3 items, 3,882 s (density not checked).
+
+Not run
+-------
+
+No release run of a73d430's flow was made, and g11's views were not
+committed, so the views at a73d430 are g10's and a release run there would
+fail ``rebuilt``. The trial metal-only ECO belongs to release 2.0's
+database (518fce2) and was not run on this layout. The density rules, a
+simulation with wire delays of the mailbox's orders, and any run at
+LANES = 8 were not run.

@@ -10,17 +10,98 @@ loaded and read back over a 16-bit register ring on its own 25 MHz clock.
 Releases 1.0 to 1.3 are the 103 MHz grade (a core period of 9.71 ns), and
 release 1.3 (99291fe) is the signed-off release. The 115 MHz grade
 (8.70 ns) is not signed off. Its latest candidate is release 2.1, commit
-89bd355: release 2.0's design with five faults of the mailbox, status and
-tip-tilt logic repaired and laid out again from synthesis. Its release run
-release-13 (`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean
-checkout) gave SIGNOFF OPEN (26 checks passed, `rebuilt` 11 of 11 among them, and
-every own script passed). The one thing between it and SIGNOFF
-PASS is still the testbench's `test=integrator` case, whose `CLAMPED`
-sweep is tuned for 9.71 ns and fails at 8.70 ns on every RTL.
+89bd355 (release run release-13: SIGNOFF OPEN, open only the testbench's
+`test=integrator` case, whose `CLAMPED` sweep is tuned for 9.71 ns and fails
+at 8.70 ns on every RTL). Release 2.2, which repairs the core reset flag
+(review M6), is in work and has no candidate yet: its release run
+release-14 at cd498b9 gave SIGNOFF FAIL, on a scan chain that ended on a
+reset synchronizer's first stage, which a73d430 mends in the flow, and no
+release run of the mended flow has been made (Release 2.2 below).
 
-![release 2.1's candidate, the final database of g9 (equal to release-13's) at 8.70 ns, drawn by scripts/layout_pictures.tcl](runs/layout_release_2_1.png)
+![release 2.2 in work: the final database of g10 (equal to release-14's) at 8.70 ns, drawn by scripts/layout_pictures.tcl](runs/layout_release_2_2.png)
+
+## Release 2.2 (in work, no candidate)
+
+Release 2.2 is release 2.1's candidate (89bd355) with one repair of the RTL,
+at the same clock, outline, pins and pin order (doc/design_review.rst, row
+M6; runs/flag_repair.rst):
+
+| row | fault | repair |
+|---|---|---|
+| M6 | a write header acknowledged at the ring edge after another acknowledged header, the one cutting the other's packet, carried the core reset flag too, so the controller saw two core resets | a header takes bit 12 from the flag only while no acknowledged header is on `ring_out_data` (`core_flag & ~flag_sent` in `ring_node`); a ring reset clears `flag_sent`, so a flag whose header never leaves is kept |
+
+The bench's new script operation sends write headers at consecutive ring
+edges, each cutting the packet before, and checks that each leaves
+acknowledged and only the first carries the flag (part `flag_cut` of run
+`reset_ring`). It fails on 89bd355's RTL (`header 2 of 2 at consecutive
+edges left with core reset flag 1, expected 0`, and the bench's ring
+monitor likewise) and passes on release 2.2's. `make function_probe` on
+the new RTL: 99.11% of lines, 98.65% of branches, 30 of 30 mutants and 20
+of 20 in control logic caught, no survivor; the reset crossing check
+passes.
+
+The flow changed for this layout. In the dev run g10 the routing
+stage's antenna rounds gave two held clock trunk nets a diode each; their
+wires were taken away and the router, in the session that had held them,
+never routed them again, so the stage stopped on two open nets with no
+router violation. The global-route stage's trunk pass now repairs the
+trunk nets' antennas while they are the only nets with wires, moving each
+such diode clear of the reserved Metal4 tracks, and routes them again
+(1c21b0f; doc/plan.rst, Clock trunk layers; runs/flag_repair.rst gives the
+mends tried first and withdrawn).
+
+The release run release-14 ran `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a clean checkout of cd498b9 (g10's views
+committed) with an empty build folder and the locked limits beside it
+(06:40 to 08:15 UTC on 24 December 2026; runs/flag_repair.rst):
+
+    SIGNOFF FAIL pewee_wfr (not signed off): 25 passed; failed: crossings; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults, record
+
+`crossings` failed because the ring scan chain ended on
+`u_core_rst_ring.caught_n_reg`, the first stage of `reset_catch`, whose
+output then fed `scan_out[7]`; the project's floorplan check failed on the
+same end, in `make signoff` and in `make ci`. The scan stitch kept the
+first stages of synchronizers off a chain's end by name and did not know
+`reset_catch`'s; a73d430 adds it. Everything else passed as in release-13:
+`rebuilt` 11 of 11, every stage database and the GDS equal to g10's,
+`lock`, `rtl`, `equiv`, timing, DRC, LVS, antenna, IR drop, the goals and
+every other own script; the bench 15 of 16 items, open only the
+integrator case. The run's `--record` was not committed.
+
+What is open for release 2.2:
+
+- No release run of a73d430's flow. The views at a73d430 are still g10's,
+  whose chain ends on that stage, so a release run there would fail
+  `rebuilt`; a dev run must write the views first.
+- That dev run, g11 (a73d430, started 08:00 UTC), ended its trunk pass with
+  one trunk net still over the antenna rule after the pass's three rounds
+  of diodes (`net18522`, ratio 200.86 against 200), so the trunk antenna
+  rounds do not converge on every placement. Its routing stage was still
+  running when this was written, and the session's end stops it; its views
+  are not committed.
+- The extra DRC decks passed on g10's GDS (extra-9, 3,882 s), which
+  release-14 rebuilt equal.
+- CI (`.ci/run`, which runs `make ci`) passed on a clean clone of a73d430
+  with an empty HOME (rc 0, 302 s); on cd498b9 it had failed on the chain's
+  end (rc 2).
+
+| release-14 (commit cd498b9), sign-off unless named | limit | measured |
+|---|---|---|
+| func setup, slow corner | at least +0.1 ns | +0.3064 ns, a matrix bank's read (`u_lane_gen[0]` bank 0, `A_DOUT[28]` into `rdata[28]_reg`) |
+| hold, every mode and corner | positive | +0.068 ns (a scan path, fast corner) |
+| clock skew / insertion | 0.6 ns / 3.0 ns | 0.449 / 2.524 ns over 10,466 register and 11 SRAM clock pins |
+| power on the workload, typical corner | 51.45 mW | sign-off 48.32 mW; with the macros' accesses counted (+1.496 mW) 49.81 mW |
+| IR drop per rail | 3% | VDD 0.32%, VSS 0.50% |
+| DRC (main decks), LVS, antenna, routing | clean | clean |
+| extra DRC decks | clean | clean on g10's GDS, equal to release-14's (extra-9) |
+| latency | 430 cycles | 397 cycles |
+| cells at synthesis | 64,000 | 56,999 by the flow's count (56,989 by sign-off's); 10,555 flip-flops |
+| crossings, floorplan check | pass | FAIL: chain 7 ends on `u_core_rst_ring.caught_n_reg` (mended in a73d430, not laid out) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (25 passed; failed: crossings; open: the integrator case's four checks) |
 
 ## Release 2.1 (candidate 89bd355, not signed off)
+
+Release 2.1's RTL has the fault M6 that release 2.2 repairs.
 
 Release 2.1 is release 2.0's candidate (518fce2) with five repairs of the
 RTL, at the same clock, outline, pins and pin order (doc/design_review.rst,
@@ -417,10 +498,11 @@ runs/spare_cells.rst (release-5), release 1.1's in runs/power.rst
 
 ## Status
 
-The 115 MHz grade is not signed off. Release 2.1's candidate 89bd355 gave
-SIGNOFF OPEN in the release run release-13, with the integrator case's
-checks open (Release 2.1 above); release 2.0's candidate 518fce2 did the
-same in release-12 and has the faults that 2.1 repairs. Release 1.3
+The 115 MHz grade is not signed off. Release 2.2 has no candidate: its
+release run release-14 at cd498b9 gave SIGNOFF FAIL on a scan chain's end
+(Release 2.2 above). Release 2.1's candidate 89bd355 gave SIGNOFF OPEN in
+release-13 and has the fault that 2.2 repairs, and release 2.0's candidate 518fce2 gave SIGNOFF
+OPEN in release-12 and has the faults that 2.1 repairs. Release 1.3
 (99291fe) stays the release of the 103 MHz grade, and releases 1.2
 (0d2aca4), 1.1 (4b95da5) and 1.0 (ebf1db0) stay buildable from their own
 commits; each was signed off against the 9.71 ns lock of its commit.
@@ -432,23 +514,23 @@ Pending rows (`tb/pending`, the one list of open items):
   status read pairs return the clamp in the first read (16 first, 0
   second), the check fails and the run ends at 731 us, before the case's
   later steps. Release 1.3's RTL fails it alike at 8.70 ns. The testbench
-  was open to change for release 2.1's repairs, but the case was not tuned
-  again; that is its own piece of work (runs/speed_grade.rst).
+  was open to change for release 2.1's and 2.2's repairs, but the case was
+  not tuned again; that is its own piece of work (runs/speed_grade.rst).
 - `pewee_wfr:coverage:run`, `pewee_wfr:mutants:run`,
   `pewee_wfr:gatesim:synth/test=integrator` and
   `pewee_wfr:gatesim:final/test=integrator`: coverage and mutants need
   every run to pass, and gatesim runs the same case on both netlists. In
   their place `make function_probe` ran coverage and mutants over the
-  other eleven runs on release 2.1's RTL: 99.11% of lines, 98.65% of
+  other eleven runs on release 2.2's RTL: 99.11% of lines, 98.65% of
   branches, 30 of 30 mutants and 20 of 20 in control logic caught, no
-  survivor (runs/repairs.rst).
+  survivor (runs/flag_repair.rst).
 - The same five rows under `pewee_wfr-trial`, the trial configuration's
   name, which runs the same bench.
 - `macro-access-power` (a row of the project's own, marked `tool:`):
   sign-off's `power` passes but counts the macros' accesses as a product of
   independent pin probabilities; `scripts/macro_power.py` stands in, and
   every power figure above is also given with the macros counted that way.
-  Tried again in release-13 with signoff 1.6d: unchanged (0.072 mW for
+  Tried again in release-14 with signoff 1.6d: unchanged (0.072 mW for
   the ten macros, 0.054 mW of it their accesses, against 1.549 mW).
 
 Open or not checked:
@@ -469,8 +551,12 @@ Open or not checked:
   case's sweep depends on the period.
 - The read capture skew (T6) delays some leaves whose reads already end
   well above the bar; a lower target was not tried.
-- Repeatability rests on runs at 8 threads: release-13 rebuilt every
-  database of the dev run g9, as release-12 did g8's.
+- Repeatability rests on runs at 8 threads: release-14 rebuilt every
+  database of the dev run g10, as release-13 did g9's.
+- The closure ECO holds the trunk wires through its antenna rounds as the
+  routing stage does; a trunk net that gains a diode there would be left
+  open, and the ECO stops on it (FLW-0041) rather than mending it. No run
+  has met that case.
 - The bench's runs take about 100 s together, against sign-off's advice of
   40 s.
 - `make views` writes the netlists with the other views, but netlists are
@@ -501,7 +587,8 @@ select per byte (d9ed118, T5); the core reset's second stage once per unit
 (51eae24, review T1) was withdrawn in d008dee. Release 2.1 changed the
 function at the mailbox, the status and the tip-tilt state access for
 faults found after 2.0's candidate (8b27de9, 26a8966, 05efa98; review M1
-to M5).
+to M5), and release 2.2 the core reset flag's header bit (1d3f300, review
+M6).
 The outline stays. Closure-5 (3cc63c1) was the
 first complete `make signoff` on the released RTL of 1.0 to pass.
 
@@ -510,7 +597,9 @@ attempt (runs/trunk_rule.rst): the trunk wires routed by the trunk pass
 are held as fixed through the signal route, the antenna rounds and the
 ECO's route. The antenna repair, which adds diodes only, still removes the
 wires of some held nets inside the routing session; the flow writes those
-back when their pins are unchanged. In power-1 the trunk pass left four
+back when their pins are unchanged. A held net that gains a diode there is
+not routed again in that session (g10), so since 1c21b0f the trunk pass
+repairs the trunk nets' antennas itself (runs/flag_repair.rst). In power-1 the trunk pass left four
 trunk nets in violation, which the signal router then gave 37 shapes on
 Metal2 and Metal3; trunk pins now keep 80 um from other trunk nets' pins on
 the same track where a move allows it, and power-3's trunk pass ended
