@@ -685,9 +685,13 @@ rounds, whose repair adds diodes only, and through the ECO's route, so that
 the router cannot move them down to Metal2 and Metal3 (run record "Clock
 trunk layers"). The trunk pass also repairs the trunk nets' antennas while
 they are the only nets with wires: diodes are added as in the routing stage,
-each diode on a trunk net whose pin stands less than 0.6 um from a reserved
-track's centre is moved to a free place clear of it, and the changed nets are
-routed again, three rounds at most. A trunk net that the trunk pass left in a
+each new diode is placed under the open track of the trunk pin it protects,
+in the free place nearest that pin under the pin's own Metal4 wire, so that
+it joins that wire on Metal4; a diode with no such place, if its pin stands
+less than 0.6 um from a reserved track's centre, is moved to a free place
+clear of it; and the changed nets are routed again, three rounds at most. A
+diode under another track is reached through Metal5 and does not protect the
+Metal4 wire. A trunk net that the trunk pass left in a
 violation is given back to the router. A held wire that the antenna repair
 of the routing stage removes while its net's pins stay in place is written
 back as it was; one whose net gains a diode there is released but not routed
