@@ -196,14 +196,79 @@ Dev run g11
 
 ``make views THREADS=8`` on a clean clone of a73d430, from 08:00 UTC. Its
 trunk pass ended with one trunk net over the antenna rule after its three
-rounds: ``net18522``, at a cumulative ratio of 200.86 against 200 at
-``clkbuf_leaf_92_core_clk/A`` in the final report, each round having added
-one diode and moved it by 5.3 to 6.7 um. The rounds in the trunk pass
-therefore do not converge on every placement. Why another diode does not
-bring the ratio down was not found; that a diode moved from where the repair
-put it does not count for the pin it was added for is a guess, not checked.
-Its routing stage was still running when this record was written (08:35
-UTC), and the end of the session stops it; nothing of g11 is committed.
+rounds: ``net18522``, at a cumulative ratio of 200.86 against 200 on Metal4
+at ``clock_split_118473/A`` (an ``sg13g2_buf_4``; the report lists the
+net's other pins too, within the rule), each round having added one diode
+and moved it by 5.3 to 6.7 um. Its routing stage's antenna rounds then gave
+the net a fourth diode and released it (``trunk wire released: net18522``);
+the end of the session stopped the stage before the router finished, so
+whether it would have stopped on an open net was not seen. Nothing of g11
+is committed.
+
+Why the trunk diodes did not count
+----------------------------------
+
+Read on g11's global-route database (``check_antennas -verbose -net
+net18522`` and the net's wire): the pin's Metal4 wire runs along its open
+track (x = 2393.28 um) from 1203.72 to 1517.88 um, 314 um, which alone
+gives the ratio of 199.93. The three diodes stood on Metal4 tracks next to
+reserved ones, which a trunk does not use, and the trunk pass, whose lowest
+layer is Metal4, reached each of them through Metal5: the check counts them
+on Metal5 only (required ratio 234,012 there) and not on Metal4. Moving a
+diode only clear of the reserved tracks therefore never mends a Metal4
+violation.
+
+b4b1486 reads each trunk net's vertical Metal4 pieces before the repair
+(which removes the wire of a net it gives a diode) and places each new
+diode under the protected pin's open track, in the free place nearest the
+pin along that pin's Metal4 wire, so that its via stack lands on the wire;
+the protected pin is the net's input pin nearest to where the repair put
+the diode. No Via1 landing fits inside the diode's pin on the track grid,
+so the position is where a Via1 cut fits, as the router had used for
+g11's diodes. Run on g11's global-route database (one more round of the
+pass, other nets' guides set aside): the new diode went 9 rows below the
+pin, and the round left 0 antenna nets and 0 router violations.
+
+Dev run g12
+-----------
+
+``make views THREADS=8`` on a clean clone of b4b1486 with g11's stages
+through the clock tree copied in (their inputs are unchanged), from 09:21
+UTC. The trunk pass gave two trunk nets a diode each under the protected
+pin's open track (``net18522``'s 9 rows below ``clock_split_118473``) and
+left 0 trunk nets over the rule after one round; the routing stage's
+antenna rounds released no trunk net (0 antenna nets at its end). Flow
+slack: global route -0.217 ns, routed +0.178 ns, after the closure ECO
+(one cell resized, 21 hold buffers, 45 nets routed again) +0.257 ns. The
+floorplan check and the rule check passed on the final database. Views
+committed in ac701fb.
+
+Release run release-15
+----------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+ac701fb, empty build folder, the lock beside it, 10:34 to 12:04 UTC on 24
+December 2026::
+
+    SIGNOFF FAIL pewee_wfr (not signed off): 26 passed; failed: gatesim; open: bench, coverage, mutants; not applicable: frozen, levels, faults, record
+
+``rebuilt`` passed 11 of 11, and the floorplan check passed (chain 7 of 89
+flops on ``ring_clk``). ``gatesim`` passed 11 of 24 items: on the final
+netlist every run but the integrator case failed from its seed2 start
+(random initial state) at the first ring edge, with ``ring output 0/a361
+while the node is in reset``; on the synthesis netlist only the integrator
+case failed, as on the RTL. The cause was not looked into in this session:
+the run ended at 12:04 and its result was read only at 14:23, too late for
+another layout. This is an open fault of release 2.2's layout, found by
+sign-off. The run's other figures were not read and its ``--record`` was
+not committed: ``runs/signoff.csv`` stays release-13's.
+
+Extra decks (extra-10)
+----------------------
+
+``signoff run signoff/pewee_wfr_extra.toml --only drc -j 3`` on g12's GDS
+(7_eco.gds dc492d96...), 10:34 to 11:35 UTC: PASS, 3 of 3 items, 3,599 s
+(density not checked).
 
 Extra decks (extra-9)
 ---------------------
@@ -214,9 +279,8 @@ Extra decks (extra-9)
 Not run
 -------
 
-No release run of a73d430's flow was made, and g11's views were not
-committed, so the views at a73d430 are g10's and a release run there would
-fail ``rebuilt``. The trial metal-only ECO belongs to release 2.0's
+Why the final netlist puts a word on the ring output in reset from a random
+start, when the synthesis netlist does not, was not looked into. The trial metal-only ECO belongs to release 2.0's
 database (518fce2) and was not run on this layout. The density rules, a
 simulation with wire delays of the mailbox's orders, and any run at
 LANES = 8 were not run.

@@ -624,7 +624,34 @@ included).
      - --
      - --
      - --
-     - trunk pass left one trunk net over the antenna rule; stopped by the session's end in the routing stage
+     - trunk pass left one trunk net over the antenna rule (its diodes were reached through Metal5); stopped by the session's end in the routing stage
+   * - g12
+     - b4b1486 from global route, on g11's stages through the clock tree
+     - global route to views
+     - -0.217 global route, +0.178 routed, +0.257 after the ECO (flow)
+     - 0
+     - --
+     - 0
+     - --
+     - trunk pass: two diodes under their pins' open tracks, 0 trunk nets over the rule after one round; views committed in ac701fb
+   * - release-15
+     - ac701fb
+     - make signoff, clean checkout
+     - not read
+     - --
+     - --
+     - 0
+     - --
+     - SIGNOFF FAIL: 26 passed, gatesim failed (final netlist, seed2: ring output in reset), bench, coverage, mutants open; rebuilt 11 of 11
+   * - extra-10
+     - ac701fb (g12's GDS)
+     - extra DRC decks
+     - --
+     - --
+     - --
+     - --
+     - clean
+     - 3 of 3, 3,599 s
 
 Records:
 

@@ -13,12 +13,13 @@ release 1.3 (99291fe) is the signed-off release. The 115 MHz grade
 89bd355 (release run release-13: SIGNOFF OPEN, open only the testbench's
 `test=integrator` case, whose `CLAMPED` sweep is tuned for 9.71 ns and fails
 at 8.70 ns on every RTL). Release 2.2, which repairs the core reset flag
-(review M6), is in work and has no candidate yet: its release run
-release-14 at cd498b9 gave SIGNOFF FAIL, on a scan chain that ended on a
-reset synchronizer's first stage, which a73d430 mends in the flow, and no
-release run of the mended flow has been made (Release 2.2 below).
+(review M6), is in work and has no candidate yet: its latest release run,
+release-15 at ac701fb, gave SIGNOFF FAIL on `gatesim` (the final netlist
+puts a word on the ring output in reset from a random start; cause not yet
+found), and release-14 at cd498b9 had failed on a scan chain's end, mended
+in a73d430 (Release 2.2 below).
 
-![release 2.2 in work: the final database of g10 (equal to release-14's) at 8.70 ns, drawn by scripts/layout_pictures.tcl](runs/layout_release_2_2.png)
+![release 2.2 in work: the final database of dev run g12 (rebuilt by release-15) at 8.70 ns, drawn by scripts/layout_pictures.tcl](runs/layout_release_2_2.png)
 
 ## Release 2.2 (in work, no candidate)
 
@@ -45,9 +46,9 @@ stage's antenna rounds gave two held clock trunk nets a diode each; their
 wires were taken away and the router, in the session that had held them,
 never routed them again, so the stage stopped on two open nets with no
 router violation. The global-route stage's trunk pass now repairs the
-trunk nets' antennas while they are the only nets with wires, moving each
-such diode clear of the reserved Metal4 tracks, and routes them again
-(1c21b0f; doc/plan.rst, Clock trunk layers; runs/flag_repair.rst gives the
+trunk nets' antennas while they are the only nets with wires, placing each
+new diode under the open Metal4 track of the pin it protects, and routes
+them again (1c21b0f, b4b1486; doc/plan.rst, Clock trunk layers; runs/flag_repair.rst gives the
 mends tried first and withdrawn).
 
 The release run release-14 ran `make signoff THREADS=8
@@ -70,20 +71,27 @@ integrator case. The run's `--record` was not committed.
 
 What is open for release 2.2:
 
-- No release run of a73d430's flow. The views at a73d430 are still g10's,
-  whose chain ends on that stage, so a release run there would fail
-  `rebuilt`; a dev run must write the views first.
-- That dev run, g11 (a73d430, started 08:00 UTC), ended its trunk pass with
-  one trunk net still over the antenna rule after the pass's three rounds
-  of diodes (`net18522`, ratio 200.86 against 200), so the trunk antenna
-  rounds do not converge on every placement. Its routing stage was still
-  running when this was written, and the session's end stops it; its views
-  are not committed.
-- The extra DRC decks passed on g10's GDS (extra-9, 3,882 s), which
-  release-14 rebuilt equal.
-- CI (`.ci/run`, which runs `make ci`) passed on a clean clone of a73d430
-  with an empty HOME (rc 0, 302 s); on cd498b9 it had failed on the chain's
-  end (rc 2).
+- The release run release-15 (`make signoff THREADS=8
+  SIGNOFF_ARGS=--record` on a clean clone of ac701fb, whose views are dev
+  run g12's, 10:34 to 12:04 UTC) gave `SIGNOFF FAIL pewee_wfr (not signed
+  off): 26 passed; failed: gatesim; open: bench, coverage, mutants`.
+  `rebuilt` passed 11 of 11 and the chain fix of a73d430 held (floorplan
+  check and `crossings` pass). `gatesim` failed on the final netlist only:
+  from the seed2 start every run stops at the first ring edge with `ring
+  output 0/a361 while the node is in reset`; the synthesis netlist fails
+  only the integrator case. The cause has not been looked into. Its other
+  figures were not read, and its `--record` is not committed.
+- g11's trunk pass had left one trunk net over the antenna rule
+  (`net18522`, 200.86 against 200 at `clock_split_118473/A`), since a
+  diode moved only clear of the reserved tracks is reached through Metal5
+  and does not protect the pin's Metal4 wire. b4b1486 places each new
+  trunk diode under the protected pin's open track; in g12 the pass then
+  left none after one round (runs/flag_repair.rst).
+- The extra DRC decks passed on g12's GDS (extra-10, 3,599 s).
+- CI (`.ci/run`, which runs `make ci`) passed on a clean clone of b4b1486
+  with an empty HOME (rc 0, 347 s).
+- The figures in the table below are release-14's (g10's layout), not
+  release-15's.
 
 | release-14 (commit cd498b9), sign-off unless named | limit | measured |
 |---|---|---|
