@@ -562,6 +562,11 @@ falls, so that no macro access is made of old and cleared bits. ``core_rst_n`` m
 ``core_clk`` edges, and ``ring_rst_n`` for at least three ``ring_clk``
 edges.
 
+The registers start in no set state at power-up. A reset port held low from
+power-up acts as one that fell at power-up: the node is in the ring reset
+from the second ``ring_clk`` edge at the latest, and until that edge
+``ring_out_start`` and ``ring_out_data`` are undefined.
+
 A core reset (``core_rst_n`` low) clears the registers of the address map,
 the status, the frame in progress and the partial results. It does not
 change the macros: matrix, background map and state memory keep their

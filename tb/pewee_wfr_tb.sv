@@ -463,6 +463,7 @@ module pewee_wfr_tb;
   int monitor_core_high = 0;
   int monitor_core_fall = 0;
   bit monitor_pending = 1'b0;
+  bit power_on = 1'b1;
   int packet_position = 4;
   bit read_returned = 1'b0;
 
@@ -482,6 +483,11 @@ module pewee_wfr_tb;
     end
     core_fall_edges = core_fall_edges < 1000 ? core_fall_edges + 1 : 1000;
     core_high_edges = core_rst_n ? (core_high_edges < 1000 ? core_high_edges + 1 : 1000) : 0;
+
+    // After power-on the node holds its power-up state until the ring reset has acted, which is by the
+    // second edge with ring_rst_n low (Resets), or at once in test mode; its outputs are judged from then on.
+    if (test_mode || ring_rst_n || ring_low_edges >= 2)
+      power_on = 1'b0;
 
     // The node takes its input through the second edge of a ring reset, but its outputs clear at that
     // edge. In test mode it follows both reset ports directly.
@@ -513,7 +519,7 @@ module pewee_wfr_tb;
   always @(negedge ring_clk) begin
     if (run_started) begin
       if (!monitor_shown || (test_mode && !ring_rst_n)) begin
-        if (ring_out_start !== 1'b0 || ring_out_data !== 16'd0)
+        if (!power_on && (ring_out_start !== 1'b0 || ring_out_data !== 16'd0))
           fail($sformatf("ring output %0b/%04x while the node is in reset", ring_out_start, ring_out_data));
         packet_position = 4;
         read_returned = 1'b0;
