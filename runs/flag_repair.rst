@@ -257,11 +257,85 @@ flops on ``ring_clk``). ``gatesim`` passed 11 of 24 items: on the final
 netlist every run but the integrator case failed from its seed2 start
 (random initial state) at the first ring edge, with ``ring output 0/a361
 while the node is in reset``; on the synthesis netlist only the integrator
-case failed, as on the RTL. The cause was not looked into in this session:
-the run ended at 12:04 and its result was read only at 14:23, too late for
-another layout. This is an open fault of release 2.2's layout, found by
-sign-off. The run's other figures were not read and its ``--record`` was
-not committed: ``runs/signoff.csv`` stays release-13's.
+case failed, as on the RTL. The run ended at 12:04 and its result was read
+only at 14:23, too late to look into it in that session; the cause, a fault
+of the bench and not of the layout, is in the next section. The run's other
+figures were not read and its ``--record`` was not committed:
+``runs/signoff.csv`` stays release-13's.
+
+The ring outputs after power-on
+-------------------------------
+
+Read from release-15's logs and netlists and from ``ring_node`` on 24
+December 2026. The failing
+runs stop at 47 ns, at the first falling ``ring_clk`` edge of the bench,
+after one rising edge (27.3 ns) with ``ring_rst_n`` low since power-on.
+The node takes ``ring_rst_n`` through the two registers of ``reset_edge``
+and enters the ring reset at the second or third edge after the fall
+(doc/interface.rst, Resets). From a random start both registers may be 1,
+so at that first edge the node is not yet in reset: ``ring_out_data``
+takes the outgoing word that the node's random state selects (with
+``ring_in_data`` at 0, a returned read's word when ``read_return`` and
+``word`` start non-zero), and the reset clears it only at the second edge.
+The bench expected 0 from the first edge, judging the output before the
+reset had acted. No logic can tell a power-up state from a running node
+whose reset port has just fallen, and the Resets section requires the node
+to keep passing words for that edge after a fall.
+
+Probe: test=ring from the random starts of seeds 4 to 19
+(``+verilator+rand+reset+2``) on release-15's two gate-level benches as
+built by sign-off. The final netlist passed all 16; the synthesis netlist
+failed from seed 12 (``ring output 0/508e while the node is in reset``, at
+the same edge). Which start fails depends on how the simulator spreads the
+random values over the netlist's registers, so it moves with any change of
+the netlist. Release-14's final netlist and earlier ones passed the four
+starts that sign-off runs; from this probe, that was chance and not a
+difference of design.
+
+The bench (75c3072) now judges the ring outputs in reset from the second
+``ring_clk`` edge with ``ring_rst_n`` low after power-on (at once in test
+mode), and the Resets section states what power-up gives. Checks of the
+change, on release-15's flattened netlists compiled again with the changed
+bench: test=ring from the random starts of seeds 1 to 24 passed on both
+netlists, among them the two that had failed (final seed 2, synthesis seed
+12). A scratch copy of ``ring_node`` that loads 0x0001 into
+``ring_out_data`` in reset fails the changed check on the RTL at
+ring_cycle 2 (``ring output 0/0001 while the node is in reset``).
+
+Function probe with the corrected bench
+---------------------------------------
+
+``make function_probe THREADS=4`` on a clean clone of 75c3072, 15:38 to
+15:48 UTC: coverage 99.11% of lines and 98.65% of branches, mutants 30 of
+30 and 20 of 20 in control logic caught, as with the bench before the
+change.
+
+Release run release-16
+----------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+75c3072, empty build folder, the lock beside it, 15:38 to 17:19 UTC on 24
+December 2026::
+
+    SIGNOFF OPEN pewee_wfr (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults, record
+
+``rebuilt`` 11 of 11; ``gatesim`` 22 of 24, open only the integrator case
+on both netlists (the other eleven runs pass from seed1, seed2, seed3 and
+all ones on each); ``bench`` 15 of 16 and coverage and mutants open on the
+same case. Every stage database from placement to the ECO equalled g12's
+(byte for byte), and the GDS equalled g12's but for the times of writing
+(``scripts/gds_hash.py`` 630459bf...). Figures: setup +0.3019 ns (lane 0,
+bank 0, ``A_DOUT[28]`` into ``rdata[28]_reg``), shift setup +1.287 ns, hold
++0.067 ns (fast corner, a scan input in lane 3); skew 0.513 ns and insertion
+2.589 ns over 10,466 register and 11 SRAM clock pins; power 48.38 mW by
+sign-off, and ``scripts/macro_power.py`` on the run's activity gave the
+macros' accesses 1.549 mW against sign-off's 0.054 mW for them (+1.496 mW),
+so 49.88 mW with the macros counted, under the bar of 51.45 mW; IR drop VDD
+0.33%, VSS 0.51%; 56,989 cells at synthesis by sign-off's count; latency
+397 cycles. Every own check passed: clock skew, the rule check, scan flush
+(8 chains, 0 mismatches), macro resets, spares, four-state on RTL and
+netlist, reset crossings, the floorplan check and ``make placed_proof``.
+The run's ``--record`` is committed in ``runs/signoff.csv``.
 
 Extra decks (extra-10)
 ----------------------
@@ -279,8 +353,7 @@ Extra decks (extra-9)
 Not run
 -------
 
-Why the final netlist puts a word on the ring output in reset from a random
-start, when the synthesis netlist does not, was not looked into. The trial metal-only ECO belongs to release 2.0's
+The trial metal-only ECO belongs to release 2.0's
 database (518fce2) and was not run on this layout. The density rules, a
 simulation with wire delays of the mailbox's orders, and any run at
 LANES = 8 were not run.

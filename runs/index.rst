@@ -643,6 +643,24 @@ included).
      - 0
      - --
      - SIGNOFF FAIL: 26 passed, gatesim failed (final netlist, seed2: ring output in reset), bench, coverage, mutants open; rebuilt 11 of 11
+   * - power-on probe
+     - ac701fb (release-15's netlists)
+     - gate-level bench, test=ring
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16 more random starts: final netlist 16 pass, synthesis netlist fails from seed 12 as release-15's final from seed2; with 75c3072's bench 24 of 24 pass on both
+   * - release-16
+     - 75c3072
+     - make signoff, clean checkout
+     - +0.302
+     - --
+     - +0.067
+     - 0
+     - clean
+     - SIGNOFF OPEN: 26 passed, open only the integrator case (bench, coverage, mutants, gatesim); rebuilt 11 of 11, databases equal to g12's
    * - extra-10
      - ac701fb (g12's GDS)
      - extra DRC decks
@@ -659,9 +677,10 @@ Records:
 - ``trial_placement.rst``: the walk read path, from place-1 to place-4.
 - ``first_pass.rst``: scan, clock tree and routing of the frozen RTL.
 - ``second_pass.rst``: the first complete sign-off run, with the own checks.
-- ``signoff.csv``: the sign-off figures of the release run release-13
+- ``signoff.csv``: the sign-off figures of the release run release-16
   (``pewee_wfr``) and of the trial run trial-4 (``pewee_wfr-trial``, on
   release 2.0's database), written by ``signoff run --record``; release
+  2.1's candidate's, from release-13, are in the file at 75c3072; release
   2.0's candidate's, from release-12, are in the file at d5ab505; release 1.3's, from release-7, are
   in the file at 99291fe; release 1.2's, from release-4 and
   release-5, are in the file at 0d2aca4, release 1.1's, from power-3 and
@@ -720,10 +739,11 @@ Records:
   with ``layout_release_2_1.png``, g9's final database, drawn by
   ``scripts/layout_pictures.tcl``.
 - ``flag_repair.rst``: release 2.2, the repair M6 of the core reset flag,
-  its test on the RTL before and after, the dev run g10 with the open trunk
-  nets of its routing stage, the mends tried and the one kept, the release
-  run release-14 and extra-9, with ``layout_release_2_2.png``, g10's final
-  database, drawn by ``scripts/layout_pictures.tcl``.
+  its test on the RTL before and after, the dev runs g10 to g12 with the
+  trunk nets' antennas, the mends tried and the one kept, the release runs
+  release-14 to release-16, the bench's power-on check, extra-9 and
+  extra-10, with ``layout_release_2_2.png``, g12's final database, drawn by
+  ``scripts/layout_pictures.tcl``.
 - ``trunk_rule.rst``: the clock trunk jogs below Metal4, their cause and the
   trunk-first routing, with close-ups of one trunk pin before and after,
   ``trunk_jog_before.png`` and ``trunk_jog_after.png``.

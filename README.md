@@ -9,19 +9,15 @@ and for tip-tilt. It is one flat block on IHP SG13G2 with ten SRAM macros,
 loaded and read back over a 16-bit register ring on its own 25 MHz clock.
 Releases 1.0 to 1.3 are the 103 MHz grade (a core period of 9.71 ns), and
 release 1.3 (99291fe) is the signed-off release. The 115 MHz grade
-(8.70 ns) is not signed off. Its latest candidate is release 2.1, commit
-89bd355 (release run release-13: SIGNOFF OPEN, open only the testbench's
+(8.70 ns) is not signed off. Its latest candidate is release 2.2, commit
+75c3072 (release run release-16: SIGNOFF OPEN, open only the testbench's
 `test=integrator` case, whose `CLAMPED` sweep is tuned for 9.71 ns and fails
-at 8.70 ns on every RTL). Release 2.2, which repairs the core reset flag
-(review M6), is in work and has no candidate yet: its latest release run,
-release-15 at ac701fb, gave SIGNOFF FAIL on `gatesim` (the final netlist
-puts a word on the ring output in reset from a random start; cause not yet
-found), and release-14 at cd498b9 had failed on a scan chain's end, mended
-in a73d430 (Release 2.2 below).
+at 8.70 ns on every RTL). Release 2.2 repairs the core reset flag of
+release 2.1 (candidate 89bd355, review M6).
 
-![release 2.2 in work: the final database of dev run g12 (rebuilt by release-15) at 8.70 ns, drawn by scripts/layout_pictures.tcl](runs/layout_release_2_2.png)
+![release 2.2: the final database of dev run g12 (rebuilt equal by release-16) at 8.70 ns, drawn by scripts/layout_pictures.tcl](runs/layout_release_2_2.png)
 
-## Release 2.2 (in work, no candidate)
+## Release 2.2 (candidate 75c3072, not signed off)
 
 Release 2.2 is release 2.1's candidate (89bd355) with one repair of the RTL,
 at the same clock, outline, pins and pin order (doc/design_review.rst, row
@@ -51,61 +47,59 @@ new diode under the open Metal4 track of the pin it protects, and routes
 them again (1c21b0f, b4b1486; doc/plan.rst, Clock trunk layers; runs/flag_repair.rst gives the
 mends tried first and withdrawn).
 
-The release run release-14 ran `make signoff THREADS=8
-SIGNOFF_ARGS=--record` on a clean checkout of cd498b9 (g10's views
-committed) with an empty build folder and the locked limits beside it
-(06:40 to 08:15 UTC on 24 December 2026; runs/flag_repair.rst):
+The bench was corrected in the same release (75c3072). It judged the ring
+outputs at the first `ring_clk` edge after power-on, before the node's
+reset has acted: the node enters the ring reset at the second edge
+(doc/interface.rst, Resets), and from a random start its outputs at the
+first edge are what its power-up state selects. The release run
+release-15 at ac701fb failed `gatesim` that way on the final netlist from
+its seed2 start, and a probe of 16 more random starts failed the synthesis
+netlist from seed 12, so which start fails moves with the netlist. The
+bench now judges the ring outputs in reset from the second edge after
+power-on; a `ring_node` that drives a word in reset fails it at that edge.
+`make function_probe` with the corrected bench gave the same figures as
+before (99.11% of lines, 98.65% of branches, 30 of 30 and 20 of 20
+mutants).
 
-    SIGNOFF FAIL pewee_wfr (not signed off): 25 passed; failed: crossings; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults, record
+Its candidate is commit 75c3072, at which the release run release-16 ran
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout with
+an empty build folder and the locked limits beside it (15:38 to 17:19 UTC
+on 24 December 2026, 101 minutes; runs/flag_repair.rst). Its verdict:
 
-`crossings` failed because the ring scan chain ended on
-`u_core_rst_ring.caught_n_reg`, the first stage of `reset_catch`, whose
-output then fed `scan_out[7]`; the project's floorplan check failed on the
-same end, in `make signoff` and in `make ci`. The scan stitch kept the
-first stages of synchronizers off a chain's end by name and did not know
-`reset_catch`'s; a73d430 adds it. Everything else passed as in release-13:
-`rebuilt` 11 of 11, every stage database and the GDS equal to g10's,
-`lock`, `rtl`, `equiv`, timing, DRC, LVS, antenna, IR drop, the goals and
-every other own script; the bench 15 of 16 items, open only the
-integrator case. The run's `--record` was not committed.
+    SIGNOFF OPEN pewee_wfr (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels, faults, record
 
-What is open for release 2.2:
+Every check but the integrator case's four passed: `rebuilt` 11 of 11 (the
+views of the dev run g12, committed in ac701fb, written again equal),
+`lock`, `rtl`, `equiv`, `crossings`, timing, DRC, LVS, antenna, IR drop and
+the goals; `gatesim` 22 of 24, open only the integrator case on both
+netlists. Every stage database from placement to the ECO equalled g12's,
+and its GDS equalled g12's but for the times of writing
+(`scripts/gds_hash.py` 630459bf...), so the extra decks' run on g12's GDS
+(extra-10, clean) holds for it. Every own script passed: the rule check,
+clock skew, scan flush, macro resets, spares, four-state (RTL and
+netlist), the reset crossing check, the floorplan and `make placed_proof`.
+Its `--record` is in `runs/signoff.csv`. The documents and records
+committed after 75c3072 change no file that the flow or sign-off reads.
+Release 2.2's two earlier release runs failed: release-14 at cd498b9 on a
+scan chain's end (`crossings`, mended in a73d430) and release-15 at
+ac701fb on the bench's power-on check above (runs/flag_repair.rst).
 
-- The release run release-15 (`make signoff THREADS=8
-  SIGNOFF_ARGS=--record` on a clean clone of ac701fb, whose views are dev
-  run g12's, 10:34 to 12:04 UTC) gave `SIGNOFF FAIL pewee_wfr (not signed
-  off): 26 passed; failed: gatesim; open: bench, coverage, mutants`.
-  `rebuilt` passed 11 of 11 and the chain fix of a73d430 held (floorplan
-  check and `crossings` pass). `gatesim` failed on the final netlist only:
-  from the seed2 start every run stops at the first ring edge with `ring
-  output 0/a361 while the node is in reset`; the synthesis netlist fails
-  only the integrator case. The cause has not been looked into. Its other
-  figures were not read, and its `--record` is not committed.
-- g11's trunk pass had left one trunk net over the antenna rule
-  (`net18522`, 200.86 against 200 at `clock_split_118473/A`), since a
-  diode moved only clear of the reserved tracks is reached through Metal5
-  and does not protect the pin's Metal4 wire. b4b1486 places each new
-  trunk diode under the protected pin's open track; in g12 the pass then
-  left none after one round (runs/flag_repair.rst).
-- The extra DRC decks passed on g12's GDS (extra-10, 3,599 s).
-- CI (`.ci/run`, which runs `make ci`) passed on a clean clone of b4b1486
-  with an empty HOME (rc 0, 347 s).
-- The figures in the table below are release-14's (g10's layout), not
-  release-15's.
-
-| release-14 (commit cd498b9), sign-off unless named | limit | measured |
+| release-16 (commit 75c3072), sign-off unless named | limit | measured |
 |---|---|---|
-| func setup, slow corner | at least +0.1 ns | +0.3064 ns, a matrix bank's read (`u_lane_gen[0]` bank 0, `A_DOUT[28]` into `rdata[28]_reg`) |
-| hold, every mode and corner | positive | +0.068 ns (a scan path, fast corner) |
-| clock skew / insertion | 0.6 ns / 3.0 ns | 0.449 / 2.524 ns over 10,466 register and 11 SRAM clock pins |
-| power on the workload, typical corner | 51.45 mW | sign-off 48.32 mW; with the macros' accesses counted (+1.496 mW) 49.81 mW |
-| IR drop per rail | 3% | VDD 0.32%, VSS 0.50% |
+| func setup, slow corner | at least +0.1 ns | +0.3019 ns, a matrix bank's read (`u_lane_gen[0]` bank 0, `A_DOUT[28]` into `rdata[28]_reg`) |
+| shift setup, slow corner | positive | +1.287 ns |
+| hold, every mode and corner | positive | +0.067 ns (fast corner, `u_lane_gen[3]` `addr_q[0]_reg` to a bank's `din_q[14]_reg` scan input) |
+| clock skew / insertion, every register and macro clock pin | 0.6 ns / 3.0 ns | 0.513 / 2.589 ns over 10,466 register and 11 SRAM clock pins (`scripts/clock_skew.tcl`) |
+| power on the workload, typical corner | release 1.3 with the macros counted x 9.71/8.70 + 8%: 51.45 mW | sign-off 48.38 mW (clock 23.34, sequential 17.74, combinational 7.23, macros 0.07); with the macros' accesses counted (`scripts/macro_power.py`: +1.496 mW) 49.88 mW, 0.434 mW per MHz |
+| IR drop per rail | 3% | VDD 0.33%, VSS 0.51% |
 | DRC (main decks), LVS, antenna, routing | clean | clean |
-| extra DRC decks | clean | clean on g10's GDS, equal to release-14's (extra-9) |
-| latency | 430 cycles | 397 cycles |
-| cells at synthesis | 64,000 | 56,999 by the flow's count (56,989 by sign-off's); 10,555 flip-flops |
-| crossings, floorplan check | pass | FAIL: chain 7 ends on `u_core_rst_ring.caught_n_reg` (mended in a73d430, not laid out) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (25 passed; failed: crossings; open: the integrator case's four checks) |
+| extra DRC decks | clean | clean on g12's GDS, equal to release-16's but for its times (extra-10, 3,599 s) |
+| latency | 430 cycles | 397 cycles, 3.45 us |
+| cells at synthesis | 64,000 | 56,989 by sign-off's count; 10,555 flip-flops |
+| outline, pins and pin order | release 2.0's | unchanged (floorplan check; the pin order and spare list views unchanged) |
+| scan flush, macro resets, spares, floorplan, four-state, reset crossings, rule check, `make placed_proof` | pass | pass: 8 chains (7 of 1,495 or 1,496, 1 of 89), 0 mismatches; 2,260 spares, every cell within 143.9 um of each function; reset crossings over 11,141 flop bits |
+| bench | every run | 15 of 16 (`test=integrator` open); coverage and mutants by `make function_probe` over the other runs: 99.11% lines, 98.65% branches, 30 of 30 and 20 of 20 mutants |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim, all the integrator case) |
 
 ## Release 2.1 (candidate 89bd355, not signed off)
 
@@ -506,11 +500,11 @@ runs/spare_cells.rst (release-5), release 1.1's in runs/power.rst
 
 ## Status
 
-The 115 MHz grade is not signed off. Release 2.2 has no candidate: its
-release run release-14 at cd498b9 gave SIGNOFF FAIL on a scan chain's end
-(Release 2.2 above). Release 2.1's candidate 89bd355 gave SIGNOFF OPEN in
-release-13 and has the fault that 2.2 repairs, and release 2.0's candidate 518fce2 gave SIGNOFF
-OPEN in release-12 and has the faults that 2.1 repairs. Release 1.3
+The 115 MHz grade is not signed off. Release 2.2's candidate 75c3072 gave
+SIGNOFF OPEN in release-16, open only the integrator case (Release 2.2
+above). Release 2.1's candidate 89bd355 gave SIGNOFF OPEN in release-13
+and has the fault that 2.2 repairs, and release 2.0's candidate 518fce2
+gave SIGNOFF OPEN in release-12 and has the faults that 2.1 repairs. Release 1.3
 (99291fe) stays the release of the 103 MHz grade, and releases 1.2
 (0d2aca4), 1.1 (4b95da5) and 1.0 (ebf1db0) stay buildable from their own
 commits; each was signed off against the 9.71 ns lock of its commit.
@@ -529,16 +523,16 @@ Pending rows (`tb/pending`, the one list of open items):
   `pewee_wfr:gatesim:final/test=integrator`: coverage and mutants need
   every run to pass, and gatesim runs the same case on both netlists. In
   their place `make function_probe` ran coverage and mutants over the
-  other eleven runs on release 2.2's RTL: 99.11% of lines, 98.65% of
-  branches, 30 of 30 mutants and 20 of 20 in control logic caught, no
-  survivor (runs/flag_repair.rst).
+  other eleven runs on release 2.2's RTL and bench: 99.11% of lines,
+  98.65% of branches, 30 of 30 mutants and 20 of 20 in control logic
+  caught, no survivor (runs/flag_repair.rst).
 - The same five rows under `pewee_wfr-trial`, the trial configuration's
   name, which runs the same bench.
 - `macro-access-power` (a row of the project's own, marked `tool:`):
   sign-off's `power` passes but counts the macros' accesses as a product of
   independent pin probabilities; `scripts/macro_power.py` stands in, and
   every power figure above is also given with the macros counted that way.
-  Tried again in release-14 with signoff 1.6d: unchanged (0.072 mW for
+  Tried again in release-16 with signoff 1.6d: unchanged (0.072 mW for
   the ten macros, 0.054 mW of it their accesses, against 1.549 mW).
 
 Open or not checked:
@@ -559,8 +553,8 @@ Open or not checked:
   case's sweep depends on the period.
 - The read capture skew (T6) delays some leaves whose reads already end
   well above the bar; a lower target was not tried.
-- Repeatability rests on runs at 8 threads: release-14 rebuilt every
-  database of the dev run g10, as release-13 did g9's.
+- Repeatability rests on runs at 8 threads: release-16 rebuilt every
+  database of the dev run g12 from placement on, as release-13 did g9's.
 - The closure ECO holds the trunk wires through its antenna rounds as the
   routing stage does; a trunk net that gains a diode there would be left
   open, and the ECO stops on it (FLW-0041) rather than mending it. No run
