@@ -47,16 +47,11 @@ new diode under the open Metal4 track of the pin it protects, and routes
 them again (1c21b0f, b4b1486; doc/plan.rst, Clock trunk layers; runs/flag_repair.rst gives the
 mends tried first and withdrawn).
 
-The bench was corrected in the same release (75c3072). It judged the ring
-outputs at the first `ring_clk` edge after power-on, before the node's
-reset has acted: the node enters the ring reset at the second edge
-(doc/interface.rst, Resets), and from a random start its outputs at the
-first edge are what its power-up state selects. The release run
-release-15 at ac701fb failed `gatesim` that way on the final netlist from
-its seed2 start, and a probe of 16 more random starts failed the synthesis
-netlist from seed 12, so which start fails moves with the netlist. The
-bench now judges the ring outputs in reset from the second edge after
-power-on; a `ring_node` that drives a word in reset fails it at that edge.
+The bench was corrected in the same release (75c3072): it judges the ring
+outputs in reset from the second `ring_clk` edge after power-on, by which
+the node's reset has acted (doc/interface.rst, Resets), and no longer at
+the first, where a random start leaves on them what the node's power-up
+state selects (runs/flag_repair.rst, The ring outputs after power-on).
 `make function_probe` with the corrected bench gave the same figures as
 before (99.11% of lines, 98.65% of branches, 30 of 30 and 20 of 20
 mutants).
@@ -80,9 +75,8 @@ clock skew, scan flush, macro resets, spares, four-state (RTL and
 netlist), the reset crossing check, the floorplan and `make placed_proof`.
 Its `--record` is in `runs/signoff.csv`. The documents and records
 committed after 75c3072 change no file that the flow or sign-off reads.
-Release 2.2's two earlier release runs failed: release-14 at cd498b9 on a
-scan chain's end (`crossings`, mended in a73d430) and release-15 at
-ac701fb on the bench's power-on check above (runs/flag_repair.rst).
+Release 2.2's earlier release runs, release-14 and release-15, failed
+for causes mended in a73d430 and 75c3072 (runs/flag_repair.rst).
 
 | release-16 (commit 75c3072), sign-off unless named | limit | measured |
 |---|---|---|
